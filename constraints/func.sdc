@@ -6,8 +6,8 @@ set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # clk_div2 and clk_div4 leave the divider gates of the clk_core tree
-set div2_gate [get_cells -filter "ref_name == ICGx1_ASAP7_75t_R" *div2_gate.*]
-set div4_gate [get_cells -filter "ref_name == ICGx1_ASAP7_75t_R" *div4_gate.*]
+set div2_gate [get_cells clocks.div2_gate.gate]
+set div4_gate [get_cells clocks.div4_gate.gate]
 create_generated_clock -name clk_div2 -source [get_ports clk_core] -master_clock clk_core \
   -edges {1 2 5} [get_pins -of_objects $div2_gate -filter "direction == output"]
 create_generated_clock -name clk_div4 -source [get_ports clk_core] -master_clock clk_core \
@@ -43,8 +43,8 @@ set core_edge [at_mean_arrival clk_core]
 set div2_edge [at_mean_arrival clk_div2]
 set apb_edge [at_mean_arrival pclk]
 
-# samples
-set samples [get_ports {sample_valid sample_data[*]}]
+# samples, and the scan inputs, which are held still in functional mode
+set samples [get_ports {sample_valid sample_data[*] scan_in[*]}]
 set_input_delay {*}$core_edge -max 375 $samples
 set_input_delay {*}$core_edge -min 0 $samples
 

@@ -53,6 +53,59 @@ name = ["symbol_*", "apb_*"]
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
+# scan is stitched after placement; functional mode holds its enables low
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement, and scan_out is gated by scan_mode"
+
+# APB transfers start on apb_psel in the setup phase, registers are word-wide and no
+# protection type is checked
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "a transfer starts on apb_psel and completes on apb_pready, so apb_penable adds nothing; registers are 32-bit words and no protection type is refused"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["clocks.core_reset_synchronizer.stage"]
+modes = ["func"]
+reason = "chip reset, asserted and released asynchronously, synchronized to clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["clocks.apb_reset_synchronizer.stage"]
+modes = ["func"]
+reason = "APB reset, asserted and released asynchronously, synchronized to pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["clocks.reset_west"]
+modes = ["func"]
+reason = "the core reset, synchronized again into pclk so that the APB slave refuses accesses while the core is in reset"
+
+# APB handshake between pclk and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["control.slave.request", "control.registers.acknowledge"]
+reason = "request and acknowledge of the four-phase APB handshake, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["control.slave.access_write", "control.slave.access_address", "control.slave.access_write_data", "control.slave.access_strobe"]
+to = ["control.registers.write", "control.registers.address", "control.registers.write_data", "control.registers.strobe"]
+reason = "access fields, held while the request is high and taken in clk_core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["control.registers.access_read_data", "control.registers.access_error"]
+to = ["control.slave.apb_prdata", "control.slave.apb_pslverr"]
+reason = "read data and error, held while the acknowledge is high and taken in pclk on the synchronized acknowledge"
+
 [power]
 mode = "func"
 macro_mw.fakeram7_64x21 = 0.6
