@@ -13,7 +13,7 @@ cts: $(FLOW_BUILD)/hold_shift.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
 final: $(FLOW_BUILD)/final.odb
-gds: $(FLOW_BUILD)/final.gds
+gds: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 
 # scan chains stitched on the placed design, then legal placement
 $(FLOW_BUILD)/scan.inputs: $(FLOW_BUILD)/place.odb constraints/shift.sdc flow/lib/scan.tcl flow/lib/scan_stitch.tcl $(FLOW_LIB) FORCE
@@ -74,6 +74,9 @@ $(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/route.odb flow/lib/final.tcl $(FLOW_LI
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.inputs
 	$(call flow_run,final,$(FLOW_ENV) $(FLOW_OPENROAD) flow/lib/final.tcl)
+
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb flow/lib/picture.tcl
+	$(call flow_run,final_picture,$(FLOW_ENV) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_settings flow/lib/picture.tcl)
 
 # GDS, streamed from the DEF with the platform's layer map
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/lib/stream.py

@@ -14,6 +14,7 @@ foreach {name value} {
   clock_fast_flavor SL
   clock_gate_cell_fast ICGx2_ASAP7_75t_SL
   clock_divider_gate_cell {}
+  clock_gates_at_root {}
   clock_delay_buffer BUFx2_ASAP7_75t_SL
   clock_delay_step 22
 } {
@@ -144,6 +145,9 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
+proc sink_loads {net} {
+  lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}
+}
 proc bypass {buffer} {
   set input [[$buffer findITerm A] getNet]
   set output [[$buffer getFirstOutput] getNet]
@@ -193,6 +197,44 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $removed delay buffers and $bypassed single-load buffers taken out"
+
+# The tree builder hangs the divider gates two levels down the clk_core tree, and the
+# registers behind them then set the latency that every other branch is delayed to. The
+# gates named here are taken up to the output of their tree's root buffer, and buffers
+# left without a load go.
+proc driver_of {net} {
+  set term [$net getFirstOutput]
+  expr {$term eq "NULL" ? "" : [$term getInst]}
+}
+foreach clock {clk_div2 clk_div4} gate $divider_gates {
+  if {$clock ni $clock_gates_at_root} {
+    continue
+  }
+  set clock_term [$gate findITerm CLK]
+  set old [$clock_term getNet]
+  set top $old
+  while {[set driver [driver_of $top]] ne "" && [string match clkbuf_* [$driver getName]]} {
+    set above [[$driver findITerm A] getNet]
+    set above_driver [driver_of $above]
+    if {$above_driver eq "" || ![string match clkbuf_* [$above_driver getName]]} {
+      break
+    }
+    set top $above
+  }
+  if {$top eq $old} {
+    continue
+  }
+  $clock_term disconnect
+  $clock_term connect $top
+  puts "cts: [$gate getName] moved up to [$top getName]"
+  set net $old
+  while {[llength [sink_loads $net]] == 0 && [set driver [driver_of $net]] ne "" && [string match clkbuf_* [$driver getName]]} {
+    set above [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
 
 # leaf nets below a net, through tree buffers only
 proc register_leaves {net} {
@@ -259,9 +301,6 @@ set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
 set delay_index 0
 proc tree_cell {inst} {
   regexp {^(BUF|ICG|CKINV)} [[$inst getMaster] getName]
-}
-proc sink_loads {net} {
-  lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}
 }
 proc latest {net} {
   global latency latest_below
