@@ -11,6 +11,9 @@ export TMPDIR := /tmp
 include model/model.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/checks.mk
+include flow/faults.mk
+include flow/views.mk
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 MODELS := $(wildcard tb/models/*.v)
@@ -28,7 +31,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/mutants
 
 # constraints and taps on the placed database
 early: $(BUILD)/flow/place.odb
@@ -46,8 +49,10 @@ ci:
 	$(MAKE) -j 2 mutants ci-flow
 
 ci-flow: ci-place
-	$(MAKE) early floorplan-check
+	$(MAKE) early floorplan-check scan-check scan-check-fails
 
+# the block from a clean checkout to GDS, the project's own checks, the hand-off views and
 # the whole sign-off, outside CI
-signoff:
+signoff: gds
+	$(MAKE) backend-checks backend-checks-fail scan-check scan-check-fails floorplan-check views
 	signoff run $(CONFIG) -j $(THREADS)
