@@ -10,10 +10,10 @@ the east.
 Hand-off views
 --------------
 
-The views below are made from the final database of the flow. No run of this revision
-has reached that database yet, so the views do not exist and the target that writes
-them is still to be added. Each will be rebuilt from the committed sources, and none is
-committed.
+The views below are made from the final database of the flow by ``make views``, which
+writes them to the folder ``views`` beside that database. They are rebuilt from the
+committed sources, and none is committed. The target has been run on a routed database
+of an earlier revision. No run of this revision has reached the final database yet.
 
 .. list-table::
    :header-rows: 1
@@ -21,29 +21,51 @@ committed.
    * - View
      - File
      - Made by
-   * - layout
-     - menkent_tcr.gds
-     - the flow's stream step from the final database
    * - abstract
      - menkent_tcr.lef
-     - OpenROAD ``write_abstract_lef`` on the final database
+     - OpenROAD ``write_abstract_lef``, with the VDD and VSS pins on M9
    * - timing model
      - menkent_tcr_SS.lib, menkent_tcr_TT.lib, menkent_tcr_FF.lib
-     - OpenROAD ``write_timing_model``, one corner per session, from an SDC without
-       ``set_driving_cell``
+     - OpenROAD ``write_timing_model``, one corner per session
+   * - parasitics
+     - menkent_tcr_SS.spef, menkent_tcr_TT.spef, menkent_tcr_FF.spef
+     - OpenRCX with the kit's extraction rules, in the session of the same corner
    * - netlist
      - menkent_tcr.v
-     - the final database
-   * - parasitics
-     - menkent_tcr_SS.spef, menkent_tcr_FF.spef
-     - OpenROAD extraction of the final database
+     - the final netlist, without fillers and tap cells
    * - constraints
      - func.sdc, shift.sdc
-     - copies of constraints/
+     - copies of the block's constraints
+   * - layout
+     - final.gds, beside the database
+     - the flow's stream step (``make gds``)
 
-The timing views are written with one corner loaded per session. With several corners
-loaded, the fast view takes the slow clock-to-output, which hides hold misses at the
-chip level.
+Each corner's model is written in an OpenROAD session of its own, with only that
+corner's Liberty loaded. With several corners loaded, the fast model takes the slow
+clock-to-output, which hides hold misses at the chip level. The parasitics are extracted
+in the same session and read back before the model is written. The kit has a single
+extraction rule set, so the three SPEF files differ only in their date line.
+
+The models are written from func.sdc with two changes. The driving cells of the inputs
+are left out, because the model would count the clock port's driver into every arc and
+make hold at the chip look better than in the block. The chip's own drivers take their
+place. clk_div2 and clk_div4 are removed, because a model has arcs only for clocks that
+enter at a port, and clk_core then reaches their registers through the divider gates.
+``symbol_valid`` and ``symbol_data`` therefore have their clock-to-output from clk_core.
+They change only on the clk_core edges on which clk_div2 rises, so the chip gives them
+two clk_core periods (a multicycle of 2 for setup and 1 for hold). The models carry no
+derate and no clock uncertainty, and the chip applies its own.
+
+Each arc of a model holds the late delay, which the chip uses for hold as well. Where
+hold at the boundary is tight, the chip times the block flat from the netlist and the
+parasitics. Only the functional mode has a model, so shift timing at the chip also uses
+the netlist, the parasitics and shift.sdc. func.sdc sources the sign-off tool's port
+budget procedures, which the chip's timing session must provide.
+
+``make views`` fails when a view is missing or empty, when a model has an output without
+an arc (``scan_out`` is tied low and has none), when the parasitics hold no routed net,
+or when the abstract has no supply pin on M9. A session stops when a cell of the
+netlist has no Liberty view at its corner or the database has no routed wires.
 
 Clocks and timing at the boundary
 ---------------------------------

@@ -9,8 +9,7 @@ four states (sampling phase, clock drift, carrier phase, carrier frequency) clos
 loops. The block is one flat level, ``menkent_tcr``, with eight SRAM macros, and the
 chip tiles 16 instances of it.
 
-The ports and registers are specified in the interface document (doc/interface.rst is
-its source). This document specifies the function, the pipeline and the physical plan.
+The ports and registers are specified in the Menkent-TCR interface document. This document specifies the function, the pipeline and the physical plan.
 The units' own sections follow at the end.
 
 Function
@@ -338,3 +337,5 @@ pins on M9.
 .. include:: units/carrier_path.rst
 .. include:: units/kalman_filter.rst
 .. include:: units/model.rst
+.. include:: units/testbench.rst
+.. include:: units/implementation.rst

@@ -6,12 +6,13 @@ STREAM_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L SL R,$(KIT
   $(wildcard $(KIT)/lef/fakeram7_*.lef)
 STREAM_GDS := $(foreach flavor,L SL R,$(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-.PHONY: scan cts grt route final gds backend-checks
+.PHONY: scan cts grt route eco final gds backend-checks
 
 scan: $(FLOW_BUILD)/scan.odb
 cts: $(FLOW_BUILD)/hold_shift.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco_shift.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 
@@ -68,8 +69,23 @@ $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/grt.odb flow/lib/route.tcl $(FLOW_LIB)
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
 	$(call flow_run,route,$(FLOW_ENV) $(ROUTE_OPENROAD) flow/lib/route.tcl)
 
+# hold repaired on the extracted routes at the fast corner, one mode a session
+$(FLOW_BUILD)/eco_func.inputs: $(FLOW_BUILD)/route.odb constraints/func.sdc flow/lib/route_eco.tcl $(BACKEND_LIB) FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/eco_func.odb: $(FLOW_BUILD)/eco_func.inputs
+	$(call flow_run,eco_func,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=route $(ROUTE_OPENROAD) flow/lib/route_eco.tcl)
+	@grep '^route_eco:' $(FLOW_BUILD)/eco_func.log
+
+$(FLOW_BUILD)/eco_shift.inputs: $(FLOW_BUILD)/eco_func.odb constraints/shift.sdc flow/lib/route_eco.tcl $(BACKEND_LIB) FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/eco_shift.inputs
+	$(call flow_run,eco_shift,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc ECO_START=eco_func $(ROUTE_OPENROAD) flow/lib/route_eco.tcl)
+	@grep '^route_eco:' $(FLOW_BUILD)/eco_shift.log
+
 # fill, final database, DEF and netlist
-$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/route.odb flow/lib/final.tcl $(FLOW_LIB) FORCE
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/eco_shift.odb flow/lib/final.tcl $(FLOW_LIB) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.inputs

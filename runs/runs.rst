@@ -4,8 +4,8 @@ Runs
 Each row is a run that decided something. WNS is the worst setup slack of clk_core at
 SS, and TNS the total over every clock. Placed figures use parasitics estimated from
 placement and ideal clocks, and later ones the built tree with estimated parasitics.
-Hold and overflow come from the stage that reports them. DRC is not yet measured,
-because no run has finished detailed routing.
+Hold and overflow come from the stage that reports them, and from run 6 on the figures
+are the sign-off's, with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -75,4 +75,15 @@ because no run has finished detailed routing.
      - 0
      - not run
      - 105,567 at synthesis
+     - 382.6 x 74.8 um
+   * - r06 first full pass and sign-off
+     - 62abd6e constraints, flow without the clk_div4 gate move
+     - GDS, full sign-off (failed: rtl, slack, clocks, sdc)
+     - +11.4 ps
+     - setup met
+     - 0
+     - -6.6 ps at FF (func), -288 ps at SS (shift)
+     - 0
+     - 0 beyond stock
+     - 108,660 placed
      - 382.6 x 74.8 um

@@ -1,6 +1,9 @@
 include = "signoff/menkent_tcr.limits.toml"
 design = "design.json"
 
+# about 150,000 cells with scan and the tree, three times the planned size
+patience = 3
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
@@ -30,6 +33,12 @@ sdc = ["constraints/shift.sdc"]
 name = ["symbol_phase"]
 modes = ["func"]
 output_ns = [0.0, 0.470]
+
+# the scan inputs are held still in functional mode and take the sample budget
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
 
 # tester budget for the scan ports in shift mode
 [[timing.port]]
@@ -66,6 +75,13 @@ reason = "the scan chains are stitched after placement, and scan_out is gated by
 what = "unread_input"
 names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
 reason = "a transfer starts on apb_psel and completes on apb_pready, so apb_penable adds nothing; registers are 32-bit words and no protection type is refused"
+
+# A carrier weight is twice the symbol count plus eight for each outer decision, so the low
+# bits of each weight register, from bit 1, repeat the count register beside it, and
+# synthesis merges them
+[[retimed]]
+registers = ["carrier_weight", "error_accumulator.partial_carrier_weight", "error_accumulator.block_carrier_weight", "error_accumulator.partial_symbol_count", "error_accumulator.block_symbol_count"]
+reason = "synthesis merges the low bits of the carrier weight registers with the symbol count registers, which have the same next state"
 
 # resets
 [[crossing]]

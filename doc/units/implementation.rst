@@ -111,10 +111,10 @@ placed beside the ``pclk`` pin in the same way. The divider gates of clk_div2 an
 are placed at the centroids of their registers, the symbol packer for clk_div2 and the
 Kalman filter and offset tracker for clk_div4. The enable gates that synthesis inferred
 (ICGx1, RVT) become ICGx2 in SLVT, because the branches behind them set the latency that
-the rest of the tree is balanced to. The divider gates keep their RVT cell unless the
-clock settings name another (``clock_divider_gate_cell``), because the constraints may
-find them by their cell. The placed muxes and gates are held in place while the tree is
-built, since the tree builder otherwise moves them to the middle of their sinks.
+the rest of the tree is balanced to. The divider gates become ICGx2 in SLVT as well
+(``clock_divider_gate_cell``), and the constraints find them by their instance names. The
+placed muxes and gates are held in place while the tree is built, since the tree builder
+otherwise moves them to the middle of their sinks.
 
 The tree builder sees clk_div2 and clk_div4 as gated branches of clk_core, which they are.
 It builds an H-tree of BUFx16f and BUFx12f (SLVT), with sink clusters of at most 20
@@ -122,6 +122,14 @@ registers within 50 um, which keeps the slew at the clock pins under 60 ps at TT
 wires are estimated with the resistance and capacitance of M5, where the long branches
 are routed. The platform's default clock wire estimate is close to three times the M5
 resistance.
+
+The tree builder hangs each divider gate two levels down the clk_core tree. The clk_div4
+gate drives the 1,469 registers of the Kalman filter and offset tracker through four more
+levels, the deepest branch of the block, and the rest of the tree would be delayed to it.
+After the tree is built, that gate is moved up to the output of the root buffer of its
+tree, and buffers left without a load are removed. On the first pass this took the
+balanced latency of the clk_core tree from 415 to 345 ps (estimated wires, slow corner).
+The clock settings name the gates that move (``clock_gates_at_root``).
 
 The SRAM clock pins are disconnected while the tree is built, because the tree builder
 would otherwise put them on a separate tree, clocked ahead of the registers that feed
@@ -135,7 +143,17 @@ slowest gated branch, so they are removed. So are tree buffers with a single buf
 gate as their load within 30 um. The tree is then balanced by the flow. Each branch, from
 the root down, is delayed by whole buffers (BUFx2, SLVT, taken as 22 ps) until its latest
 sink is no earlier than the latest sink of the whole tree. This runs in three rounds with
-the wires estimated, because the added buffers load the nets above them.
+the wires estimated, because the added buffers load the nets above them. The pclk tree
+is delayed to the same latency as the clk_core tree. In shift mode scan_clk drives both
+trees, and the APB fields cross from one to the other as plain paths, so trees of
+different latency would miss hold there by the difference. The delay costs nothing
+against the 10 ns pclk period.
+
+The tree builder leaves some leaf nets with sinks far beyond the cluster diameter (18 on
+the first pass, one of them 170 um wide), whose far sinks see slow clock edges. Before the
+tree is balanced, the sinks of such a net are cut at the widest gap along x until every
+part fits in the diameter, and each part beyond the first gets a copy of the leaf buffer
+at its centroid, fed from the same net.
 
 The specification's limits for the tree are held by ``scripts/clock_report.tcl`` (see
 below): at most 350 ps of clk_core insertion delay, at most 420 ps for clk_div2 and
@@ -155,7 +173,10 @@ for each mode, the functional mode first and the shift mode on its result. One c
 one mode are loaded at a time, because generated clocks mix the latencies of corners
 loaded together. The functional pass covers the SRAM inputs, which need about 50 ps of
 hold, and the shift paths into SI, which the functional constraints time as clk_core
-paths. The shift pass covers the same paths on ``scan_clk`` and the scan ports. Hold
+paths. The shift pass covers the same paths on ``scan_clk`` and the scan ports. It leaves
+``scan_en`` free instead of holding it at 1, because OpenSTA passes no rising edge through
+a clock gate whose SE pin is held high, and every register behind a gate would then go
+untimed. The sign-off holds ``scan_en`` at 1 and times those registers. Hold
 repair may use the kit's delay cells (HB\ *n*\ xp67, LVT), which synthesis does not, so
 that a short path takes one cell instead of a run of buffers. Each hold pass may add
 buffers up to a fifth of the design's cells.
@@ -165,10 +186,19 @@ Routing, fill and stream
 
 Signals route on M2 to M7 and clocks on M4 to M7, with the layer adjustment of 0.25
 that the platform uses. Global routing must end without overflow. Timing is repaired once
-more on the global route estimate and the moved nets are routed again. Detailed routing
-must end without a violation. The ASAP7 technology file has no antenna rules, so the
-antenna check that follows finds nothing to repair, and the stage fails if it finds
-anything.
+more on the global route estimate and the moved nets are routed again. The violations
+that detailed routing leaves are counted in its log, and the database goes on to fill and
+GDS, where the sign-off's rule decks judge them. The ASAP7 technology file has no antenna
+rules, so the antenna check that follows finds nothing to repair, and the stage fails if
+it finds anything.
+
+Hold is then repaired once more on the routed database, in a session of its own for each
+mode at the fast corner (``flow/lib/route_eco.tcl``). The session extracts the routed
+wires, repairs hold with a margin of 5 ps and delay cells allowed, legalizes with every
+unchanged cell locked, so that only new and resized cells move, and routes again every
+net on a changed cell. When nothing needs repair the routing is left as it is. The first
+full pass missed hold by 6.6 ps on three ``scan_in`` paths at FF, where the estimate of
+the hold pass had given a little more than the extracted wires.
 
 Every empty site then gets a filler cell (FILLER or FILLERxp5, in the flavor of its
 neighbours, since a gap takes their implant). Decap cells are left out, because their M1
@@ -186,7 +216,9 @@ Implementation checks
 ~~~~~~~~~~~~~~~~~~~~~
 
 These scripts check what the sign-off tool does not measure. Each fails when it cannot run
-(a missing file or tool, a crash or a simulation without a verdict).
+(a missing file or tool, a crash or a simulation without a verdict). The block is one flat
+level, so the sign-off's timing of the flat layout is also its flat timing, and no script
+of the project times across a hierarchy.
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +253,13 @@ These scripts check what the sign-off tool does not measure. Each fails when it 
      - SLVT cells among the standard cells of a database or netlist, filler, decap and
        tap cells left out
      - 25%
+   * - ``scripts/check_scan.tcl``
+     - the chains as stitched in the database, traced from each ``scan_in`` through SI
+       and the flop outputs to its ``scan_out``. Every register but the SRAMs is a scan
+       flop on exactly one chain, each chain is clocked from one tree (clk_core or pclk),
+       no chain ends on a synchronizer stage that feeds a later one, every SE pin is on
+       ``scan_en`` and every ``scan_out`` is gated by ``scan_mode``
+     - 16 chains, no fault
 
 The cell models for the simulations are the kit's RVT models, read in place, and copies
 of them made at run time for the LVT and SLVT names. In the copies each flop output has
@@ -237,6 +276,22 @@ The commands, from the repository root, with ``FLOW_SETUP=flow/menkent_tcr/setup
    CLOCK_REPORT_DB=build/flow/final.odb CLOCK_REPORT_CORNER=FF openroad -exit -no_init scripts/clock_report.tcl
    VT_SHARE_DESIGN=build/flow/final.odb openroad -exit -no_init scripts/vt_share.tcl
 
-``make backend-checks`` runs all of them on the final database. ``tests/break_netlist.py``
+``make backend-checks`` runs the simulations, the clock report and the SLVT share on the
+final database, and ``make scan-check`` the chain check on the stitched database, which CI
+also runs together with ``make scan-check-fails``. That target breaks a copy of the
+database (``tests/break_chains.tcl``: a first synchronizer stage moved to the end of a
+chain and a pclk flop moved into a clk_core chain) and passes only if the check names both
+faults. ``tests/break_netlist.py``
 writes the bad inputs on which the two simulations are seen to fail: a netlist whose
 chain 0 bypasses one flop, and one whose ``rst_n`` reaches every cell pin as unknown.
+
+``make backend-checks-fail`` shows each check failing on a bad input made from the final
+database and netlist in the ``faults`` folder of the build: ``bypassed_flop.v`` and
+``unknown_reset.v`` (from ``tests/break_netlist.py``) for the two simulations,
+``slow_clock_branch.odb`` for the clock report at SS and FF, and ``all_slvt.odb``, with
+every LVT cell swapped to its SLVT twin, for the SLVT share. ``tests/slow_clock_branch.tcl``
+adds BUFx2 (SLVT) buffers to one clk_core leaf net until its registers are 100 ps later at
+FF and removes that net's routed wire, so the report extracts every other net and takes the
+leaf and the new nets without wire load. The target passes only when every check fails
+with the verdict of its fault, and a check that passes or stops for another reason fails
+it.

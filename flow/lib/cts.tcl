@@ -293,6 +293,72 @@ foreach entry $macro_clocks {
   incr index
 }
 
+# The tree builder leaves some leaf nets with sinks far beyond the cluster diameter, whose
+# far sinks then see slow clock edges. Their sinks are cut at the widest gap along x until
+# each part fits, and every part but the first gets a copy of the leaf buffer at its
+# centroid, fed from the same net.
+proc sink_span {terms} {
+  set xs [lmap term $terms {lindex [centre [$term getInst]] 0}]
+  set ys [lmap term $terms {lindex [centre [$term getInst]] 1}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+proc split_sinks {terms limit} {
+  if {[llength $terms] < 2 || [sink_span $terms] <= $limit} {
+    return [list $terms]
+  }
+  set sorted [lsort -command {apply {{a b} {
+    expr {[lindex [centre [$a getInst]] 0] - [lindex [centre [$b getInst]] 0]}
+  }}} $terms]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex [centre [[lindex $sorted $index] getInst]] 0] - [lindex [centre [[lindex $sorted [expr {$index - 1}]] getInst]] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $limit] [split_sinks [lrange $sorted $cut end] $limit]
+}
+set split_index 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst getFirstOutput] getNet]
+  set parts [split_sinks [sink_loads $net] [expr {$clock_cluster_diameter * 1000}]]
+  if {[llength $parts] < 2} {
+    continue
+  }
+  foreach part $parts {
+    set sum_x 0
+    set sum_y 0
+    foreach term $part {
+      lassign [centre [$term getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {round($sum_x / [llength $part])}]
+    set y [expr {round($sum_y / [llength $part])}]
+    if {$part eq [lindex $parts 0]} {
+      move_to $inst $x $y
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split_index]
+    move_to $buffer $x $y
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    set part_net [odb::dbNet_create $block clknet_split_$split_index]
+    $part_net setSigType CLOCK
+    [$buffer getFirstOutput] connect $part_net
+    foreach term $part {
+      $term disconnect
+      $term connect $part_net
+    }
+    incr split_index
+  }
+  puts "cts: [$inst getName] split into [llength $parts] parts"
+}
+
 # Each branch is delayed by whole buffers until its latest sink is no earlier than the
 # latest sink of the tree, from the root down, timed with the wires estimated. Three
 # rounds correct for the load that the new buffers add.
@@ -356,10 +422,18 @@ foreach round {1 2 3} {
       dict set latency [get_full_name $pin] [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
     }
   }
+  # In shift mode scan_clk drives both trees, and the APB fields cross from the pclk tree
+  # to the clk_core tree as plain paths. The pclk tree is therefore delayed to the
+  # clk_core tree's latency, which costs nothing against its 10 ns period.
+  set target -inf
   foreach port_name {clk_core pclk} {
     set root [[dict get $clock_muxes $port_name] getFirstOutput]
     set latest_below [dict create]
-    set target [latest [$root getNet]]
+    set target [expr {max($target, [latest [$root getNet]])}]
+  }
+  foreach port_name {clk_core pclk} {
+    set root [[dict get $clock_muxes $port_name] getFirstOutput]
+    set latest_below [dict create]
     set before $delay_index
     delay_branch [$root getNet] $target 0.0
     puts [format "cts: round %d, %s tree balanced to %.1f ps with %d delay buffers" $round $port_name $target [expr {$delay_index - $before}]]

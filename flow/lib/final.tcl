@@ -3,7 +3,7 @@ source [file dirname [info script]]/kit.tcl
 set build $::env(FLOW_BUILD)
 
 read_kit $timing_corner
-read_db $build/route.odb
+read_db $build/eco_shift.odb
 
 # Every empty site gets a filler, so that each row is whole. Fillers come in every flavor,
 # because a gap takes the implant of its neighbours. Decaps are left out, because their M1

@@ -22,6 +22,13 @@ read_db $build/$start.odb
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# OpenSTA passes no rising edge through a clock gate whose SE pin is held at 1, which
+# would leave every register behind a gate untimed in the shift pass. scan_en is left
+# free here, so that their SI and D paths are repaired as well; the sign-off holds it.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
