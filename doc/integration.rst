@@ -12,8 +12,8 @@ Hand-off views
 
 The views below are made from the final database of the flow by ``make views``, which
 writes them to the folder ``views`` beside that database. They are rebuilt from the
-committed sources, and none is committed. The target has been run on a routed database
-of an earlier revision. No run of this revision has reached the final database yet.
+committed sources, and none is committed. They were last written from the final database
+of run 7.
 
 .. list-table::
    :header-rows: 1

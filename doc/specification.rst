@@ -9,8 +9,14 @@ four states (sampling phase, clock drift, carrier phase, carrier frequency) clos
 loops. The block is one flat level, ``menkent_tcr``, with eight SRAM macros, and the
 chip tiles 16 instances of it.
 
-The ports and registers are specified in the Menkent-TCR interface document. This document specifies the function, the pipeline and the physical plan.
-The units' own sections follow at the end.
+The ports and registers are specified in the Menkent-TCR interface document. This
+document specifies the function, the pipeline and the physical plan. The units' own
+sections follow at the end.
+
+The RTL is frozen at commit 06ff487, the last commit that changed it, after the first
+full pass to GDS and sign-off called for no change to it. From the freeze on, a change to
+the RTL needs a reason from a report, a review or a failing test, given in its commit
+message.
 
 Function
 --------

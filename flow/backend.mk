@@ -70,19 +70,21 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
 	$(call flow_run,route,$(FLOW_ENV) $(ROUTE_OPENROAD) flow/lib/route.tcl)
 
 # hold repaired on the extracted routes at the fast corner, one mode a session
-$(FLOW_BUILD)/eco_func.inputs: $(FLOW_BUILD)/route.odb constraints/func.sdc flow/lib/route_eco.tcl $(BACKEND_LIB) FORCE
+$(FLOW_BUILD)/eco_func.inputs: $(FLOW_BUILD)/route.odb constraints/func.sdc flow/lib/route_eco.tcl flow/lib/route_eco_apply.tcl $(BACKEND_LIB) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/eco_func.odb: $(FLOW_BUILD)/eco_func.inputs
 	$(call flow_run,eco_func,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=route $(ROUTE_OPENROAD) flow/lib/route_eco.tcl)
-	@grep '^route_eco:' $(FLOW_BUILD)/eco_func.log
+	$(call flow_run,eco_func_apply,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=route $(FLOW_OPENROAD) flow/lib/route_eco_apply.tcl)
+	@grep -h '^route_eco:' $(FLOW_BUILD)/eco_func.log $(FLOW_BUILD)/eco_func_apply.log
 
-$(FLOW_BUILD)/eco_shift.inputs: $(FLOW_BUILD)/eco_func.odb constraints/shift.sdc flow/lib/route_eco.tcl $(BACKEND_LIB) FORCE
+$(FLOW_BUILD)/eco_shift.inputs: $(FLOW_BUILD)/eco_func.odb constraints/shift.sdc flow/lib/route_eco.tcl flow/lib/route_eco_apply.tcl $(BACKEND_LIB) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/eco_shift.inputs
 	$(call flow_run,eco_shift,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc ECO_START=eco_func $(ROUTE_OPENROAD) flow/lib/route_eco.tcl)
-	@grep '^route_eco:' $(FLOW_BUILD)/eco_shift.log
+	$(call flow_run,eco_shift_apply,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc ECO_START=eco_func $(FLOW_OPENROAD) flow/lib/route_eco_apply.tcl)
+	@grep -h '^route_eco:' $(FLOW_BUILD)/eco_shift.log $(FLOW_BUILD)/eco_shift_apply.log
 
 # fill, final database, DEF and netlist
 $(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/eco_shift.odb flow/lib/final.tcl $(FLOW_LIB) FORCE

@@ -5,7 +5,9 @@ Each row is a run that decided something. WNS is the worst setup slack of clk_co
 SS, and TNS the total over every clock. Placed figures use parasitics estimated from
 placement and ideal clocks, and later ones the built tree with estimated parasitics.
 Hold and overflow come from the stage that reports them, and from run 6 on the figures
-are the sign-off's, with extracted parasitics.
+are the sign-off's, with extracted parasitics. runs/signoff.csv is written by
+``signoff run signoff/menkent_tcr.toml --record`` and holds the figures of run 7's full
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -86,4 +88,15 @@ are the sign-off's, with extracted parasitics.
      - 0
      - 0 beyond stock
      - 108,660 placed
+     - 382.6 x 74.8 um
+   * - r07 second full pass and sign-off
+     - flow of the landing commit, swap guard 200 ps in the full run
+     - GDS, full sign-off (open: setup -2.3 ps); committed flow re-timed
+     - -2.3 ps (full run), met (committed flow)
+     - met
+     - -2.3 ps
+     - +2.5 ps (full run), -0.95 ps at FF (committed flow)
+     - 0
+     - 0 beyond stock
+     - 108,685 placed
      - 382.6 x 74.8 um

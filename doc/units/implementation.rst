@@ -193,12 +193,22 @@ rules, so the antenna check that follows finds nothing to repair, and the stage 
 it finds anything.
 
 Hold is then repaired once more on the routed database, in a session of its own for each
-mode at the fast corner (``flow/lib/route_eco.tcl``). The session extracts the routed
-wires, repairs hold with a margin of 5 ps and delay cells allowed, legalizes with every
-unchanged cell locked, so that only new and resized cells move, and routes again every
-net on a changed cell. When nothing needs repair the routing is left as it is. The first
-full pass missed hold by 6.6 ps on three ``scan_in`` paths at FF, where the estimate of
-the hold pass had given a little more than the extracted wires.
+mode at the fast corner (``flow/lib/route_eco.tcl``), from the extracted wires. A buffer
+added after detailed routing would need the whole design routed again, because the
+router does not route a few nets alone, and a trial of that left 1.67 million violations
+in its first iteration. The repair therefore swaps cells on the failing paths to the next
+slower flavor (SLVT to LVT, LVT to RVT), which has the same size and pins, so no wire
+changes. On each failing path the driver nearest the endpoint is swapped first, one cell
+a path a round, and only while its output has at least 500 ps of setup slack at the fast
+corner. A path takes about 0.55 of its slow-corner delay at the fast corner, so a path at
+zero slack at SS still shows about 420 ps at FF, and 500 ps there leaves some 140 ps at
+SS. With 200 ps, one swap of a launching flop to RVT cost 2.3 ps of setup at SS. The
+launching flop is the last candidate, for a chain hop in which one flop feeds the next SI
+directly. The margin is 3 ps. Extraction drops the router's patches from the session's
+database, so the swaps are written to a list and applied to the routed database in a
+session of its own (``flow/lib/route_eco_apply.tcl``). A first pass that wrote the
+extracted database instead lost ten wires of the GDS and broke four M2, M3 and V1 rules
+in the sign-off's rule decks.
 
 Every empty site then gets a filler cell (FILLER or FILLERxp5, in the flavor of its
 neighbours, since a gap takes their implant). Decap cells are left out, because their M1

@@ -4,7 +4,9 @@ set build $::env(FLOW_BUILD)
 source [file join [file dirname $::env(FLOW_SETUP)] clock.tcl]
 foreach {name value} {
   eco_hold_corner FF
-  eco_hold_margin 5
+  eco_hold_margin 3
+  eco_setup_guard 500
+  eco_rounds 12
 } {
   if {![info exists $name]} {
     set $name $value
@@ -22,9 +24,6 @@ set_propagated_clock [all_clocks]
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
-source $platform/setRC.tcl
-set_dont_use $dont_use
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # parasitics of the routed wires
 define_process_corner -ext_model_index 0 X
@@ -33,54 +32,91 @@ write_spef $build/eco_$mode.spef
 read_spef $build/eco_$mode.spef
 report_worst_slack -min -digits 2
 
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
-# hold repair on the extracted routes; the router's guides are kept for the nets that change
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
-global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
-
-# Only new and resized cells move in legalization.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# A buffer inserted after detailed routing would need the whole design routed again,
+# since the router does not route a few nets alone. Hold is therefore repaired by swapping
+# cells on the failing paths to the next slower flavor (SLVT to LVT, LVT to RVT), whose
+# layout has the same size and pins, so every wire stays as it is. A cell is swapped only
+# while its output has this much setup slack at the fast corner, which keeps it off the
+# paths that are critical at the slow corner.
+set db [ord::get_db]
+set slower {SL L L R}
+set swapped 0
+set swap_list {}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set path_ends [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
+    -group_path_count 1000 -endpoint_path_count 1]
+  if {![llength $path_ends]} {
+    break
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-puts "route_eco: [llength $changed] cells added or resized"
 
-# Every net on a changed cell is routed again.
-set nets [dict create]
-foreach inst $changed {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets $net 1
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+  # data path drivers of each failing path, listed from its endpoint back to its startpoint
+  set candidates {}
+  foreach path_end $path_ends {
+    set drivers {}
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} {
+        break
+      }
+      if {![$pin is_driver]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[regexp {^(ICG|fakeram)} [[$inst getMaster] getName]]} {
+        break
+      }
+
+      # The shift session sees only the slack of shift mode, so it leaves flops, which
+      # also launch functional paths, alone.
+      if {$mode eq "shift" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        break
+      }
+      lappend drivers [list $inst [get_full_name $pin]]
+
+      # The launching flop is the last candidate, for a flop that feeds the next SI alone.
+      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        break
       }
     }
+    lappend candidates $drivers
+  }
+  set failing [llength $path_ends]
+
+  # one swap a path a round, nearest the endpoint first
+  set changed 0
+  set taken [dict create]
+  foreach drivers $candidates {
+    foreach driver $drivers {
+      lassign $driver inst pin_name
+      set master [[$inst getMaster] getName]
+      if {[dict exists $taken $inst] || ![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavor]} {
+        continue
+      }
+      set replacement [$db findMaster ${base}_ASAP7_75t_[dict get $slower $flavor]]
+      set setup [get_property [get_pins $pin_name] slack_max]
+      if {$replacement eq "NULL" || $setup eq "" || $setup < $eco_setup_guard} {
+        continue
+      }
+      $inst swapMaster $replacement
+      lappend swap_list [list [$inst getName] [$replacement getName]]
+      dict set taken $inst 1
+      incr swapped
+      set changed 1
+      break
+    }
+  }
+  puts [format "route_eco: %s round %d, %d failing endpoints, %d swaps so far" $mode $round $failing $swapped]
+  if {!$changed} {
+    break
   }
 }
-global_route -end_incremental
-if {[llength $changed]} {
-  detailed_route -output_drc $build/eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
-  puts "route_eco: [dict size $nets] nets routed again, [detailed_route_num_drvs] violations left"
-}
 report_worst_slack -min -digits 2
+report_worst_slack -max -digits 2
+puts "route_eco: $mode, $swapped cells swapped to a slower flavor"
 
-write_db $build/eco_$mode.odb
+# Extraction drops the router's patches from this session's database, so the swaps are
+# written out and applied to the routed database in a session of their own.
+set swaps [open $build/eco_$mode.swaps w]
+foreach swap $swap_list {
+  puts $swaps $swap
+}
+close $swaps

@@ -7,30 +7,44 @@ table lookups, slices 16QAM decisions, and closes both loops with one four-state
 extended Kalman filter. It is written in SystemVerilog and implemented flat in ASAP7 at
 1.0625 GHz, with eight SRAM macros, and the chip tiles it 16 times.
 
-![Placed block, west pins at the left](runs/r04-place.png)
+![Routed block, west pins at the left (run 7)](runs/r07-final.png)
 
-**Status: not signed off.** The RTL, bench and constraints pass the function checks,
-and the flow runs to global placement in CI with every clock within 5% of its period
-at SS. A first pass through scan stitching, the clock tree, repair and global routing
-(runs/r05) came close on setup and hold but missed the clock insertion delay and skew.
-No run has finished detailed routing, so no sign-off of routing, parasitics, power,
-IR drop, DRC or LVS has been made. The known misses are listed in signoff/pending.
+**Status: not signed off.** The block runs from RTL to GDS, and the whole sign-off has run on
+the routed result (run 7). It passed 26 checks, among them DRC, LVS, routing, IR drop,
+power, the clock tree, equivalence, the RTL comparison and gate simulation, and failed
+on one setup endpoint at SS (-2.3 ps), which a hold swap of the routed ECO had caused,
+and on a stale pending row. The ECO was then corrected, and the timing checks on the
+result of the committed flow meet setup in every mode and corner and miss hold by 0.95 ps
+at FF on one scan hop, which signoff/pending lists. The own checks pass on the final
+database and fail on their bad inputs.
+
+**RTL freeze.** The RTL is frozen at commit 06ff487, the last commit that changed it.
+The first full pass to GDS and sign-off (run 6) called for no change to it. From the
+freeze on, a change to the RTL needs a reason from a report, a review or a failing test,
+given in its commit message.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| symbols out per polarization per clk_core cycle, 2.004 samples per symbol | at least 1.99 | 1.9961 | bench `workload` (`make bench`, commit 3dd3506) |
-| recovery loop latency | at most 28 cycles | 24 | bench `gaps` (same run) |
-| input-to-output latency spread over 20 reset releases | 0 | 0 | bench `resets` (same run) |
-| mutants caught, all / control | 85% / 70% | 29 of 30 / 20 of 20 | `make mutants`, commit 3dd3506 |
-| line / branch coverage | 90% / 90% | 97.5% / 96.3% | `signoff ... --only lock,design,bench,coverage`, commit 3dd3506 |
-| synthesized cells | about 50,000 planned | 105,567 | `make synth`, commit 686cc4f |
-| SLVT share | at most 25% | 14.7% at synthesis | same run |
-| setup at SS after placement, before the tree | within 5% of each period (clk_core -47 ps) | clk_core -22.75 ps, clk_div2 +417.64, clk_div4 +170.08, pclk +4878.53 | CI run of commit 686cc4f (runs/r04) |
-| setup at SS and hold at SS and FF, signed off | no violation | not run | |
-| clock insertion delay, skew | 350 / 420 / 80 ps | clk_core 484 to 588 ps, skew 103.5 ps, estimated parasitics | first pass after placement (runs/r05) |
-| static IR drop | at most 3% per rail | not run | |
+| symbols out per polarization per clk_core cycle, 2.004 samples per symbol | at least 1.99 | 1.9961 | bench `workload`, sign-off run of run 7 |
+| recovery loop latency | at most 28 cycles | 24 | bench `gaps`, same run |
+| input-to-output latency spread over 20 reset releases | 0 | 0 | bench `resets`, same run |
+| mutants caught, all / control | 85% / 70% | 29 of 30 / 20 of 20 | sign-off run of run 7 |
+| line / branch coverage | 90% / 90% | 97.5% / 96.3% | same run; both are part of CI |
+| cells | about 50,000 planned, 150,000 in the netlist | 105,567 at synthesis, 108,685 placed | sign-off run of run 7 |
+| SLVT share | at most 25% | 11.36% | `scripts/vt_share.tcl`, run 7 |
+| setup at SS, FF, TT in func and shift | no violation | +14.2 ps at SS (func); the full run had -2.3 ps at SS on one endpoint | timing run of the committed flow, run 7 |
+| hold at SS, TT, FF in func and shift | no violation | -0.95 ps at FF on one endpoint (pending); the full run had +2.5 ps | same run |
+| clk_core insertion delay, SS / FF | at most 350 ps | 345.0 / 255.2 ps | `scripts/clock_report.tcl`, run 7 |
+| clk_div2, clk_div4 insertion delay, SS | at most 420 ps | 311.0, 335.2 ps | same run |
+| skew within a domain, SS / FF | at most 80 ps | clk_core 45.8 / 49.3, clk_div2 6.5 / 7.2, clk_div4 25.7 / 23.5 ps | same run |
+| skew between clk_core and divided-clock registers that exchange data, SS / FF | at most 80 ps | 19.8 / 7.7 (clk_div2), 25.0 / 41.0 ps (clk_div4) | same run |
+| clock pin slew at TT | at most 60 ps | 34.2 ps | sign-off run of run 7 |
+| static IR drop, fed over the M9 block pins | at most 3% per rail | 2.45% (17.1 mV) | same run |
+| power, workload run at 1.0625 GHz, TT | no limit | 50.4 mW, of which SRAMs 31.1 mW | same run |
+| DRC, LVS | no error beyond a stock block's | pass | same run |
+| scan shift through every chain of the final netlist | every bit | 16 chains, 541 shift cycles, no error | `scripts/scan_shift_sim`, run 7 |
 
 ## Tools
 
@@ -46,11 +60,28 @@ make ci
 ```
 
 This regenerates one vector set and compares it with the committed one, runs
-`signoff run signoff/menkent_tcr.toml --only lock,design,bench,mutants`, runs the flow
-through global placement with the constraint, macro and supply checks of both modes,
-runs `signoff run ... --early` on the placed database, and holds the placed design to
-the floorplan targets with `scripts/check_floorplan.tcl` (and shows that check failing
-on a copy with a bank turned). `.ci/run` calls it.
+`signoff run signoff/menkent_tcr.toml --only lock,design,bench,mutants,coverage`, runs
+the flow through global placement and scan stitching with the constraint, macro and
+supply checks of both modes, runs `signoff run ... --early` on the placed database,
+holds the placed design to the floorplan with `scripts/check_floorplan.tcl` and the
+stitched chains with `scripts/check_scan.tcl`, and shows both checks failing on broken
+copies (a bank turned; a synchronizer stage at a chain end and a pclk flop in a clk_core
+chain). `.ci/run` calls it.
+
+## Sign-off
+
+```
+make signoff
+```
+
+This rebuilds the block from a clean checkout to GDS (about two hours at eight threads,
+with up to 31 GB during detailed routing, so one route at a time), runs the project's
+own checks and their bad-input runs, writes the hand-off views and runs the whole
+`signoff run signoff/menkent_tcr.toml`. The own checks cover what the sign-off tool does
+not measure: a scan shift through every chain of the final netlist, a four-state reset
+simulation, clock insertion delay and skew with extracted parasitics at SS and FF, the
+SLVT share and the chains. The block is one flat level, so the sign-off's flat timing is
+also its flat timing. Open items stand in signoff/pending with their figures.
 
 ## Layout of the repository
 
@@ -60,17 +91,30 @@ on a copy with a bank turned). `.ci/run` calls it.
 | model/ | the Python reference model and the vector generator (`make model`) |
 | tb/ | the self-checking testbench, its vectors (generated by `make model`) and macro models |
 | constraints/ | one SDC per mode, func and shift |
-| flow/ | the Tcl flow library (flow/lib) and the block's settings (flow/menkent_tcr) |
-| scripts/ | the project's own checks: floorplan, scan shift, reset X check, clock report, SLVT share |
+| flow/ | the Tcl flow library (flow/lib), the block's settings (flow/menkent_tcr) and the make fragments |
+| scripts/ | the project's own checks: floorplan, scan chains, scan shift, reset X check, clock report, SLVT share |
+| tests/ | the scripts that make the bad inputs of the own checks |
 | signoff/ | the sign-off configuration, the specification's locked limits, open items |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Open
 
-- The clock tree misses its insertion delay and skew limits (runs/r05), and no run has
-  yet finished detailed routing, fill and GDS, so the full sign-off, the own checks
-  after placement and the hand-off views are still to come.
-- clk_core misses by 22.75 ps at placement, in a derotator product.
+- One endpoint misses hold by 0.95 ps at FF in both modes, on a scan hop with no cell
+  between the two flops. The routed repair only swaps cells to slower flavors, and a hold
+  buffer there needs a routed ECO that the flow does not have yet.
+- The full sign-off ran on the database of the first swap guard (200 ps). On the database
+  of the committed flow only the timing, clock and electrical checks have run. DRC, LVS,
+  routing, power, IR drop and the logic checks were not repeated there; that database
+  differs only in which cells were swapped to a slower flavor.
+- `make signoff` has not yet run from a clean checkout in one piece. Its stages ran one
+  by one in the working build of run 7 (flow, own checks, their bad inputs, views and the
+  sign-off).
+- clk_core insertion delay is 345.0 ps at SS against 350 ps, with little margin.
+- The hand-off models give the symbol outputs their clock-to-output from clk_core, so the
+  chip times them with a multicycle of two (integration notes, Hand-off views).
 - The block is about twice its planned size, most of the excess in the Kalman filter.
-- One mutant in the Kalman filter's reciprocal survives (doc/units/testbench.rst).
+- Synthesis merges the low bits of the carrier weight registers with the symbol count
+  registers, whose next states are equal; the sign-off's RTL comparison lists them as
+  moved registers.
+- One mutant in the Kalman filter's reciprocal survives (specification, Testbench).
