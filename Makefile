@@ -6,6 +6,7 @@ SHELL := /bin/bash
 BUILD ?= build
 CONFIG := signoff/menkent_tcr.toml
 THREADS ?= 8
+SIGNOFF_JOBS ?= $(THREADS)
 export TMPDIR := /tmp
 
 include model/model.mk
@@ -55,4 +56,4 @@ ci-flow: ci-place
 # the whole sign-off, outside CI
 signoff: gds
 	$(MAKE) backend-checks backend-checks-fail scan-check scan-check-fails floorplan-check views
-	signoff run $(CONFIG) -j $(THREADS)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record

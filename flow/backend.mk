@@ -78,10 +78,13 @@ $(FLOW_BUILD)/eco_func.odb: $(FLOW_BUILD)/eco_func.inputs
 	$(call flow_run,eco_func_apply,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=route $(FLOW_OPENROAD) flow/lib/route_eco_apply.tcl)
 	@grep -h '^route_eco:' $(FLOW_BUILD)/eco_func.log $(FLOW_BUILD)/eco_func_apply.log
 
-$(FLOW_BUILD)/eco_shift.inputs: $(FLOW_BUILD)/eco_func.odb constraints/shift.sdc flow/lib/route_eco.tcl flow/lib/route_eco_apply.tcl $(BACKEND_LIB) FORCE
+# the shift session swaps a launching flop only where the slow corner's functional setup allows it
+$(FLOW_BUILD)/eco_shift.inputs: $(FLOW_BUILD)/eco_func.odb constraints/func.sdc constraints/shift.sdc flow/lib/route_eco.tcl flow/lib/route_eco_apply.tcl flow/lib/route_eco_setup.tcl $(BACKEND_LIB) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/eco_shift.inputs
+	$(call flow_run,eco_setup,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=eco_func $(FLOW_OPENROAD) flow/lib/route_eco_setup.tcl)
+	@grep -h '^route_eco:' $(FLOW_BUILD)/eco_setup.log
 	$(call flow_run,eco_shift,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc ECO_START=eco_func $(ROUTE_OPENROAD) flow/lib/route_eco.tcl)
 	$(call flow_run,eco_shift_apply,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc ECO_START=eco_func $(FLOW_OPENROAD) flow/lib/route_eco_apply.tcl)
 	@grep -h '^route_eco:' $(FLOW_BUILD)/eco_shift.log $(FLOW_BUILD)/eco_shift_apply.log

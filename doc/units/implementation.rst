@@ -204,7 +204,18 @@ corner. A path takes about 0.55 of its slow-corner delay at the fast corner, so 
 zero slack at SS still shows about 420 ps at FF, and 500 ps there leaves some 140 ps at
 SS. With 200 ps, one swap of a launching flop to RVT cost 2.3 ps of setup at SS. The
 launching flop is the last candidate, for a chain hop in which one flop feeds the next SI
-directly. The margin is 3 ps. Extraction drops the router's patches from the session's
+directly. The margin is 3 ps. A swapped flop is kept only while the hold slack at its own
+data input stays above the margin.
+
+The shift session sees only shift timing, where every setup check is on the 10 ns
+scan_clk, so the fast-corner guard says nothing there about a launching flop's functional
+paths. A session at SS in func mode (``flow/lib/route_eco_setup.tcl``) therefore writes,
+after the functional swaps, each flop's least setup slack over its data input and outputs,
+and the shift session swaps a flop only where that slack is at least 50 ps. On the
+routed database of run 7, the one hop that still missed hold (a launching flop feeding
+the next SI directly) had 107.8 ps of functional setup slack at SS; swapped from LVT to
+RVT it had 79.7 ps, and its hold at FF went from -0.95 to +7.9 ps, both read with the
+sign-off's extracted parasitics. Extraction drops the router's patches from the session's
 database, so the swaps are written to a list and applied to the routed database in a
 session of its own (``flow/lib/route_eco_apply.tcl``). A first pass that wrote the
 extracted database instead lost ten wires of the GDS and broke four M2, M3 and V1 rules

@@ -6,6 +6,7 @@ foreach {name value} {
   eco_hold_corner FF
   eco_hold_margin 3
   eco_setup_guard 500
+  eco_flop_setup_guard 50
   eco_rounds 12
 } {
   if {![info exists $name]} {
@@ -31,6 +32,19 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_$mode.spef
 read_spef $build/eco_$mode.spef
 report_worst_slack -min -digits 2
+
+# The shift session may swap a launching flop whose functional setup slack at the slow
+# corner (route_eco_setup.tcl) is at least eco_flop_setup_guard. A flop swapped from LVT to
+# RVT launched 28 ps later at SS on the routed database of run 7, and its data input needs
+# its data earlier as well.
+set flop_setup [dict create]
+if {$mode eq "shift"} {
+  set table [open $build/eco_flop_setup.txt]
+  while {[gets $table line] >= 0} {
+    dict set flop_setup {*}$line
+  }
+  close $table
+}
 
 # A buffer inserted after detailed routing would need the whole design routed again,
 # since the router does not route a few nets alone. Hold is therefore repaired by swapping
@@ -65,10 +79,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         break
       }
 
-      # The shift session sees only the slack of shift mode, so it leaves flops, which
-      # also launch functional paths, alone.
+      # The shift session sees only the slack of shift mode, so it takes a flop, which
+      # also launches functional paths, only by the slow corner's table.
       if {$mode eq "shift" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-        break
+        set name [$inst getName]
+        if {![dict exists $flop_setup $name]} {
+          error "route_eco: $name is missing from the slow-corner setup table"
+        }
+        set slack [dict get $flop_setup $name]
+        if {$slack ne "INF" && $slack < $eco_flop_setup_guard} {
+          break
+        }
       }
       lappend drivers [list $inst [get_full_name $pin]]
 
@@ -97,6 +118,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         continue
       }
       $inst swapMaster $replacement
+
+      # A slower flop may need its own data held longer: keep the swap only while the hold
+      # slack at its data input stays above the margin.
+      if {[regexp {^(SDF|DFF)} $master]} {
+        set held [get_property [sta::find_pin "[$inst getName]/D"] slack_min]
+        if {$held ne "" && $held < $eco_hold_margin} {
+          $inst swapMaster [$db findMaster $master]
+          continue
+        }
+      }
       lappend swap_list [list [$inst getName] [$replacement getName]]
       dict set taken $inst 1
       incr swapped
