@@ -109,6 +109,12 @@ TESTS = {
                        frequency_offset=-2e-4, seed=106),
                 settings={"TIMING_R": 0x00800000, "TIMING_P1": 0x10000000, "TIMING_Q1": 0x00010000,
                           "CARRIER_R": 0x00040000, "CARRIER_P0": 0x00200000, "CARRIER_Q0": 0x00080000}),
+        # no drift state, the drift held at the clock offset, and Q0 and R so small that the timing covariance
+        # settles at the smallest exponent with the leading one of the reciprocal's denominator at bit 18 or below
+        Segment(signal(samples_per_symbol=ppm(2.004, -150), words=1000, timing_offset=0.2,
+                       frequency_offset=-2e-4, seed=117),
+                settings={"TIMING_R": 0x10, "TIMING_Q0": 0x80, "TIMING_Q1": 0, "TIMING_P1": 0,
+                          "INIT_DRIFT": fixed(ppm(2.004, -150) / 2 - 1.002, 20)}),
     ],
     "rate_2100": [
         Segment(signal(samples_per_symbol=ppm(2.1, 150), words=2500, timing_offset=0.25,

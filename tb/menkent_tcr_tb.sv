@@ -1015,8 +1015,8 @@ module menkent_tcr_tb;
     check_drop(1'b0, "gaps");
   endtask
 
-  task automatic test_two_segments(input bit drop_expected);
-    for (int segment = 0; segment < 2 + loop_bound_offset; segment++) begin
+  task automatic test_segments(input int segments, input bit drop_expected);
+    for (int segment = 0; segment < segments + loop_bound_offset; segment++) begin
       string path;
       path = $sformatf("%s/seg%0d", folder, segment);
       run_segment(path, drop_expected, $sformatf("%s segment %0d", test, segment));
@@ -2011,7 +2011,7 @@ module menkent_tcr_tb;
   initial begin
     wait (dispatched);
     if (test == "acq_2001" || test == "acq_2004") begin
-      test_two_segments(1'b0);
+      test_segments(test == "acq_2004" ? 3 : 2, 1'b0);
       wait_cycles(4);
       finish_bench();
     end

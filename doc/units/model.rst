@@ -194,12 +194,13 @@ drift state must take up.
      - 1e-4
      - acquisition near the low end of the rate range, both signs of timing error
    * - acq_2004
-     - 2 × 2000
+     - 2 × 2000, 1000
      - 2.004, −150 ppm
      - 1.002
-     - 0.35, −0.35
+     - 0.35, −0.35, 0.2
      - −2e-4
-     - acquisition at the nominal rate, both signs of timing error
+     - acquisition at the nominal rate, both signs of timing error, then other noise
+       settings and a timing covariance that settles at the smallest exponent
    * - rate_2100
      - 2500
      - 2.1, +150 ppm
@@ -258,8 +259,8 @@ with that frequency offset.
 Vector files
 ~~~~~~~~~~~~
 
-Each test has a folder tb/vectors/<test>/, and a test of two segments holds seg0/ and
-seg1/, each complete and each played from the start state. Every file is
+Each test has a folder tb/vectors/<test>/, and a test of several segments holds seg0/,
+seg1/ and so on, each complete and each played from the start state. Every file is
 ``$readmemh`` text with one value per line, and its first line is a comment naming the
 command that regenerates it. Icarus and Verilator both accept this comment.
 
@@ -357,112 +358,122 @@ as the testbench does. The table is printed by ``python3 -m model.vectors --meas
      - Loop latency
    * - workload
      - 1.9961
-     - 129
-     - 37
+     - 2566
+     - 44
      - 0
-     - 0.0124
-     - 1.08
-     - −24.4
+     - 0.0426
+     - 1.12
+     - −21.6
      - 0
      - 24
    * - gaps
      - 1.4130
-     - 137
-     - 53
+     - 105
+     - 55
      - 0
-     - 0.0030
-     - 0.89
-     - −25.1
+     - 0.0278
+     - 0.92
+     - −23.3
      - 0
      - 24
    * - acq_2001 seg0
      - 1.9990
-     - 129
+     - 161
      - 47
      - 0
-     - 0.0035
-     - 0.91
-     - −24.9
+     - 0.0305
+     - 0.99
+     - −22.9
      - 0
      - 24
    * - acq_2001 seg1
      - 1.9990
-     - 161
-     - 103
+     - 545
+     - 81
      - 0
-     - 0.0048
-     - 0.91
-     - −24.8
+     - 0.0294
+     - 0.93
+     - −23.1
      - 0
      - 24
    * - acq_2004 seg0
      - 1.9969
-     - 225
-     - 143
+     - 257
+     - 186
      - 0
-     - 0.0161
-     - 1.02
-     - −24.1
+     - 0.0116
+     - 1.06
+     - −24.2
      - 0
      - 24
    * - acq_2004 seg1
      - 1.9964
-     - 129
-     - 58
+     - 482
+     - 57
      - 0
-     - 0.0034
-     - 0.92
-     - −25.1
+     - 0.0283
+     - 1.25
+     - −23.1
+     - 0
+     - 24
+   * - acq_2004 seg2
+     - 1.9967
+     - 161
+     - 51
+     - 0
+     - 0.0279
+     - 0.55
+     - −23.3
      - 0
      - 24
    * - rate_2100
      - 1.9045
      - 168
-     - 28
+     - 96
      - 0
-     - 0.0049
+     - 0.0253
      - 0.90
-     - −25.1
+     - −23.8
      - 0
      - 24
    * - rate_1995
      - 2.0000
-     - not locked
-     - none
-     -
-     -
-     -
-     -
+     - —
+     - 1499
+     - —
+     - 9.2897
+     - 80.90
+     - 1.6
      - 1
      - 24
    * - resets
      - 2.0000
-     - 161
-     - 76
+     - 225
+     - 134
      - 0
-     - 0.0219
-     - 0.52
-     - −23.9
+     - 0.0275
+     - 1.85
+     - −22.9
      - 0
      - 24
    * - reset_alone seg0
      - 1.9972
-     - 97
-     - 24
+     - 161
+     - 30
      - 0
-     - 0.0056
-     - 0.89
-     - −24.9
+     - 0.0358
+     - 1.01
+     - −22.5
      - 0
      - 24
    * - reset_alone seg1
      - 1.9958
      - 129
-     - 41
+     - 47
      - 0
-     - 0.0033
-     - 1.69
-     - −23.7
+     - 0.0364
+     - 1.76
+     - −21.6
      - 0
      - 24
    * - run_restart seg0
@@ -470,36 +481,38 @@ as the testbench does. The table is printed by ``python3 -m model.vectors --meas
      - 97
      - 34
      - 0
-     - 0.0110
-     - 0.94
-     - −24.7
+     - 0.0193
+     - 0.89
+     - −24.0
      - 0
      - 24
    * - run_restart seg1
      - 1.9967
-     - 161
+     - 193
      - 83
      - 0
-     - 0.0071
-     - 1.01
-     - −24.8
+     - 0.0246
+     - 1.04
+     - −23.3
      - 0
      - 24
    * - xy_offset
      - 1.9962
-     - 1604
-     - 814
+     - 738
+     - 295
      - 0
-     - 0.0029
-     - 1.37
-     - −24.5
+     - 0.0297
+     - 1.11
+     - −23.0
      - 0
      - 24
 
 The workload delivers 1.996 symbols per polarization per clk_core cycle at 2.004
 samples per symbol, against the specification's 1.99. Every acquisition and rate test
-locks its timing and carrier within 230 cycles, decides every symbol correctly from
-then on and leaves DROP clear. xy_offset locks once the offset tracker has taken up
-the X to Y offset, after 1,604 cycles. In rate_1995 the instants outrun the window from
+decides every symbol correctly from edge 186 on, locks its timing and carrier by edge
+545 and leaves DROP clear. The workload decides every symbol correctly from edge 44, but
+its drifting clock keeps some windows above 0.05 symbols of timing error until edge 2566.
+xy_offset locks once the offset tracker has taken up the X to Y offset, after 738
+cycles. In rate_1995 the instants outrun the window from
 the first words, DROP sets, and the symbols carry no meaning. The gaps test counts its
 gap cycles in the throughput, and its rate per valid word is the workload's.

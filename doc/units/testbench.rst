@@ -4,9 +4,10 @@ Testbench
 The top-level testbench, ``menkent_tcr_tb`` in tb/menkent_tcr_tb.sv, drives the block
 only through its ports and checks it only at its ports. It was written from this
 specification and the interface document, without the RTL's internals. Each run loads
-the reference model's vectors from tb/vectors/<run>/ (with seg0/, seg1/ for runs of two
-segments), configures the block over APB, plays the model's input words from the first
-accepted edge on and compares every output symbol in order with the model's.
+the reference model's vectors from tb/vectors/<run>/ (with seg0/, seg1/ and so on for
+runs of several segments), configures the block over APB, plays the model's input words
+from the first accepted edge on and compares every output symbol in order with the
+model's.
 
 The run is selected by ``+test=<run>`` and the clk_core period by ``+period_ns``.
 ``+vectors=<folder>`` reads the vectors from another folder and ``+seed=<n>`` changes
@@ -115,8 +116,9 @@ Runs
      - R1
    * - acq_2001, acq_2004
      - two segments at 2.001 and 2.004 samples per symbol with initial timing errors of
-       opposite sign, RUN cleared and set between them
-     - symbols of both segments, DROP clear after each
+       opposite sign, RUN cleared and set between them, and in acq_2004 a third segment
+       with a small timing covariance (see below)
+     - symbols of every segment, DROP clear after each
      - R3
    * - rate_2100
      - one segment at 2.1 samples per symbol
@@ -238,8 +240,8 @@ rate (a period of 1.88 ns or more).
 Results
 ~~~~~~~
 
-The figures below come from the runs named, on the revision that adds the second noise
-setting of acq_2004 (commit 3dd3506), after the Kalman filter was rebuilt.
+The figures below come from the runs named, on the revision that adds the third segment
+of acq_2004.
 
 .. list-table::
    :header-rows: 1
@@ -250,32 +252,39 @@ setting of acq_2004 (commit 3dd3506), after the Kalman filter was rebuilt.
      - Command
    * - every run
      - pass, figures 1.9961, 24 and 0
-     - ``signoff run signoff/menkent_tcr.toml --only lock,design,bench``
+     - ``signoff run signoff/menkent_tcr.toml --only lock,design,bench -j 4``
    * - mutants, all
-     - 29 of 30 caught
-     - ``signoff run signoff/menkent_tcr.toml --only lock,design,bench,mutants -j 6``
+     - 30 of 30 caught
+     - ``signoff run signoff/menkent_tcr.toml --only lock,design,bench,mutants -j 4``
    * - mutants, control logic
      - 20 of 20 caught
      - same run
    * - line coverage
-     - 97.5% (954 of 978)
+     - 97.8% (956 of 978)
      - ``signoff run signoff/menkent_tcr.toml --only lock,design,bench,coverage -j 4``
    * - branch coverage
-     - 96.3% (492 of 511)
+     - 96.5% (493 of 511)
      - same run
 
 Coverage misses saturation and clamp arms of the Kalman filter's gain and covariance
 path that no model case drives, the default arm of the register decoder and one arm of
 the timing detector's pairing of symbol and midpoint lanes.
 
-Known survivor
-~~~~~~~~~~~~~~
+Small timing covariance
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Mutant 6 inverts bit 18 of the timing block's reciprocal denominator in the search for
-its leading one. That changes the result only while the leading one lies at bit 18 or
-below, that is while the timing covariance mantissa has decayed to about 2\ :sup:`14` at
-the smallest exponent and the scaled noise term R' is below 2\ :sup:`18`. The second
-segment of acq_2004 runs with another timing R, start P11 and Q1 and still keeps the
-denominator above that range. A segment with timing Q and R both zero lets the
-covariance decay so far, but its loop then drops instants, so the model's vectors
-cannot use it. The survivor therefore stands, with no test yet that reaches it.
+The timing gain is formed from the reciprocal of 16·\ *P*\ :sub:`00` + *R*\ ′ (see the
+Kalman filter section), and in every other segment the leading one of that denominator
+lies at bit 20 or above. The third segment of acq_2004 takes it lower. It plays 1,000
+words at 2.004 samples per symbol and −150 ppm with TIMING_R = 0x10, TIMING_Q0 = 0x80,
+TIMING_Q1 = 0, TIMING_P1 = 0 and INIT_DRIFT = 0xFF626, the drift of that clock offset,
+so the timing loop has no drift to learn and its covariance falls to the smallest
+exponent. A trace of the model's denominator, made outside the committed scripts, puts
+the leading one at bit 20 for the first two pairs of blocks, at bits 11 and 12 for the
+next two and at bit 18 from then to the end of the segment, where *P*\ :sub:`00` settles
+at 2950 and *R*\ ′ at 2\ :sup:`18` (a denominator of 309,344). The loop still locks without
+dropping an instant. ``python3 -m model.vectors --test acq_2004 --measure`` gives lock
+from edge 161, no error after lock and a timing error of 0.028 symbols rms for the
+segment. With bit 18 inverted in the search for the leading one, the reciprocal takes
+bit 15 as the leading one and the gain rises about six times, and acq_2004 fails at
+symbol 111 of the segment.
