@@ -12,8 +12,8 @@ Hand-off views
 
 The views below are made from the final database of the flow by ``make views``, which
 writes them to the folder ``views`` beside that database. They are rebuilt from the
-committed sources, and none is committed. They were last written from the final database
-of run 7.
+committed sources, and none is committed. They were last written by ``make signoff`` in
+run 8, one corner a session.
 
 .. list-table::
    :header-rows: 1

@@ -6,8 +6,8 @@ SS, and TNS the total over every clock. Placed figures use parasitics estimated 
 placement and ideal clocks, and later ones the built tree with estimated parasitics.
 Hold and overflow come from the stage that reports them, and from run 6 on the figures
 are the sign-off's, with extracted parasitics. runs/signoff.csv is written by
-``signoff run signoff/menkent_tcr.toml --record`` and holds the figures of run 7's full
-sign-off.
+``signoff run signoff/menkent_tcr.toml --record`` and holds the figures of the last
+full sign-off that ``make signoff`` ran from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +96,17 @@ sign-off.
      - met
      - -2.3 ps
      - +2.5 ps (full run), -0.95 ps at FF (committed flow)
+     - 0
+     - 0 beyond stock
+     - 108,685 placed
+     - 382.6 x 74.8 um
+   * - r08 make signoff from a clean checkout
+     - f1bdbea
+     - GDS, own checks, views, full sign-off: SIGNOFF PASS
+     - +14.2 ps (worst of every clock)
+     - met
+     - 0
+     - +2.5 ps (shift FF)
      - 0
      - 0 beyond stock
      - 108,685 placed

@@ -11,7 +11,7 @@ menkent_tcr,hold_slack_ns,0.002509
 menkent_tcr,max_delays_ns,0.941176
 menkent_tcr,period_ns,0.941176
 menkent_tcr,power_mw,50.3684
-menkent_tcr,setup_slack_ns,-0.002334
+menkent_tcr,setup_slack_ns,0.01419
 menkent_tcr,synth_cells,105567
 menkent_tcr,timed_endpoints,29948
 menkent_tcr,wire_length_um,496063

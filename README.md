@@ -7,16 +7,14 @@ table lookups, slices 16QAM decisions, and closes both loops with one four-state
 extended Kalman filter. It is written in SystemVerilog and implemented flat in ASAP7 at
 1.0625 GHz, with eight SRAM macros, and the chip tiles it 16 times.
 
-![Routed block, west pins at the left (run 7)](runs/r07-final.png)
+![Routed block, west pins at the left (run 8)](runs/r08-final.png)
 
-**Status: not signed off.** The block runs from RTL to GDS, and the whole sign-off has run on
-the routed result (run 7). It passed 26 checks, among them DRC, LVS, routing, IR drop,
-power, the clock tree, equivalence, the RTL comparison and gate simulation, and failed
-on one setup endpoint at SS (-2.3 ps), which a hold swap of the routed ECO had caused,
-and on a stale pending row. The ECO was then corrected, and the timing checks on the
-result of the committed flow meet setup in every mode and corner and miss hold by 0.95 ps
-at FF on one scan hop, which signoff/pending lists. The own checks pass on the final
-database and fail on their bad inputs.
+**Status: signed off.** `make signoff` from a clean checkout of commit f1bdbea rebuilt
+the block from RTL to GDS, ran the project's own checks and their bad inputs, wrote the
+hand-off views and ended with SIGNOFF PASS (run 8): setup is met by 14.2 ps and hold by
+2.5 ps in both modes at SS, TT and FF, DRC and LVS pass, IR drop is 2.45%, and
+signoff/pending is empty. Run 9 repeats it on the commit that adds the bench segment for
+the last surviving mutant.
 
 **RTL freeze.** The RTL is frozen at commit 06ff487, the last commit that changed it.
 The first full pass to GDS and sign-off (run 6) called for no change to it. From the
@@ -27,24 +25,24 @@ given in its commit message.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| symbols out per polarization per clk_core cycle, 2.004 samples per symbol | at least 1.99 | 1.9961 | bench `workload`, sign-off run of run 7 |
+| symbols out per polarization per clk_core cycle, 2.004 samples per symbol | at least 1.99 | 1.9961 | bench `workload`, sign-off of run 8 |
 | recovery loop latency | at most 28 cycles | 24 | bench `gaps`, same run |
 | input-to-output latency spread over 20 reset releases | 0 | 0 | bench `resets`, same run |
-| mutants caught, all / control | 85% / 70% | 29 of 30 / 20 of 20 | sign-off run of run 7 |
-| line / branch coverage | 90% / 90% | 97.5% / 96.3% | same run; both are part of CI |
-| cells | about 50,000 planned, 150,000 in the netlist | 105,567 at synthesis, 108,685 placed | sign-off run of run 7 |
-| SLVT share | at most 25% | 11.36% | `scripts/vt_share.tcl`, run 7 |
-| setup at SS, FF, TT in func and shift | no violation | +14.2 ps at SS (func); the full run had -2.3 ps at SS on one endpoint | timing run of the committed flow, run 7 |
-| hold at SS, TT, FF in func and shift | no violation | -0.95 ps at FF on one endpoint (pending); the full run had +2.5 ps | same run |
-| clk_core insertion delay, SS / FF | at most 350 ps | 345.0 / 255.2 ps | `scripts/clock_report.tcl`, run 7 |
+| mutants caught, all / control | 85% / 70% | 30 of 30 / 20 of 20 | `signoff run ... --only lock,design,bench,mutants` on commit 2375cad (run 8, on f1bdbea: 29 of 30) |
+| line / branch coverage | 90% / 90% | 97.8% / 96.5% | `--only lock,design,bench,coverage` on 2375cad (run 8: 97.5% / 96.3%); both are part of CI |
+| cells | about 50,000 planned, 150,000 in the netlist | 105,567 at synthesis, 108,685 placed | sign-off of run 8 |
+| SLVT share | at most 25% | 11.36% | `scripts/vt_share.tcl`, run 8 |
+| setup at SS, FF, TT in func and shift | no violation | +14.2 ps (func, SS) | sign-off of run 8 |
+| hold at SS, TT, FF in func and shift | no violation | +2.5 ps (shift, FF) | same run |
+| clk_core insertion delay, SS / FF | at most 350 ps | 345.0 / 255.2 ps | `scripts/clock_report.tcl`, run 8 |
 | clk_div2, clk_div4 insertion delay, SS | at most 420 ps | 311.0, 335.2 ps | same run |
 | skew within a domain, SS / FF | at most 80 ps | clk_core 45.8 / 49.3, clk_div2 6.5 / 7.2, clk_div4 25.7 / 23.5 ps | same run |
 | skew between clk_core and divided-clock registers that exchange data, SS / FF | at most 80 ps | 19.8 / 7.7 (clk_div2), 25.0 / 41.0 ps (clk_div4) | same run |
-| clock pin slew at TT | at most 60 ps | 34.2 ps | sign-off run of run 7 |
+| clock pin slew at TT | at most 60 ps | 34.2 ps | sign-off of run 8 |
 | static IR drop, fed over the M9 block pins | at most 3% per rail | 2.45% (17.1 mV) | same run |
 | power, workload run at 1.0625 GHz, TT | no limit | 50.4 mW, of which SRAMs 31.1 mW | same run |
 | DRC, LVS | no error beyond a stock block's | pass | same run |
-| scan shift through every chain of the final netlist | every bit | 16 chains, 541 shift cycles, no error | `scripts/scan_shift_sim`, run 7 |
+| scan shift through every chain of the final netlist | every bit | 16 chains, 541 shift cycles, no error | `scripts/scan_shift_sim`, run 8 |
 
 ## Tools
 
@@ -81,7 +79,10 @@ own checks and their bad-input runs, writes the hand-off views and runs the whol
 not measure: a scan shift through every chain of the final netlist, a four-state reset
 simulation, clock insertion delay and skew with extracted parasitics at SS and FF, the
 SLVT share and the chains. The block is one flat level, so the sign-off's flat timing is
-also its flat timing. Open items stand in signoff/pending with their figures.
+also its flat timing. The sign-off runs with `--record`, which writes its figures to
+runs/signoff.csv, and `SIGNOFF_JOBS` sets its cores (run 8 used
+`make signoff THREADS=8 SIGNOFF_JOBS=12`). A miss would stand in signoff/pending with its
+figure; the list is empty since run 8.
 
 ## Layout of the repository
 
@@ -100,21 +101,22 @@ also its flat timing. Open items stand in signoff/pending with their figures.
 
 ## Open
 
-- One endpoint misses hold by 0.95 ps at FF in both modes, on a scan hop with no cell
-  between the two flops. The routed repair only swaps cells to slower flavors, and a hold
-  buffer there needs a routed ECO that the flow does not have yet.
-- The full sign-off ran on the database of the first swap guard (200 ps). On the database
-  of the committed flow only the timing, clock and electrical checks have run. DRC, LVS,
-  routing, power, IR drop and the logic checks were not repeated there; that database
-  differs only in which cells were swapped to a slower flavor.
-- `make signoff` has not yet run from a clean checkout in one piece. Its stages ran one
-  by one in the working build of run 7 (flow, own checks, their bad inputs, views and the
-  sign-off).
+- The register map and the RTL reset TIMING_SCALE to 0xF000 and TIMING_R to 0x0400_0000,
+  while the Kalman filter section derives 0xF800 and 0x0200_0000 from the Gardner term's
+  slope and spread, and the model and every vector set write those before RUN. The
+  bench's reset-value check follows the register map, and no run plays traffic on the
+  reset values. Making them agree changes two reset constants of the frozen RTL, the
+  register map and the bench, and needs a new pass from synthesis.
 - clk_core insertion delay is 345.0 ps at SS against 350 ps, with little margin.
+- Hold is met by 2.5 ps. The routed repair swaps cells to slower flavors only, so a miss
+  on a scan hop whose launching flop has less than 50 ps of functional setup slack at SS
+  would still need a routed buffer ECO, which the flow does not have.
+- The routed repair's own sessions read the port budgets before the extracted parasitics,
+  so they judge paths from ports a few picoseconds apart from the sign-off (a scan_in hop
+  at -2.4 ps there is +2.5 ps in the sign-off). Such a path only takes extra swaps.
 - The hand-off models give the symbol outputs their clock-to-output from clk_core, so the
   chip times them with a multicycle of two (integration notes, Hand-off views).
 - The block is about twice its planned size, most of the excess in the Kalman filter.
 - Synthesis merges the low bits of the carrier weight registers with the symbol count
   registers, whose next states are equal; the sign-off's RTL comparison lists them as
-  moved registers.
-- One mutant in the Kalman filter's reciprocal survives (specification, Testbench).
+  moved registers and rests 1,822 of its 22,740 compare points on random cycles.
