@@ -101,4 +101,17 @@ after commit f1bdbea (``signoff run ... --only lock,design,bench,mutants -j 4`` 
 Run 9
 -----
 
-Not run yet.
+Commit 2375cad, which adds the third acq_2004 segment and changes nothing that the
+flow reads, was cloned into another empty folder and built with the same
+``make signoff THREADS=8 SIGNOFF_JOBS=12``. It took 1 h 54 min with a peak of 30.9 GB,
+and its DEF is byte for byte run 8's. The own checks, their bad inputs and every sign-off
+figure came out as in run 8, and runs/signoff.csv was written again with the same values.
+The mutants and coverage now read:
+
+::
+
+   mutants/all       100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+   mutants/control   100 % (at least 70), 20 of 20 caught (2 others proved equivalent, 1 set aside)
+   coverage/lines    97.751 % (at least 90), 956 of 978 covered
+   coverage/branches 96.477 % (at least 90), 493 of 511 covered
+   SIGNOFF PASS menkent_tcr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record

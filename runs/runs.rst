@@ -111,3 +111,14 @@ full sign-off that ``make signoff`` ran from a clean checkout.
      - 0 beyond stock
      - 108,685 placed
      - 382.6 x 74.8 um
+   * - r09 make signoff from a clean checkout
+     - 2375cad
+     - as run 8, with 30 of 30 mutants caught: SIGNOFF PASS
+     - +14.2 ps (worst of every clock)
+     - met
+     - 0
+     - +2.5 ps (shift FF)
+     - 0
+     - 0 beyond stock
+     - 108,685 placed
+     - 382.6 x 74.8 um

@@ -9,12 +9,12 @@ extended Kalman filter. It is written in SystemVerilog and implemented flat in A
 
 ![Routed block, west pins at the left (run 8)](runs/r08-final.png)
 
-**Status: signed off.** `make signoff` from a clean checkout of commit f1bdbea rebuilt
+**Status: signed off.** `make signoff` from a clean checkout of commit 2375cad rebuilt
 the block from RTL to GDS, ran the project's own checks and their bad inputs, wrote the
-hand-off views and ended with SIGNOFF PASS (run 8): setup is met by 14.2 ps and hold by
+hand-off views and ended with SIGNOFF PASS (run 9, which repeats run 8 of commit f1bdbea
+with the bench segment that catches the last mutant): setup is met by 14.2 ps and hold by
 2.5 ps in both modes at SS, TT and FF, DRC and LVS pass, IR drop is 2.45%, and
-signoff/pending is empty. Run 9 repeats it on the commit that adds the bench segment for
-the last surviving mutant.
+signoff/pending is empty.
 
 **RTL freeze.** The RTL is frozen at commit 06ff487, the last commit that changed it.
 The first full pass to GDS and sign-off (run 6) called for no change to it. From the
@@ -25,11 +25,11 @@ given in its commit message.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| symbols out per polarization per clk_core cycle, 2.004 samples per symbol | at least 1.99 | 1.9961 | bench `workload`, sign-off of run 8 |
+| symbols out per polarization per clk_core cycle, 2.004 samples per symbol | at least 1.99 | 1.9961 | bench `workload`, sign-off of runs 8 and 9 |
 | recovery loop latency | at most 28 cycles | 24 | bench `gaps`, same run |
 | input-to-output latency spread over 20 reset releases | 0 | 0 | bench `resets`, same run |
-| mutants caught, all / control | 85% / 70% | 30 of 30 / 20 of 20 | `signoff run ... --only lock,design,bench,mutants` on commit 2375cad (run 8, on f1bdbea: 29 of 30) |
-| line / branch coverage | 90% / 90% | 97.8% / 96.5% | `--only lock,design,bench,coverage` on 2375cad (run 8: 97.5% / 96.3%); both are part of CI |
+| mutants caught, all / control | 85% / 70% | 30 of 30 / 20 of 20 | sign-off of run 9 (run 8, before the third acq_2004 segment: 29 of 30) |
+| line / branch coverage | 90% / 90% | 97.8% / 96.5% | sign-off of run 9; both are part of CI |
 | cells | about 50,000 planned, 150,000 in the netlist | 105,567 at synthesis, 108,685 placed | sign-off of run 8 |
 | SLVT share | at most 25% | 11.36% | `scripts/vt_share.tcl`, run 8 |
 | setup at SS, FF, TT in func and shift | no violation | +14.2 ps (func, SS) | sign-off of run 8 |
@@ -82,7 +82,7 @@ SLVT share and the chains. The block is one flat level, so the sign-off's flat t
 also its flat timing. The sign-off runs with `--record`, which writes its figures to
 runs/signoff.csv, and `SIGNOFF_JOBS` sets its cores (run 8 used
 `make signoff THREADS=8 SIGNOFF_JOBS=12`). A miss would stand in signoff/pending with its
-figure; the list is empty since run 8.
+figure; the list is empty since run 8. Run 9 took 1 h 54 min.
 
 ## Layout of the repository
 
