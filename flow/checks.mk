@@ -10,8 +10,8 @@ scan-check: $(FLOW_BUILD)/scan.odb
 # The check must reject a copy in which a first synchronizer stage ends a clk_core chain
 # and a pclk flop sits in another clk_core chain. Both faults must be named, so that a
 # check that fails for some other reason does not pass here.
-$(FLOW_BUILD)/broken_scan.odb: $(FLOW_BUILD)/scan.odb tests/break_chains.tcl
-	$(call flow_run,broken_scan,env SCAN_DB=$< BROKEN_DB=$@ openroad -exit -no_init -threads 1 tests/break_chains.tcl)
+$(FLOW_BUILD)/broken_scan.odb: $(FLOW_BUILD)/scan.odb tests/cases/break_chains.tcl
+	$(call flow_run,broken_scan,env SCAN_DB=$< BROKEN_DB=$@ openroad -exit -no_init -threads 1 tests/cases/break_chains.tcl)
 	@grep '^break_chains:' $(FLOW_BUILD)/broken_scan.log
 
 scan-check-fails: $(FLOW_BUILD)/broken_scan.odb

@@ -3,22 +3,22 @@ FAULT_BUILD := $(FLOW_BUILD)/faults
 .PHONY: backend-checks-fail
 
 # bad inputs, made from the final database and netlist
-$(FAULT_BUILD)/bypassed_flop.v: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_chains.txt tests/break_netlist.py
+$(FAULT_BUILD)/bypassed_flop.v: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_chains.txt tests/cases/break_netlist.py
 	@mkdir -p $(@D)
-	python3 tests/break_netlist.py chain $(FLOW_BUILD)/final.v $@ --chains $(FLOW_BUILD)/scan_chains.txt
+	python3 tests/cases/break_netlist.py chain $(FLOW_BUILD)/final.v $@ --chains $(FLOW_BUILD)/scan_chains.txt
 
-$(FAULT_BUILD)/unknown_reset.v: $(FLOW_BUILD)/final.odb tests/break_netlist.py
+$(FAULT_BUILD)/unknown_reset.v: $(FLOW_BUILD)/final.odb tests/cases/break_netlist.py
 	@mkdir -p $(@D)
-	python3 tests/break_netlist.py reset $(FLOW_BUILD)/final.v $@
+	python3 tests/cases/break_netlist.py reset $(FLOW_BUILD)/final.v $@
 
-$(FAULT_BUILD)/slow_clock_branch.odb: $(FLOW_BUILD)/final.odb tests/slow_clock_branch.tcl constraints/func.sdc $(FLOW_LIB)
+$(FAULT_BUILD)/slow_clock_branch.odb: $(FLOW_BUILD)/final.odb tests/cases/slow_clock_branch.tcl constraints/func.sdc $(FLOW_LIB)
 	@mkdir -p $(@D)
-	$(call flow_run,faults/slow_clock_branch,$(FLOW_ENV) FAULT_INPUT=$< FAULT_OUTPUT=$@ $(FLOW_OPENROAD) tests/slow_clock_branch.tcl)
+	$(call flow_run,faults/slow_clock_branch,$(FLOW_ENV) FAULT_INPUT=$< FAULT_OUTPUT=$@ $(FLOW_OPENROAD) tests/cases/slow_clock_branch.tcl)
 	@grep '^slow_clock_branch:' $(FAULT_BUILD)/slow_clock_branch.log
 
-$(FAULT_BUILD)/all_slvt.odb: $(FLOW_BUILD)/final.odb tests/all_slvt.tcl
+$(FAULT_BUILD)/all_slvt.odb: $(FLOW_BUILD)/final.odb tests/cases/all_slvt.tcl
 	@mkdir -p $(@D)
-	$(call flow_run,faults/all_slvt,env FAULT_INPUT=$< FAULT_OUTPUT=$@ openroad -exit -no_init tests/all_slvt.tcl)
+	$(call flow_run,faults/all_slvt,env FAULT_INPUT=$< FAULT_OUTPUT=$@ openroad -exit -no_init tests/cases/all_slvt.tcl)
 	@grep '^all_slvt:' $(FAULT_BUILD)/all_slvt.log
 
 # A check counts as caught only when it exits with an error and prints the verdict that

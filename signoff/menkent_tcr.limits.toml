@@ -90,3 +90,10 @@ max = 28
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 0
+
+# outline, fixed at RTL freeze: 384.75 x 76.95 um, the 5:1 die that gives 52% starting
+# utilization to the frozen netlist's cells and macros
+[[goal]]
+figure = "die_area_um2"
+min = 29606
+max = 29607

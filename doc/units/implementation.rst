@@ -300,17 +300,17 @@ The commands, from the repository root, with ``FLOW_SETUP=flow/menkent_tcr/setup
 ``make backend-checks`` runs the simulations, the clock report and the SLVT share on the
 final database, and ``make scan-check`` the chain check on the stitched database, which CI
 also runs together with ``make scan-check-fails``. That target breaks a copy of the
-database (``tests/break_chains.tcl``: a first synchronizer stage moved to the end of a
+database (``tests/cases/break_chains.tcl``: a first synchronizer stage moved to the end of a
 chain and a pclk flop moved into a clk_core chain) and passes only if the check names both
-faults. ``tests/break_netlist.py``
+faults. ``tests/cases/break_netlist.py``
 writes the bad inputs on which the two simulations are seen to fail: a netlist whose
 chain 0 bypasses one flop, and one whose ``rst_n`` reaches every cell pin as unknown.
 
 ``make backend-checks-fail`` shows each check failing on a bad input made from the final
 database and netlist in the ``faults`` folder of the build: ``bypassed_flop.v`` and
-``unknown_reset.v`` (from ``tests/break_netlist.py``) for the two simulations,
+``unknown_reset.v`` (from ``tests/cases/break_netlist.py``) for the two simulations,
 ``slow_clock_branch.odb`` for the clock report at SS and FF, and ``all_slvt.odb``, with
-every LVT cell swapped to its SLVT twin, for the SLVT share. ``tests/slow_clock_branch.tcl``
+every LVT cell swapped to its SLVT twin, for the SLVT share. ``tests/cases/slow_clock_branch.tcl``
 adds BUFx2 (SLVT) buffers to one clk_core leaf net until its registers are 100 ps later at
 FF and removes that net's routed wire, so the report extracts every other net and takes the
 leaf and the new nets without wire load. The target passes only when every check fails

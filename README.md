@@ -94,7 +94,7 @@ figure; the list is empty since run 8. Run 9 took 1 h 54 min.
 | constraints/ | one SDC per mode, func and shift |
 | flow/ | the Tcl flow library (flow/lib), the block's settings (flow/menkent_tcr) and the make fragments |
 | scripts/ | the project's own checks: floorplan, scan chains, scan shift, reset X check, clock report, SLVT share |
-| tests/ | the scripts that make the bad inputs of the own checks |
+| tests/cases/ | the scripts that make the bad inputs of the own checks |
 | signoff/ | the sign-off configuration, the specification's locked limits, open items |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | the table of runs and a record of each run that decided something |
