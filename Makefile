@@ -7,6 +7,7 @@ BUILD ?= build
 CONFIG := signoff/menkent_tcr.toml
 THREADS ?= 8
 SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
 export TMPDIR := /tmp
 
 include model/model.mk
@@ -15,11 +16,12 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/faults.mk
 include flow/views.mk
+include flow/model_check.mk
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 MODELS := $(wildcard tb/models/*.v)
 
-.PHONY: help lint bench mutants early floorplan-check ci ci-flow signoff
+.PHONY: help lint bench mutants early floorplan-check ci ci-flow signoff release overview
 
 help:
 	@echo "make lint | bench | mutants | ci | model | synth | floorplan | place | signoff"
@@ -52,8 +54,20 @@ ci:
 ci-flow: ci-place
 	$(MAKE) early floorplan-check scan-check scan-check-fails
 
+# the small picture of the README: macros, regions and clock trees
+overview: $(FLOW_BUILD)/overview.png
+
+$(FLOW_BUILD)/overview.png: $(FLOW_BUILD)/final.odb flow/lib/overview.tcl
+	$(call flow_run,overview,$(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_settings -threads $(FLOW_THREADS) flow/lib/overview.tcl)
+	@test -s $@ || { tail -n 30 $(FLOW_BUILD)/overview.log; echo "overview: no picture written"; exit 1; }
+
 # the block from a clean checkout to GDS, the project's own checks, the hand-off views and
 # the whole sign-off, outside CI
 signoff: gds
-	$(MAKE) backend-checks backend-checks-fail scan-check scan-check-fails floorplan-check views
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record
+	$(MAKE) backend-checks backend-checks-fail scan-check scan-check-fails floorplan-check views overview
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS)
+	$(MAKE) views-signoff-compare
+
+# a release: the same run under the release bars, where any open item fails
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release

@@ -361,7 +361,7 @@ Bits not listed read as zero and ignore writes. Signed fields are two's compleme
      - [15:0]
      - rw
      - 0xF000
-     - signed
+     - signed, written before RUN (below)
    * - 0x014
      - CARRIER_SCALE
      - [15:0]
@@ -403,7 +403,7 @@ Bits not listed read as zero and ignore writes. Signed fields are two's compleme
      - [31:0]
      - rw
      - 0x0400_0000
-     - unsigned
+     - unsigned, written before RUN (below)
    * - 0x030
      - TIMING_P0
      - [31:0]
@@ -497,10 +497,17 @@ Bits not listed read as zero and ignore writes. Signed fields are two's compleme
 
 Every other address is unmapped. The formats, units and reset values of the scales and
 of the Q, R and P registers are derived in the Kalman filter section of the
-specification. The coefficient word format is given in its interpolator section (tap
+specification, except the reset values of TIMING_SCALE and TIMING_R (below). The
+coefficient word format is given in its interpolator section (tap
 *j* in bits [7\ *j* + 6 : 7\ *j*], 1.0 = 64), and the trig word in its carrier path
 section (1.0 = 16384). The memories have no reset value. They keep their contents
 through both resets.
+
+TIMING_SCALE and TIMING_R reset to 0xF000 and 0x0400_0000, while the Kalman filter
+section derives 0xF800 and 0x0200_0000. For release 1.0 the reset values in this table
+stand. Software must write the derived values to both registers before it sets
+CONTROL.RUN, or values derived in the same way for its own slicer level and pulse shape.
+The difference is open.
 
 The Kalman constants and SLICER_SCALE may be written while the datapath runs. Q, R,
 TIMING_SCALE, CARRIER_SCALE and OFFSET_GAIN are taken at the first clk_div4 edge after

@@ -55,7 +55,7 @@ $(FLOW_BUILD)/hold_shift.odb: $(FLOW_BUILD)/hold_shift.inputs
 	@tail -n 1 $(FLOW_BUILD)/hold_shift_slack.txt
 
 # global route, no overflow
-$(FLOW_BUILD)/grt.inputs: $(FLOW_BUILD)/hold_shift.odb constraints/func.sdc flow/lib/grt.tcl $(FLOW_LIB) FORCE
+$(FLOW_BUILD)/grt.inputs: $(FLOW_BUILD)/hold_shift.odb constraints/func.sdc flow/lib/grt.tcl $(BACKEND_LIB) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.inputs
@@ -70,24 +70,45 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
 	$(call flow_run,route,$(FLOW_ENV) $(ROUTE_OPENROAD) flow/lib/route.tcl)
 
 # hold repaired on the extracted routes at the fast corner, one mode a session
-$(FLOW_BUILD)/eco_func.inputs: $(FLOW_BUILD)/route.odb constraints/func.sdc flow/lib/route_eco.tcl flow/lib/route_eco_apply.tcl $(BACKEND_LIB) FORCE
+ECO_LIB := $(BACKEND_LIB) flow/$(FLOW_BLOCK)/eco.tcl flow/lib/route_eco_sdc.tcl
+
+$(FLOW_BUILD)/eco_func.inputs: $(FLOW_BUILD)/route.odb constraints/func.sdc flow/lib/route_eco.tcl flow/lib/route_eco_apply.tcl $(ECO_LIB) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/eco_func.odb: $(FLOW_BUILD)/eco_func.inputs
 	$(call flow_run,eco_func,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=route $(ROUTE_OPENROAD) flow/lib/route_eco.tcl)
-	$(call flow_run,eco_func_apply,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=route $(FLOW_OPENROAD) flow/lib/route_eco_apply.tcl)
+	$(call flow_run,eco_func_apply,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=route ECO_END=eco_func $(FLOW_OPENROAD) flow/lib/route_eco_apply.tcl)
 	@grep -h '^route_eco:' $(FLOW_BUILD)/eco_func.log $(FLOW_BUILD)/eco_func_apply.log
 
 # the shift session swaps a launching flop only where the slow corner's functional setup allows it
-$(FLOW_BUILD)/eco_shift.inputs: $(FLOW_BUILD)/eco_func.odb constraints/func.sdc constraints/shift.sdc flow/lib/route_eco.tcl flow/lib/route_eco_apply.tcl flow/lib/route_eco_setup.tcl $(BACKEND_LIB) FORCE
+$(FLOW_BUILD)/eco_swaps.inputs: $(FLOW_BUILD)/eco_func.odb constraints/func.sdc constraints/shift.sdc flow/lib/route_eco.tcl flow/lib/route_eco_apply.tcl flow/lib/route_eco_setup.tcl $(ECO_LIB) FORCE
 	$(call flow_stamp)
 
-$(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/eco_shift.inputs
+$(FLOW_BUILD)/eco_swaps.odb: $(FLOW_BUILD)/eco_swaps.inputs
 	$(call flow_run,eco_setup,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=eco_func $(FLOW_OPENROAD) flow/lib/route_eco_setup.tcl)
 	@grep -h '^route_eco:' $(FLOW_BUILD)/eco_setup.log
 	$(call flow_run,eco_shift,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc ECO_START=eco_func $(ROUTE_OPENROAD) flow/lib/route_eco.tcl)
-	$(call flow_run,eco_shift_apply,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc ECO_START=eco_func $(FLOW_OPENROAD) flow/lib/route_eco_apply.tcl)
+	$(call flow_run,eco_shift_apply,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc ECO_START=eco_func ECO_END=eco_swaps $(FLOW_OPENROAD) flow/lib/route_eco_apply.tcl)
 	@grep -h '^route_eco:' $(FLOW_BUILD)/eco_shift.log $(FLOW_BUILD)/eco_shift_apply.log
+
+# Delay cells for the hold misses that the swaps leave in either mode, and resizing for
+# setup misses, then the touched nets routed again. The stage runs only with ECO_BUFFER=1,
+# because its detailed route stops with DRT-1231 on an untouched scan pin. Without a miss the swapped database
+# passes through unchanged. The fill stage reads the result as eco_shift.odb.
+$(FLOW_BUILD)/eco_shift.inputs: $(FLOW_BUILD)/eco_swaps.odb constraints/func.sdc constraints/shift.sdc flow/lib/route_eco_misses.tcl flow/lib/route_eco_buffer.tcl $(ECO_LIB) FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/eco_shift.inputs
+	$(call flow_run,eco_misses_func,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=eco_swaps $(FLOW_OPENROAD) flow/lib/route_eco_misses.tcl)
+	$(call flow_run,eco_misses_shift,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc ECO_START=eco_swaps $(FLOW_OPENROAD) flow/lib/route_eco_misses.tcl)
+	@grep -h '^route_eco:.*misses' $(FLOW_BUILD)/eco_misses_func.log $(FLOW_BUILD)/eco_misses_shift.log
+ifeq ($(ECO_BUFFER),1)
+	$(call flow_run,eco_buffer,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=eco_swaps ECO_END=eco_shift $(ROUTE_OPENROAD) flow/lib/route_eco_buffer.tcl)
+	@grep -h '^route_eco:' $(FLOW_BUILD)/eco_buffer.log
+else
+	cp $(FLOW_BUILD)/eco_swaps.odb $@
+	@echo "route_eco: buffer stage not run (ECO_BUFFER=1 runs it), misses above are left to the sign-off"
+endif
 
 # fill, final database, DEF and netlist
 $(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/eco_shift.odb flow/lib/final.tcl $(FLOW_LIB) FORCE

@@ -70,13 +70,24 @@ ci-place: $(FLOW_BUILD)/place.odb
 	$(call flow_run,check_shift,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc $(FLOW_OPENROAD) flow/lib/checks.tcl)
 	@tail -n 1 $(FLOW_BUILD)/check_shift.log
 
-# The floorplan check must fail on a placed database with one coefficient bank turned back to R0.
-$(FLOW_BUILD)/rotated.odb: $(FLOW_BUILD)/place.odb
-	echo 'read_db $<; foreach inst [[ord::get_db_block] getInsts] { if {[string match fakeram7_64x* [[$$inst getMaster] getName]]} { $$inst setPlacementStatus PLACED; $$inst setOrient R0; $$inst setPlacementStatus FIRM; break } }; write_db $@; exit' \
-	  | openroad -no_init -no_splash > $(FLOW_BUILD)/rotated.log 2>&1
+# The floorplan check must reject a placed database with one coefficient bank turned back
+# to R0, and one with a die taller than the frozen outline, each for its own reason.
+$(FLOW_BUILD)/turned_bank.odb: $(FLOW_BUILD)/place.odb tests/cases/turn_bank.tcl
+	$(call flow_run,turned_bank,env PLACED_DB=$< BROKEN_DB=$@ openroad -exit -no_init -no_splash tests/cases/turn_bank.tcl)
 
-floorplan-check-fails: $(FLOW_BUILD)/rotated.odb
-	! env FLOW_BUILD=$(FLOW_BUILD) PLACED_ODB=$< openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+$(FLOW_BUILD)/grown_die.odb: $(FLOW_BUILD)/place.odb tests/cases/grow_die.tcl
+	$(call flow_run,grown_die,env PLACED_DB=$< BROKEN_DB=$@ openroad -exit -no_init -no_splash tests/cases/grow_die.tcl)
+
+floorplan-check-fails: $(FLOW_BUILD)/turned_bank.odb $(FLOW_BUILD)/grown_die.odb
+	! env FLOW_BUILD=$(FLOW_BUILD) PLACED_ODB=$(FLOW_BUILD)/turned_bank.odb openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl \
+	  > $(FLOW_BUILD)/floorplan_check_turned.log 2>&1
+	@grep -q 'so its pins do not face east' $(FLOW_BUILD)/floorplan_check_turned.log \
+	  || { tail -n 20 $(FLOW_BUILD)/floorplan_check_turned.log; echo "floorplan-check-fails: the turned bank was not caught"; exit 1; }
+	! env FLOW_BUILD=$(FLOW_BUILD) PLACED_ODB=$(FLOW_BUILD)/grown_die.odb openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl \
+	  > $(FLOW_BUILD)/floorplan_check_grown.log 2>&1
+	@grep -q 'not the frozen' $(FLOW_BUILD)/floorplan_check_grown.log \
+	  || { tail -n 20 $(FLOW_BUILD)/floorplan_check_grown.log; echo "floorplan-check-fails: the grown die was not caught"; exit 1; }
+	@grep -h -A 2 '^FAIL' $(FLOW_BUILD)/floorplan_check_turned.log $(FLOW_BUILD)/floorplan_check_grown.log
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

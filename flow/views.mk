@@ -2,8 +2,13 @@ VIEWS := $(FLOW_BUILD)/views
 VIEWS_DATABASE ?= $(FLOW_BUILD)/final.odb
 VIEWS_CORNERS := SS TT FF
 VIEWS_OPENROAD := openroad -exit -no_init -threads 2
-VIEWS_FILES := $(VIEWS)/$(FLOW_BLOCK).lef $(VIEWS)/$(FLOW_BLOCK).v $(VIEWS)/func.sdc $(VIEWS)/shift.sdc \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(FLOW_BLOCK)_$(corner).lib $(VIEWS)/$(FLOW_BLOCK)_$(corner).spef)
+VIEWS_MODES := func shift
+VIEWS_FILES := $(VIEWS)/$(FLOW_BLOCK).lef $(VIEWS)/$(FLOW_BLOCK).v \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(FLOW_BLOCK)_$(corner).lib $(VIEWS)/$(FLOW_BLOCK)_$(corner).spef) \
+  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(mode)_$(corner).sdc))
+HANDOFF := $(FLOW_BUILD)/handoff_timing
+HANDOFF_CHECKS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(HANDOFF)/$(mode)_$(corner).log))
+HANDOFF_REFERENCES := $(HANDOFF_CHECKS:.log=.reference)
 
 # Lists the output pins of a Liberty model that have no arc. The scan outputs are tied low
 # and have none.
@@ -12,11 +17,11 @@ VIEWS_UNTIMED := awk '/^ *(pin|bus)\(/ { pin = $$0 } \
   /timing\(\)/ { timed[pin] } \
   END { if (!count) print "no output pin"; for (pin in outputs) if (!(pin in timed)) print pin }'
 
-.PHONY: views
+.PHONY: views views-timing-fails views-signoff-compare
 
 # hand-off views of the final database, each checked
-views: $(VIEWS_FILES)
-	@for file in $^; do test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; done
+views: $(VIEWS_FILES) $(HANDOFF_CHECKS) views-timing-fails model-check-views model-check-views-fails
+	@for file in $(VIEWS_FILES); do test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; done
 	@for corner in $(VIEWS_CORNERS); do \
 	  untimed=$$($(VIEWS_UNTIMED) $(VIEWS)/$(FLOW_BLOCK)_$$corner.lib); \
 	  test -z "$$untimed" || { echo "views: outputs without an arc at $$corner:"; echo "$$untimed" | head; exit 1; }; \
@@ -27,6 +32,7 @@ views: $(VIEWS_FILES)
 	    || { echo "views: the abstract has no $$supply pin on M9"; exit 1; }; \
 	done
 	@ls -l $(VIEWS_FILES)
+	@cat $(HANDOFF_CHECKS) | grep '^check_handoff_timing:'
 
 $(VIEWS)/views.inputs: $(VIEWS_DATABASE) constraints/func.sdc flow/lib/views.tcl $(FLOW_LIB) FORCE
 	$(call flow_stamp,TAPS=$(TAPS))
@@ -45,6 +51,70 @@ $(VIEWS)/$(FLOW_BLOCK).v: $(VIEWS_DATABASE)
 	@mkdir -p $(@D)
 	cp $(VIEWS_DATABASE:.odb=.v) $@
 
-$(VIEWS)/%.sdc: constraints/%.sdc
+# The sign-off reads the clock gates' CLK to GCLK arcs without their when condition. With
+# the condition, the shift mode's mean clock arrival leaves out about half of the scan_clk
+# registers and picks another reference pin, so the hand-off sessions read the same copy.
+VIEWS_LIBERTY := $(FLOW_BUILD)/views_liberty
+VIEWS_GATES := $(foreach flavor,LVT SLVT RVT,$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_LIBERTY)/asap7sc7p5t_SEQ_$(flavor)_$(corner)_nldm_220123.lib))
+
+$(VIEWS_LIBERTY)/%.lib: $(KIT)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
-	cp $< $@
+	awk '/^ *timing *\( *\) *\{/ { type = "" } \
+	  /^ *timing_type :/ { type = $$3 } \
+	  type == "combinational_fall;" && /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";/ { dropped++; next } \
+	  { print } \
+	  END { if (!dropped) exit 1 }' $< > $@.new || { echo "views: no clock gate arc with a condition in $<"; exit 1; }
+	mv $@.new $@
+
+# One session a mode and corner. The port budgets are resolved against that corner's mean
+# clock arrival and written with their reference pins, so each corner has its own file.
+VIEWS_SDC_SESSION = $(call flow_run,views_$(1)_$*,$(FLOW_ENV) VIEWS_MODE=$(1) VIEWS_CORNER=$* VIEWS_DATABASE=$(VIEWS_DATABASE) \
+  VIEWS_LIBERTY=$(VIEWS_LIBERTY) VIEWS_REFERENCE=$(HANDOFF)/$(1)_$*.reference $(VIEWS_OPENROAD) scripts/write_handoff_sdc.tcl)
+
+.SECONDARY: $(HANDOFF_REFERENCES)
+
+$(VIEWS)/func_%.sdc $(HANDOFF)/func_%.reference: $(VIEWS)/$(FLOW_BLOCK)_%.spef constraints/func.sdc scripts/write_handoff_sdc.tcl $(VIEWS_GATES) $(FLOW_LIB)
+	$(call VIEWS_SDC_SESSION,func)
+
+$(VIEWS)/shift_%.sdc $(HANDOFF)/shift_%.reference: $(VIEWS)/$(FLOW_BLOCK)_%.spef constraints/shift.sdc scripts/write_handoff_sdc.tcl $(VIEWS_GATES) $(FLOW_LIB)
+	$(call VIEWS_SDC_SESSION,shift)
+
+# hand-off timing in a fresh OpenSTA session against the committed constraints, each mode
+# and corner
+HANDOFF_STA := sta -no_init -no_splash -exit -threads 2
+HANDOFF_SESSION = env FLOW_SETUP=$(FLOW_SETUP) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(VIEWS)/$(FLOW_BLOCK).v \
+  HANDOFF_SPEF=$(VIEWS)/$(FLOW_BLOCK)_$(2).spef HANDOFF_SDC=$(3) HANDOFF_REFERENCE=$(4) HANDOFF_LIBERTY=$(VIEWS_LIBERTY) \
+  $(HANDOFF_STA) scripts/check_handoff_timing.tcl
+
+$(HANDOFF)/func_%.log: $(VIEWS)/func_%.sdc $(HANDOFF)/func_%.reference $(VIEWS)/$(FLOW_BLOCK).v $(VIEWS)/$(FLOW_BLOCK)_%.spef scripts/check_handoff_timing.tcl
+	$(call HANDOFF_SESSION,func,$*,$<,$(word 2,$^)) > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
+	mv $@.new $@
+
+$(HANDOFF)/shift_%.log: $(VIEWS)/shift_%.sdc $(HANDOFF)/shift_%.reference $(VIEWS)/$(FLOW_BLOCK).v $(VIEWS)/$(FLOW_BLOCK)_%.spef scripts/check_handoff_timing.tcl
+	$(call HANDOFF_SESSION,shift,$*,$<,$(word 2,$^)) > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
+	mv $@.new $@
+
+# The check must fail on a functional SS file with one input budget moved.
+$(FAULT_BUILD)/handoff_func_SS.sdc: $(VIEWS)/func_SS.sdc tests/cases/move_input_delay.py
+	@mkdir -p $(@D)
+	python3 tests/cases/move_input_delay.py $< $@
+
+HANDOFF_FAULT_VERDICT := ^check_handoff_timing: FAIL \(func SS\): (setup|hold) .* against
+
+views-timing-fails: $(FAULT_BUILD)/handoff_func_SS.sdc $(HANDOFF)/func_SS.reference $(VIEWS)/$(FLOW_BLOCK).v $(VIEWS)/$(FLOW_BLOCK)_SS.spef
+	@$(call fault_caught,check_handoff_timing,$(call HANDOFF_SESSION,func,SS,$<,$(HANDOFF)/func_SS.reference),$(HANDOFF_FAULT_VERDICT))
+
+# After the sign-off, the hand-off timing against its own figures.
+SIGNOFF_REPORT ?= $(BUILD)/signoff/menkent_tcr/report.json
+
+views-signoff-compare: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(mode)_$(corner).sdc))
+	@mkdir -p $(HANDOFF)
+	python3 -c "import json, sys; figures = json.load(open(sys.argv[1]))['figures']; \
+	  print('\n'.join(f'{key} {value}' for key, value in figures.items() if '_slack_' in key))" \
+	  $(SIGNOFF_REPORT) > $(HANDOFF)/signoff.reference
+	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	  $(call HANDOFF_SESSION,$$mode,$$corner,$(VIEWS)/$${mode}_$$corner.sdc,$(HANDOFF)/signoff.reference) \
+	    > $(HANDOFF)/signoff_$${mode}_$$corner.log 2>&1; status=$$?; \
+	  grep '^check_handoff_timing:' $(HANDOFF)/signoff_$${mode}_$$corner.log || tail -n 5 $(HANDOFF)/signoff_$${mode}_$$corner.log; \
+	  test $$status -eq 0 || failed=1; \
+	done; done; test -z "$$failed"

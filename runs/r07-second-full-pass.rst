@@ -54,11 +54,17 @@ LVS items). The swaps are now applied to the routed database in a session of its
 
 The full sign-off passed every other check: DRC (nothing beyond the rules that stock
 blocks break), LVS, routing, placement, the grid, IR drop (2.45%, 17.1 mV over the M9
-block pins), power (50.4 mW in the workload at TT, 31.1 mW of it the SRAMs' stated
-figures), the clock tree (pin slew 34.2 ps at TT, within 60), the constraints, crossings,
-structure, equivalence of the synthesized and final netlists, the RTL comparison (with
-the merged carrier weight registers listed), gate simulation of both netlists, coverage,
-mutants and the goals. Hold is met in every mode and corner (+2.5 ps at FF).
+block pins), power (50.4 mW in the workload at TT, split below), the clock tree (pin
+slew 34.2 ps at TT, within 60), the constraints, crossings, structure, equivalence of the
+synthesized and final netlists, the RTL comparison (with the merged carrier weight
+registers listed), gate simulation of both netlists, coverage, mutants and the goals.
+Hold is met in every mode and corner (+2.5 ps at FF).
+
+Of the 50.4 mW, 31.1 mW are in the eight SRAM macros. The macros' Liberty views give
+23.9 mW of that, and the sign-off adds the stated figures, 7.2 mW (four 64x21 at 0.6 mW
+and four 256x32 at 1.2 mW). The clock tree takes 7.2 mW, the registers 7.1 mW and the
+other logic 4.9 mW, and 1.4 mW of the total is leakage, 1.0 mW of it in the macros. This
+record first called the whole 31.1 mW the SRAMs' stated figures, which misnamed it.
 
 The one setup miss, -2.3 ps at SS, came from the hold repair itself. The shift session
 swapped the launching flop of a scan hop, ``derotator.lanes[1].y.real_part[3]``, to RVT,

@@ -66,6 +66,13 @@ in 16 rules that stock blocks break too, the activity for power has no glitches,
 RTL comparison rests on 20,000 random cycles for 1,822 of its 22,740 compare points
 (the carrier and timing weight registers that synthesis merges).
 
+The 50.37 mW of the workload at TT split as follows: 31.11 mW in the eight SRAM macros,
+7.21 mW in the clock tree, 7.13 mW in the registers and 4.92 mW in the other logic, with
+1.36 mW of leakage among them. Of the macros' share, 23.91 mW come from their Liberty
+views and 7.20 mW are the stated figures (four 64x21 at 0.6 mW and four 256x32 at
+1.2 mW), which the sign-off adds to each instance. The targets table and the record of
+run 7 first called the whole 31.1 mW the SRAMs' stated figures, which misnamed it.
+
 Mutant 6 still survived in this run. The third acq_2004 segment that catches it landed
 after commit f1bdbea (``signoff run ... --only lock,design,bench,mutants -j 4`` gave 30 of
 30). Run 9 below repeats ``make signoff`` on the commit that adds it.
@@ -94,6 +101,9 @@ after commit f1bdbea (``signoff run ... --only lock,design,bench,mutants -j 4`` 
    * - power, workload at TT
      - 50.4 mW
      - 50.4 mW
+   * - of it SRAM macros, Liberty + stated
+     - 23.9 + 7.2 mW
+     - 23.9 + 7.2 mW
    * - sign-off verdict
      - FAIL (slack, electrical)
      - PASS

@@ -122,3 +122,14 @@ full sign-off that ``make signoff`` ran from a clean checkout.
      - 0 beyond stock
      - 108,685 placed
      - 382.6 x 74.8 um
+   * - r10 clock trunk (structure 2, not routed)
+     - working tree after 274c417
+     - global route
+     - -0.54 ps
+     - +2.04 ps
+     - -1.1 ps
+     - +9.40 ps (estimated)
+     - 0
+     - not routed
+     - as run 9 plus the trunk
+     - as run 9

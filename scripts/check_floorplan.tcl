@@ -37,6 +37,7 @@ proc layer_number {name} {
 set target_utilization 52.0
 set utilization_tolerance 2.0
 set target_aspect 5.0
+set target_die {384.75 76.95}
 set channel [open signoff/menkent_tcr.limits.toml]
 regexp {top_layer\s*=\s*"(\w+)"} [read $channel] -> top_layer
 close $channel
@@ -60,6 +61,11 @@ set block [open_block $placed]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
+lassign $target_die target_width target_height
+expect {[$die xMin] == 0 && [$die yMin] == 0 && [$die dx] == round($target_width * $dbu) && [$die dy] == round($target_height * $dbu)} \
+  {the die is [microns [$die dx]] x [microns [$die dy]] um, not the frozen $target_width x $target_height um}
+expect {[$core xMin] == round($core_margin * $dbu) && [$core yMin] == round($core_margin * $dbu) && [$die xMax] - [$core xMax] == round($core_margin * $dbu) && [$die yMax] - [$core yMax] == round($core_margin * $dbu)} \
+  {the core is not the die less $core_margin um on each side}
 expect {abs($aspect - $target_aspect) <= 0.01 * $target_aspect} \
   {the die is [format %.3f $aspect]:1, not $target_aspect:1 with the long axis east-west}
 

@@ -156,10 +156,101 @@ foreach clock {clk_div2 clk_div4} {
   }
 }
 
+# Insertion of one register split into the stages of its clock path, from the port: each
+# row is a cell, with the wire delay up to its input and its own delay.
+proc stage_of {inst master} {
+  switch -glob -- $inst {
+    clkbuf_leaf_* - clkbuf_split_* - clkbuf_macro_* { return leaf }
+    clkdelay_* { return delay }
+    clkbuf_trunk_* { return trunk }
+    clkbuf_0_* - clkbuf_1_* { return "root and first level" }
+    clkbuf_* { return branch }
+  }
+  switch -glob -- $master {
+    ICG* { return gate }
+    AO22* - *MUX* { return mux }
+    SDF* - DFF* { return register }
+  }
+  return "ahead of root"
+}
+proc clock_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    return [list pin $driver]
+  }
+  foreach port [get_ports -quiet -of_objects $net -filter "direction==input"] {
+    return [list port $port]
+  }
+  return ""
+}
+proc clock_input {cell} {
+  foreach name {A CLK} {
+    set pin [get_pins -quiet [get_full_name $cell]/$name]
+    if {$pin ne ""} {
+      return $pin
+    }
+  }
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    if {[get_property $pin arrival_max_rise] ne ""} {
+      return $pin
+    }
+  }
+  return ""
+}
+proc breakdown {title pin_name} {
+  set rows {}
+  set pin [get_pins $pin_name]
+  set end [latency $pin]
+  set sink $pin
+  while {1} {
+    set found [clock_driver $sink]
+    if {$found eq ""} {
+      break
+    }
+    lassign $found kind driver
+    set sink_arrival [latency $sink]
+    if {$kind eq "port"} {
+      lappend rows [list [get_full_name $driver] port $sink_arrival 0.0 port]
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    set input [clock_input $cell]
+    if {$input eq ""} {
+      break
+    }
+    set out_arrival [latency $driver]
+    set in_arrival [latency $input]
+    lappend rows [list [get_full_name $cell] $master [expr {$sink_arrival - $out_arrival}] [expr {$out_arrival - $in_arrival}] [stage_of [get_full_name $cell] $master]]
+    set sink $input
+  }
+  puts "$title: [get_full_name $pin], [format %.1f $end] ps"
+  puts [format "  %-34s %-24s %7s %7s  %s" cell master cell wire_after stage]
+  set totals [dict create]
+  foreach row [lreverse $rows] {
+    lassign $row name master wire delay stage
+    puts [format "  %-34s %-24s %7.1f %7.1f  %s" $name $master $delay $wire $stage]
+    set sum [expr {[dict exists $totals $stage] ? [dict get $totals $stage] : 0.0}]
+    dict set totals $stage [expr {$sum + $delay + $wire}]
+  }
+  puts "  by stage (cell and the wire after it): [join [lmap {stage value} $totals {format "%s %.1f" $stage $value}] {, }]"
+}
+
 puts "clock report, corner $corner, parasitics $parasitics"
 puts [format "%-24s %9s %7s  %s" figure ps limit where]
 foreach row $rows {
   puts [format "%-24s %9s %7s  %s" {*}$row]
+}
+foreach clock $domains {
+  if {![dict exists $latencies $clock]} {
+    continue
+  }
+  set entries [lsort -real -index 1 [dict get $latencies $clock]]
+  breakdown "$clock latest" [lindex $entries end 0]
+  breakdown "$clock earliest" [lindex $entries 0 0]
 }
 if {[llength $failures]} {
   puts "clock_report: FAIL ($corner): [join $failures {, }]"

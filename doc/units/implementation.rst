@@ -116,20 +116,37 @@ the rest of the tree is balanced to. The divider gates become ICGx2 in SLVT as w
 placed muxes and gates are held in place while the tree is built, since the tree builder
 otherwise moves them to the middle of their sinks.
 
-The tree builder sees clk_div2 and clk_div4 as gated branches of clk_core, which they are.
-It builds an H-tree of BUFx16f and BUFx12f (SLVT), with sink clusters of at most 20
-registers within 50 um, which keeps the slew at the clock pins under 60 ps at TT. Clock
-wires are estimated with the resistance and capacitance of M5, where the long branches
-are routed. The platform's default clock wire estimate is close to three times the M5
-resistance.
+clk_core runs east from its mux on a trunk of four BUFx16f (SLVT) along the centre line
+of the core, one at the west end of each quarter of the core width. Each trunk buffer
+drives the next one and two taps, and each tap drives the sinks of one of eight bands of
+47.8 um, about 700 registers. The clock gates of a band, four on average and the divider
+gates among them, hang on a second tap of the band, with no tree ahead of them. The
+trunk nets keep twice the normal spacing (a non-default rule) and are routed on M6, with
+M7 for the short vertical steps. The tree builder builds only the trees below the taps
+and below every clock gate, and the pclk tree. It sees clk_div2 and clk_div4 as gated
+branches of clk_core, which they are. Its trees are of BUFx16f and BUFx12f (SLVT), with
+sink clusters of at most 20 registers within 50 um, which keeps the slew at the clock
+pins under 60 ps at TT. Clock wires are estimated with the resistance and capacitance of
+M5 while the trees are built. The platform's default clock wire estimate is close to
+three times the M5 resistance.
 
-The tree builder hangs each divider gate two levels down the clk_core tree. The clk_div4
-gate drives the 1,469 registers of the Kalman filter and offset tracker through four more
-levels, the deepest branch of the block, and the rest of the tree would be delayed to it.
-After the tree is built, that gate is moved up to the output of the root buffer of its
-tree, and buffers left without a load are removed. On the first pass this took the
-balanced latency of the clk_core tree from 415 to 345 ps (estimated wires, slow corner).
-The clock settings name the gates that move (``clock_gates_at_root``).
+The trunk spacing follows from the repeater delay of M6 (11.9 ohm/um and 0.176 fF/um in
+the platform's figures). A stage of length *L* costs the buffer's own delay, about 20 ps,
+plus 0.5 r c L\ :sup:`2` of wire, so the delay per micron, 20 / L + 0.5 r c L, is least
+at L = (2 x 20 / r c)\ :sup:`1/2` = 138 um, and 7% above that least value at 95.6 um, a
+quarter of the core. The quarter is taken so that every segment carries two bands of the
+same width. The trunk's wire delay at that length is 9 ps a segment.
+
+The global router takes one layer range for all clock nets, so the trunk nets are routed
+first as the only clock nets, on M6 and M7, and their guides are put back once the
+whole design is routed. The stage fails if a trunk net has runs on other layers.
+
+Three structures were judged at the clock tree stage and after global routing, with the
+wires estimated (run 10, below). The trunk with the clock gates inside the tap trees
+gave the same insertion as the tree builder's own H-tree, because the tree builder put
+two levels of buffers ahead of the gates and the gated branches are the deepest. Taps of
+their own for the gates took 22 ps off. Clusters of 30 registers in place of 20 added
+7 ps, since the gated branches kept three levels.
 
 The SRAM clock pins are disconnected while the tree is built, because the tree builder
 would otherwise put them on a separate tree, clocked ahead of the registers that feed
@@ -192,20 +209,29 @@ GDS, where the sign-off's rule decks judge them. The ASAP7 technology file has n
 rules, so the antenna check that follows finds nothing to repair, and the stage fails if
 it finds anything.
 
-Hold is then repaired once more on the routed database, in a session of its own for each
-mode at the fast corner (``flow/lib/route_eco.tcl``), from the extracted wires. A buffer
-added after detailed routing would need the whole design routed again, because the
-router does not route a few nets alone, and a trial of that left 1.67 million violations
-in its first iteration. The repair therefore swaps cells on the failing paths to the next
-slower flavor (SLVT to LVT, LVT to RVT), which has the same size and pins, so no wire
-changes. On each failing path the driver nearest the endpoint is swapped first, one cell
-a path a round, and only while its output has at least 500 ps of setup slack at the fast
-corner. A path takes about 0.55 of its slow-corner delay at the fast corner, so a path at
-zero slack at SS still shows about 420 ps at FF, and 500 ps there leaves some 140 ps at
-SS. With 200 ps, one swap of a launching flop to RVT cost 2.3 ps of setup at SS. The
-launching flop is the last candidate, for a chain hop in which one flop feeds the next SI
-directly. The margin is 3 ps. A swapped flop is kept only while the hold slack at its own
-data input stays above the margin.
+Hold is then repaired once more on the routed database, at the fast corner and in a
+session of its own for each mode (``flow/lib/route_eco.tcl``). Each session extracts the
+routed wires first and reads the constraints after them, as the sign-off does, because
+the port budgets count from the mean clock arrival that the constraints measure as they
+are read. The shift session leaves ``scan_en`` free, and it must already be free while the
+constraints are read: OpenSTA passes no rising edge through a clock gate whose SE is held
+at 1, and a mean without the gated registers picks another reference register. On the
+final database of run 9, the shift hop from ``scan_in[6]`` into
+``interpolator.accumulator.advance_active[75]`` reads the same hold slack at FF in the
+session as in the sign-off (+2.51 ps), where the former order read -1.30 ps. The
+functional setup at SS reads +14.19 ps in both.
+
+The repair first swaps cells on the failing paths to the next slower flavor (SLVT to LVT,
+LVT to RVT), which has the same size and pins, so no wire changes. On each failing path
+the driver nearest the endpoint is swapped first, one cell a path a round, and only while
+its output has at least 500 ps of setup slack at the fast corner. A path takes about 0.55
+of its slow-corner delay at the fast corner, so a path at zero slack at SS still shows
+about 420 ps at FF, and 500 ps there leaves some 140 ps at SS. With 200 ps, one swap of a
+launching flop to RVT cost 2.3 ps of setup at SS. The launching flop is the last
+candidate, for a chain hop in which one flop feeds the next SI directly. A swapped flop is
+kept only while the hold slack at its own data input stays above the target. The target
+is 10 ps of hold slack at FF, and it and the other settings of the routed repair are in
+``flow/menkent_tcr/eco.tcl``.
 
 The shift session sees only shift timing, where every setup check is on the 10 ns
 scan_clk, so the fast-corner guard says nothing there about a launching flop's functional
@@ -220,6 +246,40 @@ database, so the swaps are written to a list and applied to the routed database 
 session of its own (``flow/lib/route_eco_apply.tcl``). A first pass that wrote the
 extracted database instead lost ten wires of the GDS and broke four M2, M3 and V1 rules
 in the sign-off's rule decks.
+
+The swaps cannot reach a chain hop whose launching flop also starts a functional path
+with little setup slack. The misses that they leave are judged again on the swapped
+database, at FF in each mode (``flow/lib/route_eco_misses.tcl``), with the parasitics of
+the shift session, since no wire has changed. Each miss is listed with the smallest of
+the kit's delay cells (HB1xp67 to HB4xp67, LVT) that lifts it over the target when it is
+placed in front of the failing pin alone. A session at SS in func mode
+(``flow/lib/route_eco_buffer.tcl``) then inserts those cells by ``insert_buffer
+-load_pins``. Where a pin's setup slack at SS would fall under 20 ps, the next smaller
+cell is used, and where even the smallest breaks that limit the pin keeps its miss. Setup
+paths under 0 ps at SS are mended by resizing alone, because rebuffering builds its trees
+from global routes, which a routed database lacks (RSZ-0074). Every other placed cell is
+locked while the new and resized cells are legalised. The wires of each net on a new,
+moved or resized cell are removed, and those nets are routed again by an incremental
+global route and a detailed route, followed by the antenna check. A flavor swap keeps its
+wires. The session reads its parasitics from a file and never extracts, so the database
+that it writes keeps the router's patches. Where no miss is left in either mode, the
+stage copies the swapped database unchanged and says so in its log. The fill stage reads
+the result as ``eco_shift.odb``.
+
+On the routed database of run 9, a target of 10 ps took 225 swaps in func mode and 8 in
+shift mode, against 28 and 2 at 3 ps. The worst setup slack at SS stayed at +14.19 ps
+(func) and +887.62 ps (shift), but the worst hold slack at FF did not move either
+(+2.63 ps in func mode, +2.51 ps in shift mode), because the pins that bind are hops that
+no swap may reach. The swaps left 12 pins under 10 ps in each mode, the same pins in
+both, and 1 and 2 pins under 3 ps. Either target therefore sends the block through the
+buffer stage. On a copy of that database, with the setup target raised to 20 ps so that
+the resizing runs as well, the stage inserted 12 delay cells (ten HB1xp67, one HB2xp67
+and one HB4xp67) and swapped 9 cells to SLVT, which raised the
+worst setup slack at SS from +14.19 to +20.30 ps before routing. Its detailed route did not
+finish: it stopped in its third pass with DRT-1231 on the SI of kalman_filter.q1_step[8],
+a pin of no touched net, both with the nets of the new cells alone (24 nets) and with those
+of their neighbours within a row (306 nets). The stage is therefore not yet usable, and
+slack, wire length and violations after it were not measured.
 
 Every empty site then gets a filler cell (FILLER or FILLERxp5, in the flavor of its
 neighbours, since a gap takes their implant). Decap cells are left out, because their M1

@@ -133,13 +133,110 @@ foreach inst [$block getInsts] {
   }
 }
 
+# trunk
+# clk_core runs east from its mux along the centre line on a chain of trunk buffers. Each
+# drives the next one and the tap buffers of its segment, and each tap drives the sinks
+# of its band, so the tree builder builds only the trees below the taps. A buffer that
+# would land on a macro moves north or south off it; the trunk wire passes over.
+set tree_nets {}
+if {[info exists clock_trunk_segments]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set mux [dict get $clock_muxes clk_core]
+  set source_net [[$mux getFirstOutput] getNet]
+  set sinks [loads $source_net]
+  set tap_count [expr {$clock_trunk_segments * $clock_trunk_taps}]
+  set band [expr {double([$core dx]) / $tap_count}]
+  set row [[[lindex [$block getRows] 0] getSite] getHeight]
+  set centre_y [expr {[$core yMin] + (([$core dy] / $row) / 2) * $row}]
+  set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+  proc clear_of_macros {x y master} {
+    global macro_boxes row
+    set width [$master getWidth]
+    foreach box $macro_boxes {
+      if {$x + $width / 2 + $row < [$box xMin] || $x - $width / 2 - $row > [$box xMax] || $y + $row < [$box yMin] || $y - $row > [$box yMax]} {
+        continue
+      }
+      set north [expr {[$box yMax] + 2 * $row}]
+      set south [expr {[$box yMin] - 2 * $row}]
+      set y [expr {abs($north - $y) <= abs($y - $south) && $north < [[[ord::get_db_block] getCoreArea] yMax] ? $north : $south}]
+    }
+    return $y
+  }
+  create_ndr -name clock_trunk -spacing $clock_trunk_spacing
+  set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
+  set tap_master [[ord::get_db] findMaster $clock_tap_buffer]
+  set feed $source_net
+  set tap_nets {}
+  set gate_tap_nets {}
+  for {set segment 0} {$segment < $clock_trunk_segments} {incr segment} {
+    set trunk [odb::dbInst_create $block $trunk_master clktrunk_$segment]
+    set x [expr {round([$core xMin] + $segment * $clock_trunk_taps * $band + [$trunk_master getWidth])}]
+    move_to $trunk $x [clear_of_macros $x $centre_y $trunk_master]
+    lappend held $trunk
+    [$trunk findITerm A] connect $feed
+    set feed [odb::dbNet_create $block clktrunk_net_$segment]
+    $feed setSigType CLOCK
+    [$trunk getFirstOutput] connect $feed
+    assign_ndr -ndr clock_trunk -net [$feed getName]
+    for {set index 0} {$index < $clock_trunk_taps} {incr index} {
+      set tap_index [expr {$segment * $clock_trunk_taps + $index}]
+      set tap [odb::dbInst_create $block $tap_master clktap_$tap_index]
+      set x [expr {round([$core xMin] + ($tap_index + 0.5) * $band)}]
+      move_to $tap $x [clear_of_macros $x [expr {$centre_y + $row}] $tap_master]
+      lappend held $tap
+      [$tap findITerm A] connect $feed
+      set tap_net [odb::dbNet_create $block clktap_net_$tap_index]
+      $tap_net setSigType CLOCK
+      [$tap getFirstOutput] connect $tap_net
+      lappend tap_nets $tap_net
+      if {$clock_gate_taps} {
+        set gate_tap [odb::dbInst_create $block $tap_master clkgatetap_$tap_index]
+        move_to $gate_tap $x [clear_of_macros $x [expr {$centre_y - $row}] $tap_master]
+        lappend held $gate_tap
+        [$gate_tap findITerm A] connect $feed
+        set gate_net [odb::dbNet_create $block clkgatetap_net_$tap_index]
+        $gate_net setSigType CLOCK
+        [$gate_tap getFirstOutput] connect $gate_net
+        lappend gate_tap_nets $gate_net
+      }
+    }
+  }
+  foreach term $sinks {
+    lassign [centre [$term getInst]] x y
+    set tap_index [expr {min($tap_count - 1, max(0, int(($x - [$core xMin]) / $band)))}]
+    set targets [expr {$clock_gate_taps && [string match ICG* [[[$term getInst] getMaster] getName]] ? $gate_tap_nets : $tap_nets}]
+    $term disconnect
+    $term connect [lindex $targets $tap_index]
+  }
+  puts [format "cts: trunk of %d buffers and %d taps on %.1f um bands, %d sinks moved to the taps" \
+    $clock_trunk_segments $tap_count [expr {$band / $dbu}] [llength $sinks]]
+
+  # the tree builder works on the tap nets, the pclk tree and every gated net only
+  set tree_nets [lmap net $tap_nets {$net getName}]
+  lappend tree_nets [[[[dict get $clock_muxes pclk] getFirstOutput] getNet] getName]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst getFirstOutput] getNet] ne "NULL"} {
+      lappend tree_nets [[[$inst getFirstOutput] getNet] getName]
+    }
+  }
+  puts "cts: trees below [llength $tree_nets] nets, [lrange $tree_nets 0 12]"
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # The tree builder balances the divider gates badly while they start generated clocks,
 # so it sees them as plain gates of clk_core, which they are. The next stage reads the
 # constraints afresh.
 delete_generated_clock [get_clocks {clk_div2 clk_div4}]
+set tree_options {}
+if {[llength $tree_nets]} {
+  set tree_options [list -clk_nets $tree_nets]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets {*}$tree_options
 
 foreach inst $held {
   $inst setPlacementStatus PLACED

@@ -2,35 +2,21 @@ source $::env(FLOW_SETUP)
 source [file dirname [info script]]/kit.tcl
 set build $::env(FLOW_BUILD)
 source [file join [file dirname $::env(FLOW_SETUP)] clock.tcl]
-foreach {name value} {
-  eco_hold_corner FF
-  eco_hold_margin 3
-  eco_setup_guard 500
-  eco_flop_setup_guard 50
-  eco_rounds 12
-} {
-  if {![info exists $name]} {
-    set $name $value
-  }
-}
+source [file join [file dirname $::env(FLOW_SETUP)] eco.tcl]
 set mode [file rootname [file tail $::env(FLOW_SDC)]]
 set start $::env(ECO_START)
 
 # one mode and one corner a session, as in the hold stages
 read_kit $eco_hold_corner
 read_db $build/$start.odb
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 
 # parasitics of the routed wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_$mode.spef
 read_spef $build/eco_$mode.spef
+
+source [file dirname [info script]]/route_eco_sdc.tcl
 report_worst_slack -min -digits 2
 
 # The shift session may swap a launching flop whose functional setup slack at the slow
@@ -46,12 +32,12 @@ if {$mode eq "shift"} {
   close $table
 }
 
-# A buffer inserted after detailed routing would need the whole design routed again,
-# since the router does not route a few nets alone. Hold is therefore repaired by swapping
-# cells on the failing paths to the next slower flavor (SLVT to LVT, LVT to RVT), whose
-# layout has the same size and pins, so every wire stays as it is. A cell is swapped only
-# while its output has this much setup slack at the fast corner, which keeps it off the
-# paths that are critical at the slow corner.
+# Hold is repaired first by swapping cells on the failing paths to the next slower flavor
+# (SLVT to LVT, LVT to RVT), whose layout has the same size and pins, so every wire stays
+# as it is. Only the misses left after that get delay cells and new wires
+# (route_eco_buffer.tcl), because the detailed route that follows takes far longer than
+# the swaps. A cell is swapped only while its output has this much setup slack at the
+# fast corner, which keeps it off the paths that are critical at the slow corner.
 set db [ord::get_db]
 set slower {SL L L R}
 set swapped 0

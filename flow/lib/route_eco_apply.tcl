@@ -22,4 +22,4 @@ while {[gets $swaps line] >= 0} {
 close $swaps
 puts "route_eco: $mode, $count swaps applied"
 
-write_db $build/eco_$mode.odb
+write_db $build/$::env(ECO_END).odb

@@ -11,10 +11,9 @@ set build $::env(FLOW_BUILD)
 # session serve here (the kit has one set of extraction rules for every corner).
 read_kit $timing_corner
 read_db $build/$::env(ECO_START).odb
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 read_spef $build/eco_func.spef
+set mode func
+source [file dirname [info script]]/route_eco_sdc.tcl
 report_worst_slack -max -digits 2
 
 set table [open $build/eco_flop_setup.txt w]

@@ -38,11 +38,15 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/${design}_$corner.spef
 read_spef $views/${design}_$corner.spef
 
-# The chip drives the ports with its own cells, and no command takes back a driving cell
-# once it is set (set_drive 0 leaves it in force). The constraints are therefore read with
-# set_driving_cell turned into a no-op, so that the arcs start at the ports.
+# The chip drives the ports with its own cells and loads them with its own pins, and no
+# command takes back a driving cell or a port load once it is set (set_drive 0 and
+# set_load 0 leave them in force). The constraints are therefore read with
+# set_driving_cell and set_load turned into no-ops, so that the arcs start and end at the
+# ports and the chip's load is not counted twice.
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
+rename set_load {}
+proc set_load {args} {}
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

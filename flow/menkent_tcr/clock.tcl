@@ -14,6 +14,18 @@ set insertion_limit(clk_div2) 420
 set insertion_limit(clk_div4) 420
 set skew_limit 80
 
-# The clk_div4 gate feeds 1,469 registers of the Kalman filter, the deepest branch, so it
-# hangs on the root buffer's net.
-set clock_gates_at_root {clk_div4}
+# trunk
+# Four trunk buffers along the centre line, each a segment of 95 um with two taps, so
+# that every tap's band (48 um by the core height) holds about 900 sinks. Clock routes
+# of the trunk keep twice the normal spacing.
+set clock_trunk_segments 4
+set clock_trunk_taps 2
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_tap_buffer BUFx16f_ASAP7_75t_SL
+set clock_trunk_spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+set clock_trunk_layers M6-M7
+
+# The clock gates of a band, four on average, hang on a tap of their own without a tree,
+# because the tree builder would put two levels of buffers ahead of them, and the gated
+# branches below them set the insertion delay of the whole tree.
+set clock_gate_taps 1

@@ -2,3 +2,18 @@
 # design and applies the patches of eco/ to a copy
 set eco_start final.odb
 set eco_patches eco
+
+# routed hold repair, in ps
+set eco_hold_corner FF
+set eco_hold_margin 10
+set eco_rounds 12
+
+# A swapped cell keeps this much setup slack at its output at the fast corner, and a
+# swapped launching flop this much functional setup slack at the slow corner.
+set eco_setup_guard 500
+set eco_flop_setup_guard 50
+
+# routed buffer repair, where misses remain after the swaps
+set eco_setup_margin 0
+set eco_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set eco_delay_setup_guard 20

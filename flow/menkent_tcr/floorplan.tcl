@@ -12,8 +12,16 @@ proc snap {value grid} {
 }
 
 # outline
-# The die is a 5:1 strip, sized so that the synthesized cells and the macros fill the
-# core to the starting utilization. Rows and sites fix the grid of every edge.
+# The die is frozen at RTL freeze (specification, Floorplan), so a later netlist keeps
+# it. Rows and sites fix the grid of every edge.
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2.0 * $core_margin}]
+set core_height [expr {$die_height - 2.0 * $core_margin}]
+foreach {length grid name} [list $die_width $site_width "die width" $core_height $row_height "core height"] {
+  if {abs($length / $grid - round($length / $grid)) > 1e-6} {
+    error "floorplan: $name $length um is off the $grid um grid"
+  }
+}
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,13 +33,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set margin_sum [expr {2.0 * $core_margin * ($aspect_ratio + 1.0)}]
-set core_height [expr {($margin_sum + sqrt($margin_sum ** 2 - 4.0 * $aspect_ratio * (4.0 * $core_margin ** 2 - $core_target))) / (2.0 * $aspect_ratio) - 2.0 * $core_margin}]
-set core_height [expr {ceil($core_height / $row_height - 1e-9) * $row_height}]
-set die_height [expr {$core_height + 2.0 * $core_margin}]
-set die_width [snap [expr {$aspect_ratio * $die_height}] $site_width]
-set core_width [expr {$die_width - 2.0 * $core_margin}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

@@ -30,8 +30,9 @@ set buffer_cell {BUFx2_ASAP7_75t_L A Y}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
 
 # floorplan
-set utilization 0.52
-set aspect_ratio 5.0
+# The outline is frozen at RTL freeze: the 5:1 die that gave the frozen netlist's cells
+# and macros 52% of the core (specification, Floorplan).
+set die_size {384.75 76.95}
 set core_margin 1.08
 # Rows stop this far (x, y) from every macro. Between two banks that leaves rows for
 # the hold buffers of their inputs and little else.

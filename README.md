@@ -9,12 +9,17 @@ extended Kalman filter. It is written in SystemVerilog and implemented flat in A
 
 ![Routed block, west pins at the left (run 8)](runs/r08-final.png)
 
-**Status: signed off.** `make signoff` from a clean checkout of commit 2375cad rebuilt
-the block from RTL to GDS, ran the project's own checks and their bad inputs, wrote the
-hand-off views and ended with SIGNOFF PASS (run 9, which repeats run 8 of commit f1bdbea
-with the bench segment that catches the last mutant): setup is met by 14.2 ps and hold by
-2.5 ps in both modes at SS, TT and FF, DRC and LVS pass, IR drop is 2.45%, and
-signoff/pending is empty.
+**Status: the last signed-off commit is 2375cad; the present flow is not yet through a full
+run, and release 1.0 is not made.** `make signoff` from a clean checkout of commit 2375cad
+rebuilt the block from RTL to GDS, ran the project's own checks and their bad inputs,
+wrote the hand-off views and ended with SIGNOFF PASS (run 9): setup is met by 14.2 ps and
+hold by 2.5 ps in both modes at SS, TT and FF, DRC and LVS pass, IR drop is 2.45%, and
+signoff/pending is empty. Since then the flow has gained a clock trunk along the centre
+line (run 10: 327.1 ps of clk_core insertion at SS with estimated wires, judged only to
+global route), the frozen outline in the block's settings, constraints read after the
+parasitics in the routed repair, self-contained hand-off constraints and a timing-model
+check. None of these has been through detailed routing and sign-off, so the figures
+below are those of runs 8 and 9.
 
 **RTL freeze.** The RTL is frozen at commit 06ff487, the last commit that changed it.
 The first full pass to GDS and sign-off (run 6) called for no change to it. From the
@@ -40,7 +45,7 @@ given in its commit message.
 | skew between clk_core and divided-clock registers that exchange data, SS / FF | at most 80 ps | 19.8 / 7.7 (clk_div2), 25.0 / 41.0 ps (clk_div4) | same run |
 | clock pin slew at TT | at most 60 ps | 34.2 ps | sign-off of run 8 |
 | static IR drop, fed over the M9 block pins | at most 3% per rail | 2.45% (17.1 mV) | same run |
-| power, workload run at 1.0625 GHz, TT | no limit | 50.4 mW, of which SRAMs 31.1 mW | same run |
+| power, workload run at 1.0625 GHz, TT | no limit | 50.4 mW: SRAM macros 31.1 (23.9 from their Liberty views, 7.2 the stated figures), clock tree 7.2, registers 7.1, other logic 4.9, with 1.4 of leakage among them | same run |
 | DRC, LVS | no error beyond a stock block's | pass | same run |
 | scan shift through every chain of the final netlist | every bit | 16 chains, 541 shift cycles, no error | `scripts/scan_shift_sim`, run 8 |
 
@@ -101,19 +106,28 @@ figure; the list is empty since run 8. Run 9 took 1 h 54 min.
 
 ## Open
 
+- No full run of the present flow: the clock trunk, the hand-off constraint check
+  (`make views`) and the timing-model check (`flow/model_check.mk`) have not run on a
+  routed database of this flow. The two view checks passed on run 9's database, the
+  model check only with models written without the port load, which `flow/lib/views.tcl`
+  now drops.
+- The routed buffer ECO stage (`flow/lib/route_eco_buffer.tcl`, run by `ECO_BUFFER=1`)
+  stops in its detailed route with DRT-1231 on an untouched scan pin, twice, so the flow
+  runs the flavor swaps alone. Its effect on wire and slack is not measured.
+- The routed hold target is 10 ps. On run 9's routed database it took 225 and 8 swaps
+  (func, shift) against 28 and 2 at 3 ps, with setup at SS unchanged, and left the worst
+  FF hold at +2.5 ps, because the binding hops are ones the swaps may not touch.
+- The flow's own shift sessions read the kit's clock gate Liberty with its when
+  condition, which the sign-off drops.
 - The register map and the RTL reset TIMING_SCALE to 0xF000 and TIMING_R to 0x0400_0000,
   while the Kalman filter section derives 0xF800 and 0x0200_0000 from the Gardner term's
-  slope and spread, and the model and every vector set write those before RUN. The
+  slope and spread. The vector sets write TIMING_R = 0x0200_0000 and a TIMING_SCALE for
+  their own test signal (0xEF9E) before RUN, and release 1.0 keeps the register map's values. The
   bench's reset-value check follows the register map, and no run plays traffic on the
   reset values. Making them agree changes two reset constants of the frozen RTL, the
   register map and the bench, and needs a new pass from synthesis.
 - clk_core insertion delay is 345.0 ps at SS against 350 ps, with little margin.
-- Hold is met by 2.5 ps. The routed repair swaps cells to slower flavors only, so a miss
-  on a scan hop whose launching flop has less than 50 ps of functional setup slack at SS
-  would still need a routed buffer ECO, which the flow does not have.
-- The routed repair's own sessions read the port budgets before the extracted parasitics,
-  so they judge paths from ports a few picoseconds apart from the sign-off (a scan_in hop
-  at -2.4 ps there is +2.5 ps in the sign-off). Such a path only takes extra swaps.
+- Hold is met by 2.5 ps (run 9).
 - The hand-off models give the symbol outputs their clock-to-output from clk_core, so the
   chip times them with a multicycle of two (integration notes, Hand-off views).
 - The block is about twice its planned size, most of the excess in the Kalman filter.
