@@ -92,23 +92,22 @@ $(FLOW_BUILD)/eco_swaps.odb: $(FLOW_BUILD)/eco_swaps.inputs
 	@grep -h '^route_eco:' $(FLOW_BUILD)/eco_shift.log $(FLOW_BUILD)/eco_shift_apply.log
 
 # Delay cells for the hold misses that the swaps leave in either mode, and resizing for
-# setup misses, then the touched nets routed again. The stage runs only with ECO_BUFFER=1,
-# because its detailed route stops with DRT-1231 on an untouched scan pin. Without a miss the swapped database
-# passes through unchanged. The fill stage reads the result as eco_shift.odb.
-$(FLOW_BUILD)/eco_shift.inputs: $(FLOW_BUILD)/eco_swaps.odb constraints/func.sdc constraints/shift.sdc flow/lib/route_eco_misses.tcl flow/lib/route_eco_buffer.tcl $(ECO_LIB) FORCE
-	$(call flow_stamp)
+# setup misses, then the touched nets routed again. Without a miss the swapped database
+# passes through unchanged and nothing is routed. The detailed route runs in sessions of
+# its own: where one stops with DRT-1231, the next also removes the wires of the named
+# pins' nets, for three tries at most. The fill stage reads the result as eco_shift.odb.
+$(FLOW_BUILD)/eco_shift.inputs: $(FLOW_BUILD)/eco_swaps.odb constraints/func.sdc constraints/shift.sdc flow/lib/route_eco_misses.tcl flow/lib/route_eco_buffer.tcl \
+  flow/lib/route_eco_detail.tcl flow/lib/route_eco_retry.tcl $(ECO_LIB) FORCE
+	$(call flow_stamp,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 
 $(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/eco_shift.inputs
 	$(call flow_run,eco_misses_func,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=eco_swaps $(FLOW_OPENROAD) flow/lib/route_eco_misses.tcl)
 	$(call flow_run,eco_misses_shift,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc ECO_START=eco_swaps $(FLOW_OPENROAD) flow/lib/route_eco_misses.tcl)
 	@grep -h '^route_eco:.*misses' $(FLOW_BUILD)/eco_misses_func.log $(FLOW_BUILD)/eco_misses_shift.log
-ifeq ($(ECO_BUFFER),1)
-	$(call flow_run,eco_buffer,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=eco_swaps ECO_END=eco_shift $(ROUTE_OPENROAD) flow/lib/route_eco_buffer.tcl)
+	$(call flow_run,eco_buffer,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=eco_swaps ECO_END=eco_shift $(FLOW_OPENROAD) flow/lib/route_eco_buffer.tcl)
 	@grep -h '^route_eco:' $(FLOW_BUILD)/eco_buffer.log
-else
-	cp $(FLOW_BUILD)/eco_swaps.odb $@
-	@echo "route_eco: buffer stage not run (ECO_BUFFER=1 runs it), misses above are left to the sign-off"
-endif
+	$(call flow_run,eco_route,$(FLOW_ENV) ECO_END=eco_shift tclsh flow/lib/route_eco_retry.tcl $(ROUTE_OPENROAD) flow/lib/route_eco_detail.tcl)
+	@grep -h '^route_eco:' $(FLOW_BUILD)/eco_route.log
 
 # fill, final database, DEF and netlist
 $(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/eco_shift.odb flow/lib/final.tcl $(FLOW_LIB) FORCE

@@ -4,6 +4,7 @@ set build $::env(FLOW_BUILD)
 source [file join [file dirname $::env(FLOW_SETUP)] eco.tcl]
 set start $::env(ECO_START)
 set end $::env(ECO_END)
+file delete $build/$end.odb $build/eco_buffer.odb
 if {![info exists route_adjustment]} {
   set route_adjustment 0.25
 }
@@ -142,48 +143,24 @@ dict for {inst flag} $changed {
     }
   }
 }
-# The router stopped with DRT-1231 (a pin without access point) on a net that was not
-# touched, the SI of kalman_filter.q1_step[8], after two of its passes. A new cell can
-# take the access of a neighbour's pin, so the nets of every cell within a row of a new
-# cell are routed again too.
-set reach [expr {[[$block getTech] getDbUnitsPerMicron] * 0.54}]
-set areas {}
-dict for {inst flag} $changed {
-  if {![dict exists $before [$inst getName]]} {
-    set box [$inst getBBox]
-    lappend areas [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  }
-}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach area $areas {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-          dict set nets $net 1
-        }
-      }
-      break
-    }
-  }
-}
 foreach net [dict keys $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+dict for {inst flag} $changed {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before $name]} {
+    puts "route_eco: $name changed from [lindex [dict get $before $name] 0] to $master"
+  } else {
+    puts "route_eco: $name inserted as $master"
+  }
+}
 puts "route_eco: [dict size $changed] cells new or changed, [dict size $nets] nets routed again"
 global_route -end_incremental -congestion_report_file $build/eco_buffer_congestion.rpt
 global_connect
 
-detailed_route -output_drc $build/eco_buffer_drc.rpt -droute_end_iter 64 -verbose 1
-puts "route_eco: [detailed_route_num_drvs] violations left, see $build/eco_buffer_drc.rpt"
-if {[check_antennas -report_file $build/eco_buffer_antennas.txt]} {
-  error "route_eco: antenna violations, see $build/eco_buffer_antennas.txt"
-}
-
-write_db $build/$end.odb
+# The detailed route runs from this database in sessions of its own (route_eco_retry.tcl).
+write_db $build/eco_buffer.odb

@@ -5,7 +5,9 @@ set eco_patches eco
 
 # routed hold repair, in ps
 set eco_hold_corner FF
-set eco_hold_margin 10
+# A scratch run may raise the target by ECO_HOLD_MARGIN, so that the buffer stage has
+# misses to mend. Only the buffer stage's inputs record it.
+set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 set eco_rounds 12
 
 # A swapped cell keeps this much setup slack at its output at the fast corner, and a

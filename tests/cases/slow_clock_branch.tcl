@@ -1,4 +1,4 @@
-set root [file dirname [file dirname [file normalize [info script]]]]
+set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 foreach name {FAULT_INPUT FAULT_OUTPUT FLOW_SETUP} {
   if {![info exists ::env($name)]} {
     puts "slow_clock_branch: FAIL, $name is not set"
