@@ -2,9 +2,11 @@
 """Write a copy of a hand-off SDC with one input delay moved, the bad input that the
 hand-off timing check must fail on.
 
-By default the -min delay of scan_in[7] moves 10 ps earlier. At SS in the functional mode
-its hold path to kalman_filter.captured_timing_p0[19] has about 12 ps of slack, so the
-worst hold slack of the mode falls by about 6 ps.
+By default the -max delay of sample_valid moves 560 ps later, to 935 ps of the 941.176 ps
+clk_core period. Every path from the port then misses setup, whatever the slack of the
+database, so the worst setup slack of the mode falls below zero. A move of a few ps on one
+port changed no worst figure on some databases (scan_in[7], 10 ps earlier, in the run of
+6f19646).
 """
 
 import argparse
@@ -15,9 +17,9 @@ from pathlib import Path
 parser = argparse.ArgumentParser()
 parser.add_argument("sdc")
 parser.add_argument("output")
-parser.add_argument("--port", default="scan_in[7]")
-parser.add_argument("--side", choices=["min", "max"], default="min")
-parser.add_argument("--shift", type=float, default=-10.0, help="ps")
+parser.add_argument("--port", default="sample_valid")
+parser.add_argument("--side", choices=["min", "max"], default="max")
+parser.add_argument("--shift", type=float, default=560.0, help="ps")
 arguments = parser.parse_args()
 
 pattern = re.compile(
