@@ -68,6 +68,8 @@ signoff: gds
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS)
 	$(MAKE) views-signoff-compare
 
-# a release: the same run under the release bars, where any open item fails
-release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+# A release: the whole sign-off again under the release bars, where any open item fails.
+# The sign-off refuses --record with --release, because a release compares its figures with
+# the record, so the release run follows the recorded one.
+release: signoff
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/release
