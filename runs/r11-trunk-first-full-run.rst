@@ -58,5 +58,8 @@ The clock report on the routed database with extracted parasitics:
      - 18.7, 28.6
      - 13.7, 23.5
 
+Beside this run's placement, ``.ci/run`` passed on another clean clone of 6f19646 started
+with an empty HOME, in 23 min 44 s. Every tool was present, so it installed nothing.
+
 Not run: the sign-off. It was started by hand on this database and stopped, to leave
 memory for the detailed route of run 12.

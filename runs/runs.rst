@@ -133,3 +133,25 @@ full sign-off that ``make signoff`` ran from a clean checkout.
      - not routed
      - as run 9 plus the trunk
      - as run 9
+   * - r11 first full run with the clock trunk
+     - 6f19646
+     - views and own checks; sign-off not run (hold miss after the swaps, buffer stage gated off)
+     - +11.15 ps (route repair session, SS)
+     - met
+     - 0
+     - -1.62 ps (shift FF)
+     - 0
+     - 0 after detailed route
+     - 108,088 placed
+     - 382.6 x 74.8 um
+   * - r12 release 1.0
+     - 6046fae (cloned at e2d2529), sign-offs of 4daa861's release target
+     - SIGNOFF PASS, recorded and under the release bars
+     - +11.3 ps (worst of every clock)
+     - met
+     - 0
+     - +8.7 ps (SS and TT)
+     - 0
+     - 0 beyond stock
+     - 108,091 placed
+     - 382.6 x 74.8 um

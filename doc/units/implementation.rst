@@ -259,12 +259,20 @@ cell is used, and where even the smallest breaks that limit the pin keeps its mi
 paths under 0 ps at SS are mended by resizing alone, because rebuffering builds its trees
 from global routes, which a routed database lacks (RSZ-0074). Every other placed cell is
 locked while the new and resized cells are legalised. The wires of each net on a new,
-moved or resized cell are removed, and those nets are routed again by an incremental
-global route and a detailed route, followed by the antenna check. A flavor swap keeps its
-wires. The session reads its parasitics from a file and never extracts, so the database
-that it writes keeps the router's patches. Where no miss is left in either mode, the
-stage copies the swapped database unchanged and says so in its log. The fill stage reads
-the result as ``eco_shift.odb``.
+moved or resized cell are removed, and those nets get an incremental global route. A
+flavor swap keeps its wires. The session reads its parasitics from a file and never
+extracts, and it writes the database before the detailed route. Where no miss is left in
+either mode, the stage copies the swapped database unchanged, says so in its log and
+routes nothing. The fill stage reads the result as ``eco_shift.odb``.
+
+The detailed route and the antenna check run in sessions of their own
+(``flow/lib/route_eco_detail.tcl``, driven by ``flow/lib/route_eco_retry.tcl``). The
+router passes over the whole block however few nets changed, so a try takes about 30
+minutes and 31 GB at eight threads. It can stop with DRT-1231 (a pin without access
+point) on a net that no change touched. The next try then starts again from the
+database of the buffer stage and also removes the wires of each net so named. The stage
+fails after three tries, on any other error line, on a pin named twice, or when no
+database is written.
 
 On the routed database of run 9, a target of 10 ps took 225 swaps in func mode and 8 in
 shift mode, against 28 and 2 at 3 ps. The worst setup slack at SS stayed at +14.19 ps
@@ -278,8 +286,16 @@ and one HB4xp67) and swapped 9 cells to SLVT, which raised the
 worst setup slack at SS from +14.19 to +20.30 ps before routing. Its detailed route did not
 finish: it stopped in its third pass with DRT-1231 on the SI of kalman_filter.q1_step[8],
 a pin of no touched net, both with the nets of the new cells alone (24 nets) and with those
-of their neighbours within a row (306 nets). The stage is therefore not yet usable, and
-slack, wire length and violations after it were not measured.
+of their neighbours within a row (306 nets). That led to the retries above.
+
+In run 12 the swaps left three scan hops under 10 ps at FF, the worst at -1.62 ps in
+shift mode. The stage put an HB3xp67, an HB1xp67 and an HB4xp67 in front of them. Its
+first detailed route stopped with DRT-1231 on the SE pin of
+``derotator.carrier.phase[11]``, and the second, with that scan enable net's wires
+removed as well, ended with no violation. The stage cost 8 um of wire (493,077 to
+493,085 um) and 72 vias, left the worst setup slack at SS at +11.29 ps, and raised the
+worst hold slack at FF to +9.91 ps in both modes. The sign-off's figures are in the
+run's record.
 
 Every empty site then gets a filler cell (FILLER or FILLERxp5, in the flavor of its
 neighbours, since a gap takes their implant). Decap cells are left out, because their M1
