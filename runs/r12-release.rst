@@ -154,7 +154,10 @@ It took 37 minutes and 12.8 GB, and the recorded one 40 minutes. Both note, as i
 that the SRAMs are black boxes in DRC and LVS with typical-only timing views, that ASAP7
 has no LVS deck, that the DRC deck ran on 63 of the die's 312 windows and left 37,054
 markers of 16 stock rule classes unjudged, and that the RTL comparison rests 1,847 of
-its 22,637 compare points on 20,000 random cycles.
+its 22,637 compare points on 20,000 random cycles. Three more draws of the DRC deck on
+the same GDS (``signoff run ... --only drc --seed N`` for N = 2, 3 and 4, 63 windows
+each) passed as well, with 39,117, 38,273 and 37,373 markers of the stock classes. The
+draws may overlap, so they give no count of the windows covered.
 
 Before and after
 ----------------
