@@ -155,3 +155,14 @@ full sign-off that ``make signoff`` ran from a clean checkout.
      - 0 beyond stock
      - 108,091 placed
      - 382.6 x 74.8 um
+   * - r13 release 1.0, one make release
+     - a877020
+     - SIGNOFF PASS, recorded and under the release bars; same final database as r12
+     - +11.3 ps (worst of every clock)
+     - met
+     - 0
+     - +8.7 ps (SS and TT)
+     - 0
+     - 0 beyond stock
+     - 108,091 placed
+     - 382.6 x 74.8 um

@@ -9,20 +9,20 @@ extended Kalman filter. It is written in SystemVerilog and implemented flat in A
 
 ![Clock trees and SRAM macros of the routed block, west pins at the left (run 12)](runs/r12-overview.png)
 
-The full routed layout of run 12 is in runs/r12-final.png.
+The full routed layout of run 12 is in runs/r12-final.png. Run 13 drew both pictures again, byte for byte the same.
 
-**Release 1.0 is commit 4daa861 with run 12, signed off.** A clean clone built with
-`make release THREADS=8 SIGNOFF_JOBS=12` ran from RTL to GDS, through the project's own
-checks and their bad inputs and the hand-off views with their checks, and gave SIGNOFF
-PASS in the recorded sign-off (27 checks) and again under the release bars, with the
-locked limits and the record compared (29 checks; run 12, runs/r12-release.rst). Setup is met by 11.3 ps and hold by 8.7 ps in both modes at SS,
-TT and FF, the die is the frozen 384.75 x 76.95 um, DRC and LVS pass, IR drop is 2.45%,
-and signoff/pending is empty. The clk_core trunk gives 321.8 ps of insertion at SS. The
-run was cloned at e2d2529 and moved to 6046fae during its route, before any stage read
-the two files that commit changes, and its sign-offs were started by hand in the order
-of the `release` target that 4daa861 adds, because the earlier target asked for
-`--record` and `--release` together, which the sign-off refuses. The items under Open
-stay open in this release.
+**Release 1.0 is commit a877020 with run 13, signed off.** One
+`make release THREADS=8 SIGNOFF_JOBS=12` on a clean clone ran from RTL to GDS, through
+the project's own checks and their bad inputs and the hand-off views with their checks,
+and gave SIGNOFF PASS in the recorded sign-off (28 checks) and again under the release
+bars, with the locked limits and the record compared (29 checks; run 13,
+runs/r13-release-confirmation.rst). Setup is met by 11.3 ps and hold by 8.7 ps in both
+modes at SS, TT and FF, the die is the frozen 384.75 x 76.95 um, DRC and LVS pass, IR
+drop is 2.45%, and signoff/pending is empty. The clk_core trunk gives 321.8 ps of
+insertion at SS. Run 13 repeated run 12 (commit 4daa861, runs/r12-release.rst) exactly:
+its final database, netlist, DEF, abstract and timing models are the same byte for byte,
+and both sign-offs gave the same figures. Commits after a877020 change only records and
+notes. The items under Open stay open in this release.
 
 **RTL freeze.** The RTL is frozen at commit 06ff487, the last commit that changed it.
 The first full pass to GDS and sign-off (run 6) called for no change to it. From the
@@ -30,6 +30,9 @@ freeze on, a change to the RTL needs a reason from a report, a review or a faili
 given in its commit message.
 
 ## Targets
+
+The figures are run 12's. Run 13, the release run, rebuilt the same final database byte
+for byte and its sign-off gave the same figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -92,12 +95,12 @@ not measure: a scan shift through every chain of the final netlist, a four-state
 simulation, clock insertion delay and skew with extracted parasitics at SS and FF, the
 SLVT share and the chains. The block is one flat level, so the sign-off's flat timing is
 also its flat timing. The sign-off runs with `--record`, which writes its figures to
-runs/signoff.csv, and `SIGNOFF_JOBS` sets its cores (run 12 used
+runs/signoff.csv, and `SIGNOFF_JOBS` sets its cores (runs 12 and 13 used
 `THREADS=8 SIGNOFF_JOBS=12`). `make release` runs the same and then the sign-off again
 with `--release`, which compares the figures with the record and fails on any open item.
-A miss would stand in signoff/pending with its figure; the list is empty since run 8. Run 12 took 4 h 42 min from the clone to the end
-of the release sign-off, of which 56 min were the routed buffer stage's two detailed
-routes and 77 min the two sign-offs.
+A miss would stand in signoff/pending with its figure; the list is empty since run 8. Run 13, one `make release`, took 4 h 19 min from
+the clone to the end of the release sign-off, of which 55 min were the routed buffer
+stage's two detailed routes and 67 min the two sign-offs.
 
 ## Layout of the repository
 
@@ -116,13 +119,11 @@ routes and 77 min the two sign-offs.
 
 ## Open
 
-- Run 12 was not one `make release` of one commit: the clone moved from e2d2529 to
-  6046fae during the route, and its two sign-offs were started by hand after the old
-  target stopped. A `make release` of the release commit from a clean clone has not run.
 - The routed buffer stage (`flow/lib/route_eco_buffer.tcl`) runs its detailed route over
   the whole block, about 30 minutes and 31 GB a try for any number of cells. In run 12
   the first try stopped with DRT-1231 on an untouched scan enable pin and the second,
-  with that net's wires removed, ended clean. The stage gives up after three tries.
+  with that net's wires removed, ended clean. The stage gives up after three tries. Run 13 stopped on the same pin in its first
+  try and ended clean in its second, so at eight threads the stop repeats.
 - The trial of the buffer stage with a raised hold target (57 delay cells on run 11's
   database) was stopped in its second try, so its wire and slack cost is not measured.
   Run 12's three delay cells cost 8 um of wire.
