@@ -87,7 +87,7 @@ placement of run 11; every tool was present, so nothing was installed.
 make signoff
 ```
 
-This rebuilds the block from a clean checkout to GDS (about three and a half hours at
+This rebuilds the block from a clean checkout to GDS (3 h 45 min in run 13 at
 eight threads, with up to 31 GB during each detailed route, so one route at a time), runs the project's
 own checks and their bad-input runs, writes the hand-off views and runs the whole
 `signoff run signoff/menkent_tcr.toml`. The own checks cover what the sign-off tool does
