@@ -110,6 +110,29 @@ synchronizer``, and chain 1 mixes the clk_core and pclk trees), and the floorpla
 the turned bank (``FAIL: 53 of 7193 floorplan checks``) and the grown die (``the die is
 384.75 x 77.22 um, not the frozen 384.75 x 76.95 um``).
 
+Trial: the buffer stage with a raised hold target
+-------------------------------------------------
+
+After the release run, a copy of its build ran the buffer stage again with the target
+raised from 10 to 10.5 ps, from the release clone::
+
+   ECO_HOLD_MARGIN=10.5 make -o <copy>/flow/eco_swaps.odb BUILD=<copy> THREADS=8 ROUTE_THREADS=8 eco
+
+The swaps are those of run 13, so only the miss lists, the buffer stage and its detailed
+route ran again. After the swaps 49 functional and 57 shift endpoints stood under 10.5 ps
+at FF, and the stage put in 57 delay cells (54 HB1, 2 HB3, 1 HB4), which lowered setup
+at SS on their pins by 14 to 52 ps, to 191.3 ps or more. Its first detailed route stopped
+after 28 minutes (1,708 s, 31.2 GB) with DRT-1231 on the same scan enable pin as the
+release run's first try, ``derotator.carrier.phase[11]$_SDFF_PN0_/SE``. Three cells in
+run 12 and run 13 and 57 here all stop on that pin, which no change touches, so the stop
+comes from the routed database and not from the patch.
+
+For comparison, a measuring session (OpenROAD, fresh extraction of run 13's database
+after the buffer stage, the flow's ECO constraints) gave the sign-off's figures exactly:
+hold 9.908 ps at FF in both modes, 8.734 ps at SS, setup 11.290 ps at SS; 2 endpoints
+under 10 ps at FF in each mode and 48 under 10.5 ps. The measuring script is scratch and
+not part of the project.
+
 Not run or open
 ---------------
 
