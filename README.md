@@ -122,11 +122,14 @@ stage's two detailed routes and 67 min the two sign-offs.
 - The routed buffer stage (`flow/lib/route_eco_buffer.tcl`) runs its detailed route over
   the whole block, about 30 minutes and 31 GB a try for any number of cells. In run 12
   the first try stopped with DRT-1231 on an untouched scan enable pin and the second,
-  with that net's wires removed, ended clean. The stage gives up after three tries. Run 13 stopped on the same pin in its first
-  try and ended clean in its second, so at eight threads the stop repeats.
-- The trial of the buffer stage with a raised hold target (57 delay cells on run 11's
-  database) was stopped in its second try, so its wire and slack cost is not measured.
-  Run 12's three delay cells cost 8 um of wire.
+  with that net's wires removed, ended clean. The stage gives up after three tries. Run
+  13 stopped on the same pin in its first try and ended clean in its second, and so did
+  the first try of a trial with 57 cells, so the stop lies in the routed database, not
+  in the change; its cause is not found.
+- The trial of the buffer stage with a 10.5 ps target (57 delay cells on run 13's build,
+  runs/r13-release-confirmation.rst) had not finished its second detailed route when
+  this was written, so its wire and slack cost is not measured. Run 12's three delay
+  cells cost 8 um of wire.
 - The flow's own shift sessions read the kit's clock gate Liberty with its when
   condition, which the sign-off drops.
 - The register map and the RTL reset TIMING_SCALE to 0xF000 and TIMING_R to 0x0400_0000,
