@@ -125,10 +125,43 @@ at SS on their pins by 14 to 52 ps, to 191.3 ps or more. Its first detailed rout
 after 28 minutes (1,708 s, 31.2 GB) with DRT-1231 on the same scan enable pin as the
 release run's first try, ``derotator.carrier.phase[11]$_SDFF_PN0_/SE``. Three cells in
 run 12 and run 13 and 57 here all stop on that pin, which no change touches, so the stop
-comes from the routed database and not from the patch.
+comes from the routed database and not from the patch. The second try, with that net's
+wires removed, ended with 0 violations after 35 minutes (the stage took 3,819 s, 31.4
+GB).
 
-For comparison, a measuring session (OpenROAD, fresh extraction of run 13's database
-after the buffer stage, the flow's ECO constraints) gave the sign-off's figures exactly:
+The same measuring session (below) on the trial's database gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 13 (10 ps target, 3 cells)
+     - Trial (10.5 ps target, 57 cells)
+   * - hold at FF, func and shift
+     - 9.908 ps
+     - 10.094 ps
+   * - endpoints under 10 / 10.5 ps at FF, each mode
+     - 2 / 48
+     - 0 / 6
+   * - hold at SS, func and shift
+     - 8.734 ps
+     - 8.738 ps
+   * - setup at SS, func / shift
+     - 11.290 / 892.042 ps
+     - 11.280 / 892.042 ps
+   * - wire, vias (detailed route's totals)
+     - 493,085 um, 1,047,184
+     - 493,134 um, 1,047,408
+
+The 57 cells lift the worst FF hold by only 0.19 ps, because the second try rerouted
+nets around them and six endpoints fell back under 10.5 ps, and they leave the binding
+hold at SS (and TT) where it was, since the stage targets FF. They cost 49 um of wire,
+224 vias and 0.01 ps of setup. A higher hold margin at SS would need the target set at
+that corner, not a higher target at FF. The trial was not carried to GDS or sign-off.
+
+A measuring session (OpenROAD, a fresh extraction of the database after the buffer
+stage, the flow's ECO constraints) on run 13's own database gave the sign-off's figures
+exactly:
 hold 9.908 ps at FF in both modes, 8.734 ps at SS, setup 11.290 ps at SS; 2 endpoints
 under 10 ps at FF in each mode and 48 under 10.5 ps. The measuring script is scratch and
 not part of the project.

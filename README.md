@@ -126,10 +126,11 @@ stage's two detailed routes and 67 min the two sign-offs.
   13 stopped on the same pin in its first try and ended clean in its second, and so did
   the first try of a trial with 57 cells, so the stop lies in the routed database, not
   in the change; its cause is not found.
-- The trial of the buffer stage with a 10.5 ps target (57 delay cells on run 13's build,
-  runs/r13-release-confirmation.rst) had not finished its second detailed route when
-  this was written, so its wire and slack cost is not measured. Run 12's three delay
-  cells cost 8 um of wire.
+- The trial of the buffer stage with a 10.5 ps target at FF (57 delay cells on run 13's
+  build, runs/r13-release-confirmation.rst) lifted FF hold from 9.908 to only 10.094 ps
+  and left the binding SS and TT hold at 8.73 ps, for 49 um of wire and 224 vias. More
+  hold margin at the top (the chip sees 4 to 6 ps less in flat timing) needs the target
+  at SS; that is not built.
 - The flow's own shift sessions read the kit's clock gate Liberty with its when
   condition, which the sign-off drops.
 - The register map and the RTL reset TIMING_SCALE to 0xF000 and TIMING_R to 0x0400_0000,
