@@ -153,8 +153,8 @@ The same measuring session (below) on the trial's database gave:
      - 493,085 um, 1,047,184
      - 493,134 um, 1,047,408
 
-The 57 cells lift the worst FF hold by only 0.19 ps, because the second try rerouted
-nets around them and six endpoints fell back under 10.5 ps, and they leave the binding
+The 57 cells lift the worst FF hold by only 0.19 ps: six endpoints are still under 10.5
+ps after the second try (which ones, and why, was not read), and the cells leave the binding
 hold at SS (and TT) where it was, since the stage targets FF. They cost 49 um of wire,
 224 vias and 0.01 ps of setup. A higher hold margin at SS would need the target set at
 that corner, not a higher target at FF. The trial was not carried to GDS or sign-off.

@@ -129,8 +129,7 @@ stage's two detailed routes and 67 min the two sign-offs.
 - The trial of the buffer stage with a 10.5 ps target at FF (57 delay cells on run 13's
   build, runs/r13-release-confirmation.rst) lifted FF hold from 9.908 to only 10.094 ps
   and left the binding SS and TT hold at 8.73 ps, for 49 um of wire and 224 vias. More
-  hold margin at the top (the chip sees 4 to 6 ps less in flat timing) needs the target
-  at SS; that is not built.
+  hold margin at SS would need the target set at that corner; that is not built.
 - The flow's own shift sessions read the kit's clock gate Liberty with its when
   condition, which the sign-off drops.
 - The register map and the RTL reset TIMING_SCALE to 0xF000 and TIMING_R to 0x0400_0000,
