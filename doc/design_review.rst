@@ -112,3 +112,64 @@ named by their plusargs (``+test=NAME``).
        corrections with the schedule of the pipeline section.
      - ``acq_2001``, ``acq_2004`` (both signs, so the backward side is exercised), the
        covariance study
+
+Release 1.1
+-----------
+
+The plan for release 1.1, which changes the reset values of TIMING_SCALE and TIMING_R by
+an ECO on release 1.0's routed database, was read against the register file, the
+synthesis script, the routed ECO stages, the sign-off configuration and release 1.0's run
+records. The ECO's record is run 14 (r14-reset-value-eco).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case in the plan
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - Synthesis names each flop after its cell type, which holds the reset value
+       (``timing_r[26]$_SDFFE_PP1P_`` becomes ``..._PP0P_``), so a register diff of the
+       1.0 and 1.1 netlists by name finds three registers removed, three added and none
+       changed, and a patch that looks flops up by name finds none.
+     - Registers are paired by name without the type suffix, and the routed database
+       keeps its flop names.
+     - ``make eco-diff``: the three changed bits listed, and a netlist with a fourth
+       changed register rejected
+   * - E2
+     - high
+     - Copying the three registers' fan-in cones from the new netlist brings in the write
+       decode, the write strobe and the read-back multiplexers, about a hundred cells and
+       fifty nets with new loads, among them outputs of settings registers that start the
+       worst setup path (+11.3 ps at SS).
+     - One gate a bit on the existing D net, OR with the reset for bits 11 and 25 and AND
+       with its inverse for bit 26, proved by the equivalence check against the 1.1
+       synthesis netlist.
+     - The [frozen] figures (cells added, nets rerouted) and the equivalence check of the
+       ECO's sign-off
+   * - E3
+     - high
+     - Each detailed route covers the whole block (about 28 minutes and 31 GB a try) and
+       the first try stops on DRT-1231 on an untouched scan enable pin. A route for the
+       patch and another for a later repair add one to two hours and a second sign-off,
+       and the hold check after routing looks only at FF, while SS and TT bind (8.73 ps).
+     - Timing at SS, TT and FF is read on the placed patch, and any delay cells go in
+       before a single detailed route. The cause of the DRT-1231 stop is found, and the
+       clock report runs again at SS and FF.
+     - The ECO's record: one detailed route, its time, and slack per mode and corner
+       before and after
+   * - E4
+     - high
+     - With the change written into rtl/ and tb/, the sign-off of the frozen design would
+       compare the 1.0 netlist with the 1.1 RTL, its gate-level bench would expect 0xF800
+       at reset, and writing the synthesis netlist would restart the 1.0 chain from
+       synthesis.
+     - rtl/, tb/ and the flow stay at release 1.0. The RTL, register map and bench change
+       is a patch in eco/, applied to a copy, synthesised into a folder of its own and
+       signed off by a configuration of its own.
+     - Release 1.0's database rebuilt equal to run 13's, and the ECO's sign-off on the
+       patched copy

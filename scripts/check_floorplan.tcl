@@ -78,16 +78,24 @@ foreach {setting range} [list signal_layers $signal_layers clock_layers $clock_l
 foreach layer $pin_layers {
   expect {[layer_number $layer] <= [layer_number $top_layer]} {signal pins on $layer, above $top_layer}
 }
+# A routed wire is read from its encoding, since its shape iterator is not in Tcl. A
+# segment lies on the layer of the path that starts it or of the via that it leaves.
+set tech [[$block getDb] getTech]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia]} {
-        expect {[layer_number [[$shape getTechLayer] getName]] <= [layer_number $top_layer]} \
-          {net [$net getName] is routed on [[$shape getTechLayer] getName]}
-      }
+  if {$wire eq "NULL"} continue
+  set layers {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    set data [$wire getData $index]
+    switch [expr {[$wire getOpcode $index] & 31}] {
+      0 - 1 - 13 { lappend layers [[odb::dbTechLayer_getTechLayer $tech $data] getName] }
+      7 { lappend layers [[[odb::dbVia_getVia $block $data] getTopLayer] getName] }
+      8 { lappend layers [[[odb::dbTechVia_getTechVia $tech $data] getTopLayer] getName] }
     }
+  }
+  foreach layer [lsort -unique $layers] {
+    expect {[layer_number $layer] <= [layer_number $top_layer]} {net [$net getName] is routed on $layer}
   }
 }
 
