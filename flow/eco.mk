@@ -32,7 +32,7 @@ define eco_run
 $(call ECO_TIMED,$(1)) $(2) > $(ECO_FLOW)/$(1).log 2>&1 || { tail -n 30 $(ECO_FLOW)/$(1).log; exit 1; }
 endef
 
-.PHONY: eco-floorplan-check-fails eco-source eco-bench eco-synth eco-base eco-diff eco eco-checks eco-views eco-signoff release-1.1
+.PHONY: eco-drt1231 eco-floorplan-check-fails eco-source eco-bench eco-synth eco-base eco-diff eco eco-checks eco-views eco-signoff release-1.1
 
 # the patched copy, whose design.json names its own files
 $(ECO)/source.inputs: $(ECO_PATCH) $(ECO_ORIGINALS) scripts/eco_source.py FORCE
@@ -159,12 +159,13 @@ $(ECO_FLOW)/timing.txt: $(ECO_FLOW)/timing.inputs
 
 # One detailed route, with every other net held as fixed special wiring so that the router
 # changes only the patch's nets, and with the retry on DRT-1231 of the buffer stage.
-$(ECO_FLOW)/route.inputs: $(ECO_FLOW)/eco_buffer.odb flow/lib/eco_route_held.tcl flow/lib/eco_hold_nets.py \
+$(ECO_FLOW)/route.inputs: $(ECO_FLOW)/eco_buffer.odb flow/lib/eco_route_held.tcl flow/lib/eco_hold_nets.py flow/lib/eco_restore_nets.py flow/lib/eco_route_fix.tcl \
   flow/lib/route_eco_retry.tcl $(FLOW_LIB) FORCE
 	$(call flow_stamp,ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(ECO_FLOW)/eco_shift.odb: $(ECO_FLOW)/route.inputs | $(ECO_FLOW)/timing.txt
 	$(call eco_run,eco_route,$(ECO_ENV) ECO_END=eco_shift tclsh flow/lib/route_eco_retry.tcl $(ROUTE_OPENROAD) flow/lib/eco_route_held.tcl)
+	$(call eco_run,eco_route_fix,$(ECO_ENV) ECO_END=eco_shift $(ROUTE_OPENROAD) flow/lib/eco_route_fix.tcl)
 	@grep -h '^route_eco:\|^eco_hold_nets:' $(ECO_FLOW)/eco_route.log $(ECO_FLOW)/eco_route_*.log
 
 # Fill, supply connections, the final database, DEF and netlist, by release 1.0's final
@@ -221,5 +222,23 @@ eco-signoff: eco eco-checks eco-views
 
 release-1.1: eco-signoff
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/eco_release
+
+# The DRT-1231 stop of the released database: the pins whose own wire ends on a gcell line
+# over the pin, and the picture of the one that stopped every routed ECO, from release
+# 1.0's buffer stage database. The two spacing markers are not in the database; they come
+# from the first iteration's DRC report of a detailed route on a strip of that database.
+DRT1231_PICTURE := runs/r14-drt1231.png
+
+eco-drt1231: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/eco_buffer.odb scripts/split_pins.py scripts/pin_split_picture.py
+	@mkdir -p $(ECO)
+	openroad -python -exit -no_splash -threads 1 scripts/split_pins.py $(FLOW_BUILD)/final.odb > $(ECO)/split_pins_final.txt
+	openroad -python -exit -no_splash -threads 1 scripts/split_pins.py $(FLOW_BUILD)/eco_buffer.odb > $(ECO)/split_pins_buffer.txt
+	@grep -h '^split_pins:' $(ECO)/split_pins_final.txt $(ECO)/split_pins_buffer.txt
+	openroad -python -exit -no_splash -threads 1 scripts/pin_split_picture.py $(FLOW_BUILD)/eco_buffer.odb \
+	  'derotator.carrier.phase[11]$$_SDFF_PN0_/SE' $(DRT1231_PICTURE) \
+	  --line x 176.700 "iteration 2 worker edge" --line y 33.060 "iteration 2 worker top" \
+	  --marker M1 176.796 33.183 176.832 33.201 "metal spacing, clknet_0__019963_ to VDD (iteration 1 DRC report)" \
+	  --marker M2 176.782 33.174 176.819 33.201 "metal spacing, clknet_0__019963_ to VDD (iteration 1 DRC report)" \
+	  --net clknet_0__019963_
 
 endif

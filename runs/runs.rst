@@ -166,3 +166,14 @@ full sign-off that ``make signoff`` ran from a clean checkout.
      - 0 beyond stock
      - 108,091 placed
      - 382.6 x 74.8 um
+   * - r14 release 1.1 reset value ECO, development runs
+     - 7b6a8df and its successor, working build
+     - ECO routed three ways; not signed off (goals or routing check fail)
+     - +11.29 ps (held and mended route)
+     - met
+     - 0
+     - +8.75 ps (TT)
+     - 0
+     - 0 beyond stock (whole-block route)
+     - 108,095 placed
+     - 382.6 x 74.8 um

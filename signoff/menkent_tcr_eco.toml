@@ -36,12 +36,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Of the start's nets, the three old D nets, the two reset buffer nets that feed the gates
-# and the scan enable net that is routed again for DRT-1231. The four new nets are not
-# counted as rerouted.
+# the three old and three new D nets, the inverter's output, the two reset buffer nets that
+# feed the gates, and the scan enable net that is routed again for DRT-1231
 [[goal]]
 figure = "nets_rerouted"
-max = 6
+max = 10
 
 # The rest repeats release 1.0's configuration.
 [[macro]]

@@ -33,18 +33,7 @@ if {[check_antennas -report_file $build/eco_route_antennas.txt]} {
   error "route_eco: antenna violations, see $build/eco_route_antennas.txt"
 }
 
-# The held nets become ordinary nets again, with the wires that they kept throughout.
-set held [open $build/eco_held.txt]
-set count 0
-while {[gets $held name] >= 0} {
-  set net [$block findNet $name]
-  foreach special [$net getSWires] {
-    odb::dbSWire_destroy $special
-  }
-  $net clearSpecial
-  incr count
-}
-close $held
-puts "route_eco: $count held nets restored"
-
 write_db $build/$::env(ECO_END).odb
+
+# the held nets' own wires, with the routed nets' copied in
+exec openroad -python -exit [file dirname [info script]]/eco_restore_nets.py >@ stdout 2>@ stderr

@@ -120,25 +120,25 @@ stage's two detailed routes and 67 min the two sign-offs.
 ## Open
 
 - The routed buffer stage (`flow/lib/route_eco_buffer.tcl`) runs its detailed route over
-  the whole block, about 30 minutes and 31 GB a try for any number of cells. In run 12
-  the first try stopped with DRT-1231 on an untouched scan enable pin and the second,
-  with that net's wires removed, ended clean. The stage gives up after three tries. Run
-  13 stopped on the same pin in its first try and ended clean in its second, and so did
-  the first try of a trial with 57 cells, so the stop lies in the routed database, not
-  in the change; its cause is not found.
+  the whole block, about 30 minutes and 31 GB a try for any number of cells. Its first
+  try in runs 12 and 13 stopped with DRT-1231 on an untouched scan enable pin; the cause
+  is a wire of that pin's own net split on a gcell line over the pin (run 14).
 - The trial of the buffer stage with a 10.5 ps target at FF (57 delay cells on run 13's
   build, runs/r13-release-confirmation.rst) lifted FF hold from 9.908 to only 10.094 ps
   and left the binding SS and TT hold at 8.73 ps, for 49 um of wire and 224 vias. More
   hold margin at SS would need the target set at that corner; that is not built.
 - The flow's own shift sessions read the kit's clock gate Liberty with its when
   condition, which the sign-off drops.
-- The register map and the RTL reset TIMING_SCALE to 0xF000 and TIMING_R to 0x0400_0000,
-  while the Kalman filter section derives 0xF800 and 0x0200_0000 from the Gardner term's
-  slope and spread. The vector sets write TIMING_R = 0x0200_0000 and a TIMING_SCALE for
-  their own test signal (0xEF9E) before RUN, and release 1.0 keeps the register map's values. The
-  bench's reset-value check follows the register map, and no run plays traffic on the
-  reset values. Making them agree changes two reset constants of the frozen RTL, the
-  register map and the bench, and needs a new pass from synthesis.
+- Release 1.1, the reset value ECO (TIMING_SCALE and TIMING_R reset to the derived
+  0xF800 and 0x0200_0000), is built by `make release-1.1` on release 1.0's database but
+  is not signed off (runs/r14-reset-value-eco.rst). The patch is eco/reset_values.patch,
+  its bench runs in CI (`make eco-bench`), and the register diff, the patch's four cells
+  and its timing pass. The detailed route either changes only the patch's ten nets but
+  leaves eight corner spacing errors against held wiring, or, with a mending route,
+  passes the routing check but reroutes 111 nets against the goal of ten. Release 1.0's
+  database stays as built, with its reset values, and twelve more pins of it are in the
+  state that stopped every routed ECO with DRT-1231 (a wire split on a gcell line over
+  its own pin); the ECO removes the one known net's wires as a workaround.
 - The hand-off models give the symbol outputs their clock-to-output from clk_core, so the
   chip times them with a multicycle of two (integration notes, Hand-off views).
 - The block is about twice its planned size, most of the excess in the Kalman filter.
