@@ -157,15 +157,14 @@ $(ECO_FLOW)/timing.txt: $(ECO_FLOW)/timing.inputs
 	@grep -q 'needs a delay cell' $(ECO_FLOW)/timing_fault.txt || { cat $(ECO_FLOW)/timing_fault.txt; exit 1; }
 	@grep -h '^eco_timing_check: FAIL' $(ECO_FLOW)/timing_fault.txt | sed 's/^/caught /'
 
-# One detailed route, with every other net held as fixed special wiring so that the router
-# changes only the patch's nets, and with the retry on DRT-1231 of the buffer stage.
-$(ECO_FLOW)/route.inputs: $(ECO_FLOW)/eco_buffer.odb flow/lib/eco_route_held.tcl flow/lib/eco_hold_nets.py flow/lib/eco_restore_nets.py flow/lib/eco_route_fix.tcl \
+# One detailed route, with every other net held as fixed wiring so that the router changes
+# only the patch's nets, and with the retry on DRT-1231 of the buffer stage.
+$(ECO_FLOW)/route.inputs: $(ECO_FLOW)/eco_buffer.odb flow/lib/eco_route_held.tcl flow/lib/eco_hold_nets.py flow/lib/eco_restore_nets.py \
   flow/lib/route_eco_retry.tcl $(FLOW_LIB) FORCE
 	$(call flow_stamp,ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(ECO_FLOW)/eco_shift.odb: $(ECO_FLOW)/route.inputs | $(ECO_FLOW)/timing.txt
 	$(call eco_run,eco_route,$(ECO_ENV) ECO_END=eco_shift tclsh flow/lib/route_eco_retry.tcl $(ROUTE_OPENROAD) flow/lib/eco_route_held.tcl)
-	$(call eco_run,eco_route_fix,$(ECO_ENV) ECO_END=eco_shift $(ROUTE_OPENROAD) flow/lib/eco_route_fix.tcl)
 	@grep -h '^route_eco:\|^eco_hold_nets:' $(ECO_FLOW)/eco_route.log $(ECO_FLOW)/eco_route_*.log
 
 # Fill, supply connections, the final database, DEF and netlist, by release 1.0's final

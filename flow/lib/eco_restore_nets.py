@@ -6,9 +6,10 @@ import odb
 build = os.environ["FLOW_BUILD"]
 end = os.environ["ECO_END"]
 
-# The router drops the wires of the nets that it held, so the result is the patch's
-# database with the routed nets' wires copied in. Both hold the same cells, pins and
-# vias in the same order, so a wire's encoding is valid in either.
+# The held nets went through the router as fixed wiring read from DEF, without their
+# non-default rules and as FIXED, so the result is the patch's database with only the
+# routed nets' wires copied in. Both hold the same cells, pins and vias in the same
+# order, so a wire's encoding is valid in either.
 start = odb.dbDatabase.create()
 odb.read_db(start, f"{build}/eco_buffer.odb")
 block = start.getChip().getBlock()
