@@ -186,7 +186,12 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb flow/lib/stream.py
 $(ECO_FLOW)/final.png: $(ECO_FLOW)/final.odb flow/lib/picture.tcl
 	$(call eco_run,final_picture,$(ECO_ENV) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_settings flow/lib/picture.tcl)
 
-eco: $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.png
+# the patched area, drawn by the GUI because only it can highlight cells and nets
+$(ECO_FLOW)/eco_patch.png: $(ECO_FLOW)/final.odb flow/lib/eco_picture.tcl
+	$(call eco_run,eco_picture,$(ECO_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_settings -gui flow/lib/eco_picture.tcl)
+	@test -s $@ || { echo "eco_picture: no picture written"; exit 1; }
+
+eco: $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.png $(ECO_FLOW)/eco_patch.png
 
 # The project's own checks and the hand-off views, on the ECO's database. The targets of
 # the flow are reused with the ECO's folder; its final database is made here, not there.
