@@ -119,7 +119,8 @@ Release 1.1
 The plan for release 1.1, which changes the reset values of TIMING_SCALE and TIMING_R by
 an ECO on release 1.0's routed database, was read against the register file, the
 synthesis script, the routed ECO stages, the sign-off configuration and release 1.0's run
-records. The ECO's record is run 14 (r14-reset-value-eco).
+records. The ECO's records are run 14 (r14-reset-value-eco, development) and run 15
+(r15-release-1-1, the release).
 
 .. list-table::
    :header-rows: 1
@@ -160,8 +161,9 @@ records. The ECO's record is run 14 (r14-reset-value-eco).
      - Timing at SS, TT and FF is read on the placed patch, and any delay cells go in
        before a single detailed route. The cause of the DRT-1231 stop is found, and the
        clock report runs again at SS and FF.
-     - The ECO's record: one detailed route, its time, and slack per mode and corner
-       before and after
+     - Run 15's record: one detailed route (1,546 s, first try), and slack per mode and
+       corner against run 13. Hold at SS and TT ends 0.008 and 0.013 ps lower, from the
+       clk_core trunk over the patch, not from the patched pins
    * - E4
      - high
      - With the change written into rtl/ and tb/, the sign-off of the frozen design would

@@ -123,3 +123,7 @@ Open
   record rows of the ECO's configuration are not done.
 * Release 1.0's sign-off was not run again on this commit. Its inputs (RTL, bench,
   flow scripts, configuration) are unchanged, and its database is run 13's.
+
+Run 15 (r15-release-1-1) replaced these routes by one that holds every other net as
+fixed wiring, which passes the routing check with ten nets rerouted, and signed off
+release 1.1.

@@ -7,7 +7,8 @@ placement and ideal clocks, and later ones the built tree with estimated parasit
 Hold and overflow come from the stage that reports them, and from run 6 on the figures
 are the sign-off's, with extracted parasitics. runs/signoff.csv is written by
 ``signoff run signoff/menkent_tcr.toml --record`` and holds the figures of the last
-full sign-off that ``make signoff`` ran from a clean checkout.
+full sign-off that ``make signoff`` ran from a clean checkout. Its menkent_tcr_eco rows
+come the same way from ``make release-1.1`` (run 15).
 
 .. list-table::
    :header-rows: 1
@@ -175,5 +176,16 @@ full sign-off that ``make signoff`` ran from a clean checkout.
      - +8.75 ps (TT)
      - 0
      - 0 beyond stock (whole-block route)
+     - 108,095 placed
+     - 382.6 x 74.8 um
+   * - r15 release 1.1, clean make release-1.1
+     - c38855e
+     - SIGNOFF PASS of the ECO's configuration, recorded and under the release bars
+     - +11.31 ps (worst of every clock)
+     - met
+     - 0
+     - +8.72 ps (TT)
+     - 0
+     - 0 beyond stock
      - 108,095 placed
      - 382.6 x 74.8 um

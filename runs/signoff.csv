@@ -15,3 +15,21 @@ menkent_tcr,setup_slack_ns,0.01129
 menkent_tcr,synth_cells,105567
 menkent_tcr,timed_endpoints,29948
 menkent_tcr,wire_length_um,493086
+menkent_tcr_eco,bench_acquisition_cycles,1282
+menkent_tcr_eco,bench_latency_spread_cycles,0
+menkent_tcr_eco,bench_loop_latency_cycles,24
+menkent_tcr_eco,bench_settled_evm_db,-18.2
+menkent_tcr_eco,bench_symbols_per_cycle,1.9961
+menkent_tcr_eco,cell_area_um2,14267.8
+menkent_tcr_eco,core_area_um2,28613.9
+menkent_tcr_eco,die_area_um2,29606.5
+menkent_tcr_eco,excepted_endpoints,176
+menkent_tcr_eco,exceptions,16
+menkent_tcr_eco,hold_slack_ns,0.008717
+menkent_tcr_eco,max_delays_ns,0.941176
+menkent_tcr_eco,period_ns,0.941176
+menkent_tcr_eco,power_mw,50.1079
+menkent_tcr_eco,setup_slack_ns,0.011313
+menkent_tcr_eco,synth_cells,105566
+menkent_tcr_eco,timed_endpoints,29948
+menkent_tcr_eco,wire_length_um,493104

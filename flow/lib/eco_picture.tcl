@@ -37,7 +37,7 @@ foreach name $cells {
 foreach name $nets {
   select -type Net -name $name -highlight 1
 }
-save_image -area $area -resolution 0.02 \
+save_image -area $area -resolution 0.03 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} -display_option {Nets/Reset false} \
   $build/eco_patch.png

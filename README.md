@@ -11,18 +11,37 @@ extended Kalman filter. It is written in SystemVerilog and implemented flat in A
 
 The full routed layout of run 12 is in runs/r12-final.png. Run 13 drew both pictures again, byte for byte the same.
 
-**Release 1.0 is commit a877020 with run 13, signed off.** One
-`make release THREADS=8 SIGNOFF_JOBS=12` on a clean clone ran from RTL to GDS, through
-the project's own checks and their bad inputs and the hand-off views with their checks,
-and gave SIGNOFF PASS in the recorded sign-off (28 checks) and again under the release
-bars, with the locked limits and the record compared (29 checks; run 13,
-runs/r13-release-confirmation.rst). Setup is met by 11.3 ps and hold by 8.7 ps in both
-modes at SS, TT and FF, the die is the frozen 384.75 x 76.95 um, DRC and LVS pass, IR
-drop is 2.45%, and signoff/pending is empty. The clk_core trunk gives 321.8 ps of
-insertion at SS. Run 13 repeated run 12 (commit 4daa861, runs/r12-release.rst) exactly:
-its final database, netlist, DEF, abstract and timing models are the same byte for byte,
-and both sign-offs gave the same figures. Commits after a877020 change only records and
-notes. The items under Open stay open in this release.
+**Release 1.1 is commit c38855e with run 15, signed off.** It changes only the reset
+values of TIMING_SCALE and TIMING_R, to the 0xF800 and 0x0200_0000 that the Kalman filter
+section of the specification derives, by an ECO on release 1.0's routed database: four
+cells beside three flops and ten nets routed again, with no port, pin, placement, clock
+tree or power grid change and no timing model change beyond the figures. One `make -j 2
+release-1.1 THREADS=8 SIGNOFF_JOBS=12` on a clean clone with run 13's build gave SIGNOFF
+PASS in the recorded sign-off of signoff/menkent_tcr_eco.toml (29 checks, [frozen]
+applicable, the die goal and the ECO's goals in force) and under the release bars with
+the record compared (30 checks; run 15, runs/r15-release-1-1.rst). Setup at SS is met by
+11.313 ps. Hold ends at 8.726 ps at SS and 8.717 ps at TT, 0.008 and 0.013 ps under
+release 1.0's, because the patch redraws wires under the clk_core trunk; that misses the
+plan's bar and is listed under Open. The patch is eco/reset_values.patch, applied by make
+to a copy of the RTL, bench and documents, whose bench runs in CI. The detailed route
+stops with DRT-1231 unless net9036 loses its wires first; the cause is a wire of that
+pin's own net split on a gcell line over the pin in release 1.0's database (run 14), and
+the ECO removes that net's wires as a workaround.
+
+**Release 1.0 is commit a877020 with run 13, signed off.** One `make release THREADS=8
+SIGNOFF_JOBS=12` on a clean clone ran from RTL to GDS, through the project's own checks
+and their bad inputs and the hand-off views with their checks, and gave SIGNOFF PASS in
+the recorded sign-off (28 checks) and again under the release bars, with the locked
+limits and the record compared (29 checks; run 13, runs/r13-release-confirmation.rst).
+Setup is met by 11.3 ps and hold by 8.7 ps in both modes at SS, TT and FF, the die is the
+frozen 384.75 x 76.95 um, DRC and LVS pass, IR drop is 2.45%, and signoff/pending is
+empty. The clk_core trunk gives 321.8 ps of insertion at SS. Run 13 repeated run 12
+(commit 4daa861, runs/r12-release.rst) exactly: its final database, netlist, DEF,
+abstract and timing models are the same byte for byte, and both sign-offs gave the same
+figures. Commits after a877020 add release 1.1 beside release 1.0's files. Of the flow
+scripts, settings and checks that build release 1.0, only the floorplan check changed (it
+also reads routed wires' layers now), and release 1.0's sign-off was not run again after
+that. The items under Open stay open in this release.
 
 **RTL freeze.** The RTL is frozen at commit 06ff487, the last commit that changed it.
 The first full pass to GDS and sign-off (run 6) called for no change to it. From the
@@ -102,6 +121,18 @@ A miss would stand in signoff/pending with its figure; the list is empty since r
 the clone to the end of the release sign-off, of which 55 min were the routed buffer
 stage's two detailed routes and 67 min the two sign-offs.
 
+```
+make release-1.1
+```
+
+This builds release 1.1 from a clean checkout: release 1.0's database (compared with run
+13's by content), the patched copy and its reference synthesis, the register diff, the
+ECO stage on release 1.0's final database, its own checks and hand-off views, and the
+sign-off of signoff/menkent_tcr_eco.toml, recorded and then under `--release`. Release
+1.0's files are not changed by it, so `make release` still builds release 1.0. Where run
+13's build folder is at hand, release 1.0's stages are taken from it; run 15 took 1 h 41
+min that way, 26 min of it the ECO's detailed route at up to 35 GB.
+
 ## Layout of the repository
 
 | Path | Content |
@@ -113,7 +144,8 @@ stage's two detailed routes and 67 min the two sign-offs.
 | flow/ | the Tcl flow library (flow/lib), the block's settings (flow/menkent_tcr) and the make fragments |
 | scripts/ | the project's own checks: floorplan, scan chains, scan shift, reset X check, clock report, SLVT share |
 | tests/cases/ | the scripts that make the bad inputs of the own checks |
-| signoff/ | the sign-off configuration, the specification's locked limits, open items |
+| eco/ | the release 1.1 patch, applied by make to a copy of the RTL, bench and documents |
+| signoff/ | the sign-off configurations of releases 1.0 and 1.1, the specification's locked limits, open items |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | the table of runs and a record of each run that decided something |
 
@@ -129,16 +161,15 @@ stage's two detailed routes and 67 min the two sign-offs.
   hold margin at SS would need the target set at that corner; that is not built.
 - The flow's own shift sessions read the kit's clock gate Liberty with its when
   condition, which the sign-off drops.
-- Release 1.1, the reset value ECO (TIMING_SCALE and TIMING_R reset to the derived
-  0xF800 and 0x0200_0000), is built by `make release-1.1` on release 1.0's database but
-  is not signed off (runs/r14-reset-value-eco.rst). The patch is eco/reset_values.patch,
-  its bench runs in CI (`make eco-bench`), and the register diff, the patch's four cells
-  and its timing pass. The detailed route either changes only the patch's ten nets but
-  leaves eight corner spacing errors against held wiring, or, with a mending route,
-  passes the routing check but reroutes 111 nets against the goal of ten. Release 1.0's
-  database stays as built, with its reset values, and twelve more pins of it are in the
-  state that stopped every routed ECO with DRT-1231 (a wire split on a gcell line over
-  its own pin); the ECO removes the one known net's wires as a workaround.
+- Release 1.1's hold at SS and TT ends 0.008 and 0.013 ps under release 1.0's (8.726
+  and 8.717 against 8.734 and 8.730 ps, run 15). The patch takes out and redraws M3
+  wires under the clk_core trunk net clktrunk_net_1, whose capacitance falls by 0.04 fF,
+  so both clock arrivals of the worst scan hop move earlier. No delay cell was added,
+  because it would be a fifth cell outside the patch. Twelve more pins of release 1.0's
+  database are in the state that stopped every routed ECO with DRT-1231 (a wire split on
+  a gcell line over its own pin).
+- The ECO's detailed route holds every other net as fixed wiring, and with fixed nets
+  the router visits every worker of the die: 26 minutes and 35 GB for ten nets.
 - The hand-off models give the symbol outputs their clock-to-output from clk_core, so the
   chip times them with a multicycle of two (integration notes, Hand-off views).
 - The block is about twice its planned size, most of the excess in the Kalman filter.
