@@ -17,7 +17,6 @@ include flow/checks.mk
 include flow/faults.mk
 include flow/views.mk
 include flow/model_check.mk
-include flow/eco.mk
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 MODELS := $(wildcard tb/models/*.v)
@@ -26,7 +25,6 @@ MODELS := $(wildcard tb/models/*.v)
 
 help:
 	@echo "make lint | bench | mutants | ci | model | synth | floorplan | place | signoff | release"
-	@echo "release 1.1: make eco-bench | eco-diff | eco | eco-checks | eco-views | eco-signoff | release-1.1"
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module menkent_tcr $(MODELS) $(RTL)
@@ -48,11 +46,10 @@ floorplan-check: $(BUILD)/flow/place.odb
 	env FLOW_BUILD=$(BUILD)/flow openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 	$(MAKE) floorplan-check-fails
 
-# what every landing runs: the function checks beside the flow to global placement, and
-# the design and bench checks of release 1.1's patched copy
+# what every landing runs: the function checks beside the flow to global placement
 ci:
 	$(MAKE) model-check
-	$(MAKE) -j 3 mutants ci-flow eco-bench
+	$(MAKE) -j 2 mutants ci-flow
 
 ci-flow: ci-place
 	$(MAKE) early floorplan-check scan-check scan-check-fails

@@ -77,7 +77,8 @@
       "+test=reset_alone",
       "+test=run_restart",
       "+test=xy_offset",
-      "+test=apb_map"
+      "+test=apb_map",
+      "+test=reset_defaults"
     ],
     "timescale": "1ns/1ps"
   },

@@ -360,8 +360,8 @@ Bits not listed read as zero and ignore writes. Signed fields are two's compleme
      - TIMING_SCALE
      - [15:0]
      - rw
-     - 0xF000
-     - signed, written before RUN (below)
+     - 0xF800
+     - signed
    * - 0x014
      - CARRIER_SCALE
      - [15:0]
@@ -402,8 +402,8 @@ Bits not listed read as zero and ignore writes. Signed fields are two's compleme
      - TIMING_R
      - [31:0]
      - rw
-     - 0x0400_0000
-     - unsigned, written before RUN (below)
+     - 0x0200_0000
+     - unsigned
    * - 0x030
      - TIMING_P0
      - [31:0]
@@ -497,17 +497,15 @@ Bits not listed read as zero and ignore writes. Signed fields are two's compleme
 
 Every other address is unmapped. The formats, units and reset values of the scales and
 of the Q, R and P registers are derived in the Kalman filter section of the
-specification, except the reset values of TIMING_SCALE and TIMING_R (below). The
-coefficient word format is given in its interpolator section (tap
+specification. The coefficient word format is given in its interpolator section (tap
 *j* in bits [7\ *j* + 6 : 7\ *j*], 1.0 = 64), and the trig word in its carrier path
 section (1.0 = 16384). The memories have no reset value. They keep their contents
 through both resets.
 
-TIMING_SCALE and TIMING_R reset to 0xF000 and 0x0400_0000, while the Kalman filter
-section derives 0xF800 and 0x0200_0000. For release 1.0 the reset values in this table
-stand. Software must write the derived values to both registers before it sets
-CONTROL.RUN, or values derived in the same way for its own slicer level and pulse shape.
-The difference is open.
+The reset values of TIMING_SCALE and TIMING_R are derived for the reset slicer level and
+a raised-cosine pulse of roll-off 0.25. For another slicer level or pulse shape,
+software writes both registers with values derived in the same way before it sets
+CONTROL.RUN. Release 1.0 resets them to 0xF000 and 0x0400_0000.
 
 The Kalman constants and SLICER_SCALE may be written while the datapath runs. Q, R,
 TIMING_SCALE, CARRIER_SCALE and OFFSET_GAIN are taken at the first clk_div4 edge after

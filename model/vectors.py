@@ -30,6 +30,7 @@ class Segment:
     step: float = 1.002
     settings: dict = field(default_factory=dict)
     drop: int = 0
+    configured: bool = True
 
 
 def fixed(value, bits):
@@ -140,6 +141,15 @@ TESTS = {
                        frequency_offset=5e-4, polarization_offset=0.3, seed=114)),
     ],
     "apb_map": [],
+    # The reset TIMING_SCALE and TIMING_R are derived for this signal: one level of 32 input LSBs, which is the
+    # reset SLICER_SCALE of 64, the reset STEP, and the offsets, SNR and linewidth of the tracking run of
+    # covariance_study.py. No register is written before RUN.
+    "reset_defaults": [
+        Segment(signal(amplitude=32.0, samples_per_symbol=ppm(2.004, 200), words=4000, timing_offset=0.2,
+                       frequency_offset=5e-4, phase_noise=float(np.sqrt(2 * np.pi * 1e-5)), snr_db=20.0,
+                       seed=118),
+                configured=False),
+    ],
 }
 
 
@@ -170,9 +180,20 @@ def first_departure(expect, openloop):
     return None
 
 
-def simulate(segment, taps=3):
-    settings = base_settings(segment.step)
+def segment_settings(segment):
+    settings = base_settings(segment.step) if segment.configured else dict(RESET_SETTINGS)
     settings.update(segment.settings)
+    return settings
+
+
+def written_settings(segment, settings):
+    if segment.configured:
+        return settings
+    return {name: settings[name] for name in segment.settings}
+
+
+def simulate(segment, taps=3):
+    settings = segment_settings(segment)
     stream = generate(segment.signal)
     coefficients = coefficient_words(taps)
     trig = trig_words()
@@ -187,7 +208,7 @@ def write_segment(folder, test, segment, taps=3):
     os.makedirs(folder, exist_ok=True)
     departure = first_departure(closed.symbols, opened.symbols)
 
-    write_hex(os.path.join(folder, "config.hex"), 11, config_lines(settings), test)
+    write_hex(os.path.join(folder, "config.hex"), 11, config_lines(written_settings(segment, settings)), test)
     write_hex(os.path.join(folder, "coef.hex"), 7, coefficient_words(taps), test)
     write_hex(os.path.join(folder, "trig.hex"), 8, trig_words(), test)
     stimulus = [valid << 128 | word for valid, word in zip(stream.valid, stream.words)]

@@ -342,14 +342,14 @@ module register_file #(
       read_copy <= 2'd0;
       step <= 26'h1008312;
       slicer_scale <= 9'h040;
-      timing_scale <= 16'hf000;
+      timing_scale <= 16'hf800;
       carrier_scale <= 16'h28be;
       offset_gain <= 5'd9;
       init_frequency <= 24'd0;
       init_drift <= 20'd0;
       timing_q0 <= 32'h0002_0000;
       timing_q1 <= 32'h0004_0000;
-      timing_r <= 32'h0400_0000;
+      timing_r <= 32'h0200_0000;
       timing_p0 <= 32'h1000_0000;
       timing_p1 <= 32'h4000_0000;
       carrier_q0 <= 32'h0020_0000;

@@ -16,6 +16,7 @@ module menkent_tcr_tb;
   localparam logic [11:0] STATUS = 12'h004;
   localparam logic [11:0] STEP = 12'h008;
   localparam logic [11:0] SLICER_SCALE = 12'h00c;
+  localparam logic [11:0] TIMING_SCALE = 12'h010;
   localparam logic [11:0] INIT_FREQUENCY = 12'h01c;
   localparam logic [11:0] INIT_DRIFT = 12'h020;
   localparam logic [11:0] TIMING_R = 12'h02c;
@@ -170,6 +171,16 @@ module menkent_tcr_tb;
   longint count_from;
   longint count_to;
   longint counted_symbols;
+  int mismatches;
+
+  // decision error of the received symbols, per window of symbols
+  localparam int QUALITY_WINDOW = 128;
+  localparam int QUALITY_WINDOWS = SYMBOL_DEPTH / QUALITY_WINDOW;
+  localparam real SETTLED_EVM_DB = -16.0;
+  bit quality_on;
+  int quality_scale;
+  longint window_error [0:QUALITY_WINDOWS-1];
+  longint window_edge [0:QUALITY_WINDOWS-1];
 
   // settings as written, for read-back
   logic [31:0] control_value;
@@ -314,6 +325,46 @@ module menkent_tcr_tb;
     ring_line[slot] = line;
   endfunction
 
+  // squared distance of one output component from its 16QAM level, with the levels at half of SLICER_SCALE and the
+  // error in half LSBs
+  function automatic longint decision_error(logic [7:0] component, int scale);
+    int value;
+    int level;
+    value = 2 * int'($signed(component));
+    if (value >= 2 * scale) begin
+      level = 3;
+    end else if (value >= 0) begin
+      level = 1;
+    end else if (value >= -2 * scale) begin
+      level = -1;
+    end else begin
+      level = -3;
+    end
+    return longint'(value - level * scale) * longint'(value - level * scale);
+  endfunction
+
+  function automatic void note_quality(int index, logic [31:0] symbol, longint source);
+    int window;
+    window = index / QUALITY_WINDOW;
+    if (window < QUALITY_WINDOWS) begin
+      for (int component = 0; component < 4 + loop_bound_offset; component++) begin
+        window_error[window] += decision_error(symbol[8 * component +: 8], quality_scale);
+      end
+      window_edge[window] = source;
+    end
+  endfunction
+
+  // error vector magnitude over windows first to last - 1, against the mean 16QAM symbol energy of 10 levels squared
+  function automatic real window_evm_db(int first, int last);
+    longint total;
+    total = 0;
+    for (int window = first; window < last + loop_bound_offset; window++) begin
+      total += window_error[window];
+    end
+    return 10.0 * $log10(real'(total) / (real'(2 * QUALITY_WINDOW * (last - first)) * 10.0 * real'(quality_scale) *
+                                         real'(quality_scale)));
+  endfunction
+
   // one symbol received in slot s, from the word captured at edge source
   function automatic void receive_symbol(longint t, int s, longint source);
     logic [31:0] got;
@@ -331,7 +382,11 @@ module menkent_tcr_tb;
     end
     if (comparing) begin
       if (symbol_index < expect_lines) begin
+        if (quality_on) begin
+          note_quality(symbol_index, got, source);
+        end
         if (got !== expect_memory[symbol_index]) begin
+          mismatches++;
           fail($sformatf("symbol %0d at edge %0d slot %0d (word captured at edge %0d, stimulus line %0d): expected X %s Y %s, got X %s Y %s",
                          symbol_index, t, s, source, source - stimulus_start,
                          slot_text(expect_memory[symbol_index][15:0]), slot_text(expect_memory[symbol_index][31:16]),
@@ -677,14 +732,14 @@ module menkent_tcr_tb;
     define_register(1, "STATUS", 12'h004, 32'h1, 32'h0);
     define_register(2, "STEP", 12'h008, 32'h0100_8312, 32'h03ff_ffff);
     define_register(3, "SLICER_SCALE", 12'h00c, 32'h40, 32'h1ff);
-    define_register(4, "TIMING_SCALE", 12'h010, 32'hf000, 32'hffff);
+    define_register(4, "TIMING_SCALE", 12'h010, 32'hf800, 32'hffff);
     define_register(5, "CARRIER_SCALE", 12'h014, 32'h28be, 32'hffff);
     define_register(6, "OFFSET_GAIN", 12'h018, 32'h09, 32'h1f);
     define_register(7, "INIT_FREQUENCY", 12'h01c, 32'h0, 32'h00ff_ffff);
     define_register(8, "INIT_DRIFT", 12'h020, 32'h0, 32'h000f_ffff);
     define_register(9, "TIMING_Q0", 12'h024, 32'h0002_0000, 32'hffff_ffff);
     define_register(10, "TIMING_Q1", 12'h028, 32'h0004_0000, 32'hffff_ffff);
-    define_register(11, "TIMING_R", 12'h02c, 32'h0400_0000, 32'hffff_ffff);
+    define_register(11, "TIMING_R", 12'h02c, 32'h0200_0000, 32'hffff_ffff);
     define_register(12, "TIMING_P0", 12'h030, 32'h1000_0000, 32'hffff_ffff);
     define_register(13, "TIMING_P1", 12'h034, 32'h4000_0000, 32'hffff_ffff);
     define_register(14, "CARRIER_Q0", 12'h038, 32'h0020_0000, 32'hffff_ffff);
@@ -925,6 +980,7 @@ module menkent_tcr_tb;
     rephase_pclk(reference);
     symbol_index = 0;
     stimulus_symbols = 0;
+    mismatches = 0;
     departed = 1'b0;
     truncated = 1'b0;
     openloop_on = compare_openloop && openloop_lines > 0;
@@ -1878,6 +1934,66 @@ module menkent_tcr_tb;
     test_saturation();
   endtask
 
+  // traffic with every setting at its reset value, TIMING_SCALE and TIMING_R included; a window has settled when its
+  // decision error is below SETTLED_EVM_DB, and the segment must settle within its first half and stay settled
+  task automatic test_reset_defaults();
+    int windows;
+    int settled;
+    longint settled_edge;
+    real worst;
+    load_vectors(folder);
+    for (int i = 0; i < config_lines; i++) begin
+      if (config_memory[i][43:32] == TIMING_SCALE || config_memory[i][43:32] == TIMING_R) begin
+        fail($sformatf("reset_defaults: config.hex line %0d writes %h to %h", i, config_memory[i][31:0], config_memory[i][43:32]));
+      end
+    end
+    control_value = 32'h0;
+    apply_settings();
+    write_memories();
+    check_settings("reset_defaults before RUN");
+
+    quality_scale = int'(register_value[3]);
+    for (int window = 0; window < QUALITY_WINDOWS + loop_bound_offset; window++) begin
+      window_error[window] = 0;
+      window_edge[window] = -1;
+    end
+    quality_on = 1'b1;
+    start_segment(1'b0, QUIET);
+    finish_segment("reset_defaults");
+    quality_on = 1'b0;
+    check_drop(1'b0, "reset_defaults");
+    check_settings("reset_defaults after the segment");
+
+    windows = (symbol_index < expect_lines ? symbol_index : expect_lines) / QUALITY_WINDOW;
+    settled = windows;
+    while (settled > 0 && window_evm_db(settled - 1, settled) < SETTLED_EVM_DB) begin
+      settled--;
+    end
+    worst = -100.0;
+    for (int window = settled; window < windows + loop_bound_offset; window++) begin
+      if (window_evm_db(window, window + 1) > worst) begin
+        worst = window_evm_db(window, window + 1);
+      end
+    end
+    $display("reset_defaults: %0d symbols compared with the model, %0d mismatches", symbol_index, mismatches);
+    if (windows < 2) begin
+      fail($sformatf("reset_defaults: %0d symbols make fewer than two windows of %0d", symbol_index, QUALITY_WINDOW));
+    end else if (settled >= windows) begin
+      fail($sformatf("reset_defaults: the last of %0d windows of %0d symbols has a decision error of %0.1f dB, not below %0.1f dB",
+                     windows, QUALITY_WINDOW, window_evm_db(windows - 1, windows), SETTLED_EVM_DB));
+    end else begin
+      settled_edge = window_edge[settled] - stimulus_start;
+      $display("settled from window %0d of %0d, ending with the word captured at edge %0d (block %0d), worst window after it %0.1f dB",
+               settled, windows, settled_edge, settled_edge / 4, worst);
+      $display("FIGURE acquisition_cycles %0d", settled_edge);
+      $display("FIGURE settled_evm_db %0.1f", window_evm_db(windows / 2, windows));
+      if (settled_edge > longint'(stimulus_lines) / 2) begin
+        fail($sformatf("reset_defaults: settled only from edge %0d, after the first half of the %0d-word segment", settled_edge,
+                       stimulus_lines));
+      end
+    end
+  endtask
+
   // watchdog
   initial begin
     #(3_000_000.0);
@@ -1920,6 +2036,9 @@ module menkent_tcr_tb;
     count_from = 0;
     count_to = 0;
     counted_symbols = 0;
+    mismatches = 0;
+    quality_on = 1'b0;
+    quality_scale = 64;
     control_value = 32'h0;
     calibrated = 1'b0;
     drain_offset = 0;
@@ -1984,7 +2103,7 @@ module menkent_tcr_tb;
     wait (dispatched);
     if (test != "workload" && test != "gaps" && test != "acq_2001" && test != "acq_2004" && test != "rate_2100"
         && test != "rate_1995" && test != "resets" && test != "reset_alone" && test != "run_restart"
-        && test != "xy_offset" && test != "apb_map") begin
+        && test != "xy_offset" && test != "apb_map" && test != "reset_defaults") begin
       fail($sformatf("unknown test %s", test));
       finish_bench();
     end
@@ -2066,6 +2185,15 @@ module menkent_tcr_tb;
     wait (dispatched);
     if (test == "apb_map") begin
       test_apb_map();
+      wait_cycles(4);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (dispatched);
+    if (test == "reset_defaults") begin
+      test_reset_defaults();
       wait_cycles(4);
       finish_bench();
     end

@@ -215,8 +215,8 @@ format of the covariance word it loads.
    * - TIMING_SCALE
      - 16
      - two's complement, samples per Gardner sum unit, LSB 2\ :sup:`-25`
-     - 0xF000
-     - −2\ :sup:`-13`
+     - 0xF800
+     - −2\ :sup:`-14`
    * - CARRIER_SCALE
      - 16
      - two's complement, turns per carrier sum unit, LSB 2\ :sup:`-22`
@@ -240,8 +240,8 @@ format of the covariance word it loads.
    * - TIMING_R
      - 32
      - variance of one Gardner term, samples², LSB 2\ :sup:`-24`
-     - 0x0400_0000
-     - 4.0
+     - 0x0200_0000
+     - 2.0
    * - TIMING_P0
      - 32
      - start variance of θ, samples², LSB 2\ :sup:`-30`
@@ -278,14 +278,12 @@ format of the covariance word it loads.
      - 0x0100_0000
      - 1.56e-2
 
-The reset values are those of the register map in the Menkent-TCR interface. For
-TIMING_SCALE and TIMING_R they differ from the values that this section derives below,
-0xF800 (−2\ :sup:`-14`) and 0x0200_0000 (2.0). For release 1.0 the register map's
-values stand, in the RTL and in the testbench's reset-value check as well. Software must
-write TIMING_SCALE and TIMING_R before it sets RUN, with the derived values or with
-values derived in the same way for its own slicer level and pulse shape. The reference
-model starts from the derived values, and every vector set writes both registers before
-RUN. The difference is open.
+The reset values are those of the register map in the Menkent-TCR interface. Those of
+TIMING_SCALE and TIMING_R are the values that this section derives below. For another
+slicer level or pulse shape, software writes TIMING_SCALE and TIMING_R before it sets
+RUN, with values derived in the same way. The reference model starts from the reset
+values. Every traffic test writes both registers before RUN except reset_defaults, which
+plays traffic with both left at their reset values.
 
 The scales convert the block sums into innovations. For 16QAM with levels ±\ *A* and
 ±3\ *A* and a raised-cosine pulse of roll-off 0.25, a Gardner term has a slope of
@@ -299,10 +297,10 @@ CARRIER_SCALE is 1/(2π\ *A*), 2\ :sup:`22`/(2π·64) = 10430 at reset. Both sca
 should follow SLICER_SCALE and the pulse shape. A gain error of the timing scale changes
 the timing loop's bandwidth in proportion and does not bias it.
 
-With the derived values and the other reset values the timing loop takes a clock offset
-of 200 ppm from INIT_DRIFT = 0 within about 300 blocks, and the carrier loop takes a
-frequency offset of up to 5e-4 turns per symbol from INIT_FREQUENCY = 0, for 16QAM at
-2.004 samples per symbol. At 1e-3 turns per symbol the carrier phase moves 0.04 turns
+With the reset values the timing loop takes a clock offset of 200 ppm from
+INIT_DRIFT = 0 within about 300 blocks, and the carrier loop takes a frequency offset of
+up to 5e-4 turns per symbol from INIT_FREQUENCY = 0, for 16QAM at 2.004 samples per
+symbol. At 1e-3 turns per symbol the carrier phase moves 0.04 turns
 during the loop delay alone, close to the pull-in range of the decision-directed
 detector, and the loop locks in 15 of 24 runs of the study. INIT_FREQUENCY should then
 be set to within 5e-4 turns per symbol of the offset. TIMING_P1 corresponds to a drift
@@ -669,9 +667,9 @@ carrier pairs with the same one-block offset as the hardware. ::
 
 The command takes about 30 seconds. In the tracking run the clock is offset by
 200 ppm and the carrier by 5e-4 turns per symbol, the laser linewidth times the symbol
-period is 1e-5, the symbol SNR is 20 dB and every register has its reset value, except
-TIMING_SCALE and TIMING_R, which hold the derived values. Errors are taken over blocks
-2,000 to 6,000 of four seeds, the carrier error modulo a quarter turn.
+period is 1e-5, the symbol SNR is 20 dB and every register has its reset value. Errors
+are taken over blocks 2,000 to 6,000 of four seeds, the carrier error modulo a quarter
+turn.
 
 .. list-table:: Tracking error of the datapath
    :header-rows: 1

@@ -93,8 +93,9 @@ Gaussian noise is added to each sample with a variance of *E*\ :sub:`s`/SNR, whe
 *E*\ :sub:`s` = 10 is the mean symbol energy. One level is 24 input LSBs, so the
 constellation corners sit at 72 LSBs and leave room for the pulse overshoot, and the
 samples are rounded and limited to 8 bits. In the derotated symbols (half LSBs) a level
-is 48, which is the slicer scale A. The data of a cycle with ``sample_valid`` low is a
-random word, which the block must ignore.
+is 48, which is the slicer scale A. In reset_defaults a level is 32 input LSBs, and 64
+in the derotated symbols, which is the reset SLICER_SCALE. The data of a cycle with
+``sample_valid`` low is a random word, which the block must ignore.
 
 Memory tables
 ~~~~~~~~~~~~~
@@ -125,28 +126,35 @@ round(16384 sin(2π\ *k*/256)) in bits [31:16] of word *k*.
 Register settings
 ~~~~~~~~~~~~~~~~~
 
-Every traffic test writes the registers below before RUN. The noise constants, the
-start covariances, OFFSET_GAIN, INIT_FREQUENCY and INIT_DRIFT keep their reset values.
+Every traffic test except reset_defaults writes the registers below before RUN. The
+noise constants, the start covariances, OFFSET_GAIN, INIT_FREQUENCY and INIT_DRIFT keep
+their reset values. reset_defaults writes no register before RUN, so it runs with the
+reset values of the last column, TIMING_SCALE and TIMING_R (0x0200_0000) included.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 18 16 40 26
 
    * - Register
      - Value
      - Reason
+     - reset_defaults (reset value)
    * - STEP
      - per test
      - the nominal rate of the test divided by 2, with 24 fraction bits
+     - 1.002 (0x0100_8312)
    * - SLICER_SCALE
      - 48 (0x030)
      - one level of the test signal in half LSBs
+     - 64 (0x040)
    * - TIMING_SCALE
      - −4194 (0xEF9E)
      - −2\ :sup:`25`/8000, for a Gardner slope of 8,000 per sample
+     - −2048 (0xF800)
    * - CARRIER_SCALE
      - 13907 (0x3653)
      - 2\ :sup:`22`/(2π·48)
+     - 10430 (0x28BE)
 
 The Gardner slope of the test signal, the mean term of the timing detector per sample
 of timing error with the timing loop open, is 8,084 per sample
@@ -156,8 +164,10 @@ bandwidth of the timing loop, by 1%.
 Tests
 ~~~~~
 
-Every traffic test uses an SNR of 26 dB and a phase noise of σ = 0.004 rad per square
-root of a symbol. The rate is the nominal rate changed by the clock offset, which the
+Every traffic test except reset_defaults uses an SNR of 26 dB and a phase noise of
+σ = 0.004 rad per square root of a symbol. reset_defaults takes the SNR of 20 dB and the
+linewidth times symbol period of 1e-5 (σ = 0.0079 rad) of the tracking run in the Kalman
+filter section. The rate is the nominal rate changed by the clock offset, which the
 drift state must take up.
 
 .. list-table::
@@ -250,11 +260,28 @@ drift state must take up.
      -
      -
      - register and memory map only
+   * - reset_defaults
+     - 4000
+     - 2.004, +200 ppm
+     - 1.002
+     - 0.2
+     - 5e-4
+     - traffic with every setting at its reset value, one level of 32 LSBs, SNR 20 dB
 
 The carrier loop starts from INIT_FREQUENCY = 0 in every test, and the frequency
 offsets stay within 5e-4 turns per symbol. The X to Y offset of xy_offset is within the
 range that the decision-directed observation of both polarizations pulls in together
 with that frequency offset.
+
+reset_defaults has weaknesses that the other traffic tests do not share. At 32 LSBs
+per level 10.0% of its complex input samples (10.3% in X) have a component at the 8-bit
+limit, against 0.37% in workload, and this is why the other tests use 24 LSBs. Its
+Gardner slope is 15,655 per sample (3.82\ *A*\ :sup:`2`), against the
+3.98\ *A*\ :sup:`2` of the Kalman filter section. This was measured outside the
+committed scripts, with the open-loop method of ``--slope`` at 32 LSBs per level and the
+reset settings. The ideal TIMING_SCALE for this signal is then −2143, and 0xF800 sets
+the timing loop's gain 4.4% below that of the ideal scale. Its windows meet the lock
+limits of the Results section only late in the segment.
 
 Vector files
 ~~~~~~~~~~~~
@@ -298,7 +325,8 @@ command that regenerates it. Icarus and Verilator both accept this comment.
 The apb_map folder holds config.hex, coef.hex and trig.hex only. Its settings are
 random values of each field, with STEP kept inside the supported range and
 CONTROL.READ_COPY = 2, and its memory words are random, so every field and bit of both
-memories sees a value unlike its neighbours.
+memories sees a value unlike its neighbours. The config.hex of reset_defaults holds
+only its comment line.
 
 ``make model`` regenerates tb/vectors/ (about 20 s). ``make model-check`` regenerates
 the resets test into build/model/check/ and compares it with the committed copy (about
@@ -340,7 +368,8 @@ of both polarizations has a timing error below 0.05 symbols and a phase error be
 5 degrees. The lock edge is the capture edge of the word of that window's last symbol.
 The rms errors are over the second half of the segment. Symbols per cycle count the
 symbols of the words captured from t\ :sub:`0` + 64 to 16 cycles before the last word,
-as the testbench does. The table is printed by ``python3 -m model.vectors --measure``.
+as the testbench does. The table is printed by ``python3 -m model.vectors --measure``,
+and its reset_defaults row by the same command on release 1.1's patched copy.
 
 .. list-table::
    :header-rows: 1
@@ -506,6 +535,16 @@ as the testbench does. The table is printed by ``python3 -m model.vectors --meas
      - −23.0
      - 0
      - 24
+   * - reset_defaults
+     - 1.9957
+     - 3496
+     - 3989
+     - 6
+     - 0.0341
+     - 2.21
+     - −18.2
+     - 0
+     - 24
 
 The workload delivers 1.996 symbols per polarization per clk_core cycle at 2.004
 samples per symbol, against the specification's 1.99. Every acquisition and rate test
@@ -515,4 +554,5 @@ its drifting clock keeps some windows above 0.05 symbols of timing error until e
 xy_offset locks once the offset tracker has taken up the X to Y offset, after 738
 cycles. In rate_1995 the instants outrun the window from
 the first words, DROP sets, and the symbols carry no meaning. The gaps test counts its
-gap cycles in the throughput, and its rate per valid word is the workload's.
+gap cycles in the throughput, and its rate per valid word is the workload's. At 20 dB
+SNR reset_defaults still makes decision errors near the end of its segment.

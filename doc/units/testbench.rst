@@ -188,6 +188,14 @@ Runs
        symbol from the second word on X (−64, 64) and Y (64, −64), where unclipped
        interpolator outputs would give ±94
      - R5, R6
+   * - reset_defaults
+     - one segment at 2.004 samples per symbol and +200 ppm, one level of 32 input LSBs,
+       with the memories written and no register written before RUN, so every setting
+       holds its reset value
+     - no write to TIMING_SCALE or TIMING_R in config.hex, every setting read back at its
+       reset value before RUN and after the segment, symbols, DROP clear, settling (see
+       below); prints ``acquisition_cycles`` and ``settled_evm_db``
+     - reset values
 
 Findings R2, R4, R8 and R9 are covered by sign-off timing, the model and the floorplan
 checks. The testbench checks only the function of ``symbol_phase`` (R2).
@@ -215,6 +223,14 @@ Figures
      - largest spread, over the 20 releases, of the cycles from the capture of the first
        word to the first output word holding a symbol, taken separately for each
        clk_div2 phase of that word
+   * - ``acquisition_cycles``
+     - reset_defaults
+     - capture edge of the word holding the last symbol of the first window of the
+       settled run (see below), minus *t*\ :sub:`0`
+   * - ``settled_evm_db``
+     - reset_defaults
+     - decision error over the second half of the windows, in dB against the mean
+       symbol energy
 
 APB clock rate
 ~~~~~~~~~~~~~~
@@ -241,7 +257,8 @@ Results
 ~~~~~~~
 
 The figures below come from the runs named, on the revision that adds the third segment
-of acq_2004.
+of acq_2004. That revision precedes reset_defaults, whose results are given under
+Settling at reset values.
 
 .. list-table::
    :header-rows: 1
@@ -288,3 +305,48 @@ from edge 161, no error after lock and a timing error of 0.028 symbols rms for t
 segment. With bit 18 inverted in the search for the leading one, the reciprocal takes
 bit 15 as the leading one and the gain rises about six times, and acq_2004 fails at
 symbol 111 of the segment.
+
+Settling at reset values
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+reset_defaults plays the signal for which the reset values of TIMING_SCALE and
+TIMING_R are derived in the Kalman filter section, at the reset STEP and with one level
+of 32 input LSBs, the reset SLICER_SCALE of 64. Its config.hex must hold no write to
+either register, and every setting is read back against its reset value before RUN and
+again after the segment.
+
+Besides comparing every symbol with the model, the run measures settling from the
+received symbols. Each component is compared with the nearest 16QAM level
+(±SLICER_SCALE/2 and ±3·SLICER_SCALE/2 output LSBs), and the squared errors are summed
+over windows of 128 symbols. A trailing partial window is left out. A window's error is
+taken in dB against the mean symbol energy of 10 squared levels, and a window below
+−16 dB is settled. The settled run starts at the first window from which every later
+window is settled. The run fails unless the last window is settled and the word that
+ends the first window of the settled run is captured within the first half of the
+stimulus lines.
+
+The release 1.1 bench run, the bench stage of the sign-off on release 1.1's patched
+copy, printed the results below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Result
+     - Value
+   * - symbols compared with the model
+     - 7982, no mismatch
+   * - first window of the settled run
+     - 19 of 62
+   * - ``acquisition_cycles``
+     - 1282 (block 320)
+   * - worst window of the settled run
+     - −16.3 dB
+   * - ``settled_evm_db``
+     - −18.2 dB
+
+The run passes with little margin. Its worst settled window is 0.3 dB inside the limit.
+The −16 dB limit is looser than the lock measure of the reference model, which places
+lock for the same segment much later (Reference model and test signals, Results). The
+segment's input clips more often than that of the other runs, and the reset
+TIMING_SCALE is not the ideal scale for it (Reference model and test signals, Tests).
