@@ -5,9 +5,10 @@ create_clock -name clk_core -period 941.176 [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
-# clk_div2 and clk_div4 leave the divider gates of the clk_core tree
-set div2_gate [get_cells clocks.div2_gate.gate]
-set div4_gate [get_cells clocks.div4_gate.gate]
+# clk_div2 and clk_div4 leave the divider gates of the clk_core tree, one copy per band
+# that the domain's registers reach
+set div2_gate [get_cells clocks.div2_gate.gate*]
+set div4_gate [get_cells clocks.div4_gate.gate*]
 create_generated_clock -name clk_div2 -source [get_ports clk_core] -master_clock clk_core \
   -edges {1 2 5} [get_pins -of_objects $div2_gate -filter "direction == output"]
 create_generated_clock -name clk_div4 -source [get_ports clk_core] -master_clock clk_core \

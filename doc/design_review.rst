@@ -175,3 +175,52 @@ records. The ECO's records are run 14 (r14-reset-value-eco, development) and run
        signed off by a configuration of its own.
      - Release 1.0's database rebuilt equal to run 13's, and the ECO's sign-off on the
        patched copy
+
+Release 1.2
+-----------
+
+The plan for release 1.2, which feeds the clk_core tree from the centre of the strip, was
+read against the clock settings and clock stage, the floorplan and grid settings, the
+constraints, the run records of releases 1.0 and 1.1, and the locked files. Release
+1.1's rows above refer to its own targets, which are at commit c38855e. The trial of the
+new tree against release 1.0's on the same database is run 16 (r16-centre-fed-tree).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case in the plan
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - Every tap of the centre-fed tree is reached at about 192 ps, no later than release
+       1.0's far tap, and the derotator's clock gate with three levels below it takes
+       about 129 ps below its tap, so the deepest branch stays near 321 ps and the
+       padding returns.
+     - A clock gate whose registers span more than one band gets a copy in each band, on
+       that band's gate tap, in the clock stage. The trial measures the deepest branch
+       without padding before routing.
+     - Run 16: the clock report of the tree before padding, after padding and after
+       global routing, against release 1.0's structure on the same scan database, with
+       the delay buffers counted and the deepest unpadded branch broken down
+   * - C2
+     - medium
+     - A spine on M7, which is vertical in the kit, crosses 18 strap pairs, and the router
+       would move it to M6 without the planned separation from the tree.
+     - The spine runs on M6 with the trunk's rule, in a channel between M6 strap pairs of
+       its own, and is routed first with the tree nets. M7 carries only via stacks and
+       the step between channels.
+     - The global route stage's guide check (layers, length and rows of each spine and
+       tree net), and ``scripts/check_clock_layers.py`` on the routed wires, which fails
+       on ``tests/cases/lower_spine.tcl``
+   * - C3
+     - medium
+     - With release 1.1's testbench in the locked files, rebuilding release 1.0 at a877020
+       or release 1.1 at c38855e fails the lock check on eight testbench files.
+     - Earlier releases are rebuilt by ``scripts/rebuild_release``, whose lock folder
+       holds only the locked limits file, unchanged since release 1.0.
+     - The README's rebuild instructions, and the lock check of both commits beside a
+       limits-only lock folder (pass) and beside the full one (fail)

@@ -135,3 +135,8 @@ backend-checks: $(FLOW_BUILD)/final.odb
 	$(FLOW_ENV) CLOCK_REPORT_DB=$(FLOW_BUILD)/final.odb CLOCK_REPORT_CORNER=FF openroad -exit -no_init scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report_FF.txt 2>&1 || { tail -n 20 $(FLOW_BUILD)/clock_report_FF.txt; exit 1; }
 	@grep -A 12 '^clock report' $(FLOW_BUILD)/clock_report_FF.txt
 	VT_SHARE_DESIGN=$(FLOW_BUILD)/final.odb openroad -exit -no_init scripts/vt_share.tcl
+	openroad -python -exit -no_splash -threads 1 scripts/check_clock_layers.py $(FLOW_BUILD)/final.odb > $(FLOW_BUILD)/clock_layers.txt 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/clock_layers.txt; exit 1; }
+	@grep -h 'spine on\|PASS' $(FLOW_BUILD)/clock_layers.txt
+	openroad -python -exit -no_splash -threads 1 scripts/split_pins.py $(FLOW_BUILD)/final.odb > $(FLOW_BUILD)/split_pins.txt
+	@grep -h '^split_pins:' $(FLOW_BUILD)/split_pins.txt

@@ -21,6 +21,11 @@ $(FAULT_BUILD)/all_slvt.odb: $(FLOW_BUILD)/final.odb tests/cases/all_slvt.tcl
 	$(call flow_run,faults/all_slvt,env FAULT_INPUT=$< FAULT_OUTPUT=$@ openroad -exit -no_init tests/cases/all_slvt.tcl)
 	@grep '^all_slvt:' $(FAULT_BUILD)/all_slvt.log
 
+$(FAULT_BUILD)/lowered_spine.odb: $(FLOW_BUILD)/final.odb tests/cases/lower_spine.tcl
+	@mkdir -p $(@D)
+	$(call flow_run,faults/lowered_spine,env FAULT_INPUT=$< FAULT_OUTPUT=$@ openroad -exit -no_init tests/cases/lower_spine.tcl)
+	@grep '^lower_spine:' $(FAULT_BUILD)/lowered_spine.log
+
 # A check counts as caught only when it exits with an error and prints the verdict that
 # its fault must cause. A pass, a crash or a failure for another reason (a missing file,
 # an unreadable database) fails the target.
@@ -40,9 +45,13 @@ endef
 FAULT_SCAN_VERDICT := ^scan_shift_sim: FAIL, [0-9]+ errors
 FAULT_RESET_VERDICT := ^reset_xcheck: FAIL, [0-9]+ unknown control outputs
 FAULT_VT_VERDICT := ^vt_share: FAIL, SLVT
+FAULT_LAYER_VERDICT := ^  clkspine_net_0 runs 20.0 um on M4
 
 # each of the project's own checks on its bad input
-backend-checks-fail: $(FAULT_BUILD)/bypassed_flop.v $(FAULT_BUILD)/unknown_reset.v $(FAULT_BUILD)/slow_clock_branch.odb $(FAULT_BUILD)/all_slvt.odb
+backend-checks-fail: $(FAULT_BUILD)/bypassed_flop.v $(FAULT_BUILD)/unknown_reset.v $(FAULT_BUILD)/slow_clock_branch.odb $(FAULT_BUILD)/all_slvt.odb \
+  $(FAULT_BUILD)/lowered_spine.odb
+	@$(call fault_caught,clock_layers,openroad -python -exit -no_splash -threads 1 scripts/check_clock_layers.py \
+	  $(FAULT_BUILD)/lowered_spine.odb,$(FAULT_LAYER_VERDICT))
 	@$(call fault_caught,scan_shift_sim,scripts/scan_shift_sim --netlist $(FAULT_BUILD)/bypassed_flop.v \
 	  --chains $(FLOW_BUILD)/scan_chains.txt --work $(FAULT_BUILD)/scan_shift_sim,$(FAULT_SCAN_VERDICT))
 	@$(call fault_caught,reset_xcheck,scripts/reset_xcheck --netlist $(FAULT_BUILD)/unknown_reset.v \

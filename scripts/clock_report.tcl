@@ -52,9 +52,21 @@ if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
   set parasitics "extracted from the routed wires"
 } else {
   source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  set parasitics "estimated from placement, no routed wires"
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [$net getGuides]]} {
+      set guided 1
+      break
+    }
+  }
+  if {$guided} {
+    estimate_parasitics -global_routing
+    set parasitics "estimated from the global route's guides, no routed wires"
+  } else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics "estimated from placement, no routed wires"
+  }
 }
 
 # Latency of a clock pin is the mean of its early and late arrival, which takes out the
@@ -162,7 +174,10 @@ proc stage_of {inst master} {
   switch -glob -- $inst {
     clkbuf_leaf_* - clkbuf_split_* - clkbuf_macro_* { return leaf }
     clkdelay_* { return delay }
-    clkbuf_trunk_* { return trunk }
+    clkbuf_trunk_* - clktrunk_* { return trunk }
+    clkspine_* { return spine }
+    clknode_* { return tree }
+    clktap_* - clkgatetap_* { return tap }
     clkbuf_0_* - clkbuf_1_* { return "root and first level" }
     clkbuf_* { return branch }
   }
@@ -252,6 +267,80 @@ foreach clock $domains {
   breakdown "$clock latest" [lindex $entries end 0]
   breakdown "$clock earliest" [lindex $entries 0 0]
 }
+# Delay buffers that balance a branch, by the tree that they are in and the cell that
+# their chain feeds, and the registers behind them.
+proc clock_parent {inst} {
+  foreach name {A CLK} {
+    set term [$inst findITerm $name]
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+      set driver [[$term getNet] getFirstOutput]
+      return [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+    }
+  }
+  return ""
+}
+proc tree_root {inst} {
+  while {[set parent [clock_parent $inst]] ne ""} {
+    set inst $parent
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$term isInputSignal]} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] in {clk_core pclk}} {
+          return [$bterm getName]
+        }
+      }
+    }
+  }
+  return [$inst getName]
+}
+set padded [dict create]
+set chains [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkdelay_* [$inst getName]]} {
+    continue
+  }
+  set tree [tree_root $inst]
+  dict incr chains $tree
+  set net [[$inst getFirstOutput] getNet]
+  set load [lindex [lmap term [$net getITerms] {expr {[$term isInputSignal] ? [$term getInst] : [continue]}}] 0]
+  if {$load ne "" && ![string match clkdelay_* [$load getName]]} {
+    set count 1
+    set up $inst
+    while {[set parent [clock_parent $up]] ne "" && [string match clkdelay_* [$parent getName]]} {
+      incr count
+      set up $parent
+    }
+    puts [format "delay chain: %d %s ahead of %s (%s) at x = %.1f um, %s tree" $count \
+      [[$inst getMaster] getName] [$load getName] [[$load getMaster] getName] [expr {[[$load getBBox] xMin] / 1000.0}] $tree]
+  }
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue next]
+    foreach term [$next getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set below [$term getInst]
+      if {[regexp {^(BUF|ICG|CKINV|INV)} [[$below getMaster] getName]] && [$below getFirstOutput] ne "NULL"
+          && [[$below getFirstOutput] getNet] ne "NULL"} {
+        lappend queue [[$below getFirstOutput] getNet]
+      } else {
+        dict set padded "[string map {\\ {}} [$below getName]]/[[$term getMTerm] getName]" 1
+      }
+    }
+  }
+}
+puts "delay buffers: [expr {[dict size $chains] ? [join [lmap {tree count} $chains {format "%d in the %s tree" $count $tree}] {, }] : "none"}]"
+if {[dict exists $latencies clk_core]} {
+  set unpadded [lmap entry [dict get $latencies clk_core] {expr {[dict exists $padded [lindex $entry 0]] ? [continue] : $entry}}]
+  if {[llength $unpadded]} {
+    breakdown "clk_core deepest unpadded" [lindex [lsort -real -index 1 $unpadded] end 0]
+  }
+  puts "clk_core sinks behind delay buffers: [expr {[llength [dict get $latencies clk_core]] - [llength $unpadded]}] of [llength [dict get $latencies clk_core]]"
+}
+
 if {[llength $failures]} {
   puts "clock_report: FAIL ($corner): [join $failures {, }]"
   exit 1

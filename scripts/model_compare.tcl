@@ -187,9 +187,9 @@ read_sdc [expr {[info exists ::env(MODEL_CHECK_SDC)] ? $::env(MODEL_CHECK_SDC) :
 # The flat block brings its own divided clocks, defined as in its constraints.
 if {$side eq "flat"} {
   create_generated_clock -name clk_div2 -source [get_ports clk_core] -master_clock clk_core \
-    -edges {1 2 5} [get_pins block/clocks.div2_gate.gate/GCLK]
+    -edges {1 2 5} [get_pins block/clocks.div2_gate.gate*/GCLK]
   create_generated_clock -name clk_div4 -source [get_ports clk_core] -master_clock clk_core \
-    -edges {1 2 9} [get_pins block/clocks.div4_gate.gate/GCLK]
+    -edges {1 2 9} [get_pins block/clocks.div4_gate.gate*/GCLK]
 }
 set_propagated_clock [all_clocks]
 report_clock_properties

@@ -126,3 +126,12 @@ reason = "read data and error, held while the acknowledge is high and taken in p
 mode = "func"
 macro_mw.fakeram7_64x21 = 0.6
 macro_mw.fakeram7_256x32 = 1.2
+
+# release 1.2 keeps release 1.0's setup and power as floors (run 12)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.01129
+
+[[goal]]
+figure = "power_mw"
+max = 50.11

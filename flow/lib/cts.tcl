@@ -17,6 +17,12 @@ foreach {name value} {
   clock_gates_at_root {}
   clock_delay_buffer BUFx2_ASAP7_75t_SL
   clock_delay_step 22
+  clock_distribution trunk
+  clock_spine_repeaters 2
+  clock_spine_channel -1
+  clock_gate_clones 0
+  clock_divider_counter {}
+  clock_gate_fanout_cell ICGx5_ASAP7_75t_SL
 } {
   if {![info exists $name]} {
     set $name $value
@@ -40,8 +46,8 @@ proc centre {inst} {
 }
 proc move_to {inst x y} {
   set master [$inst getMaster]
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
 }
 
 # clock muxes beside their pins, with any buffer between, in the fast flavor
@@ -90,6 +96,8 @@ foreach clock {clk_div2 clk_div4} {
   }
   set count [llength $registers]
   move_to $gate [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  dict set divider_count $gate [llength $registers]
+  dict set divider_centroid $gate [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
   lappend held $gate
   puts [format "cts: %s at (%.1f, %.1f) um, centroid of %d registers" [$gate getName] \
     [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}] $count]
@@ -133,97 +141,390 @@ foreach inst [$block getInsts] {
   }
 }
 
-# trunk
-# clk_core runs east from its mux along the centre line on a chain of trunk buffers. Each
-# drives the next one and the tap buffers of its segment, and each tap drives the sinks
-# of its band, so the tree builder builds only the trees below the taps. A buffer that
-# would land on a macro moves north or south off it; the trunk wire passes over.
+# distribution
+# Every tap drives the sinks of its band, 48 um of the strip by the core height, so the
+# tree builder builds only the trees below the taps. A buffer that would land on a macro
+# moves north or south off it, and the wire passes over. CLOCK_DISTRIBUTION=trunk builds
+# release 1.0's west-fed trunk on the same database for comparison.
 set tree_nets {}
-if {[info exists clock_trunk_segments]} {
-  set dbu [$block getDbUnitsPerMicron]
-  set mux [dict get $clock_muxes clk_core]
-  set source_net [[$mux getFirstOutput] getNet]
-  set sinks [loads $source_net]
-  set tap_count [expr {$clock_trunk_segments * $clock_trunk_taps}]
-  set band [expr {double([$core dx]) / $tap_count}]
-  set row [[[lindex [$block getRows] 0] getSite] getHeight]
-  set centre_y [expr {[$core yMin] + (([$core dy] / $row) / 2) * $row}]
-  set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
-  proc clear_of_macros {x y master} {
-    global macro_boxes row
-    set width [$master getWidth]
+set distribution $clock_distribution
+if {[info exists ::env(CLOCK_DISTRIBUTION)]} {
+  set distribution $::env(CLOCK_DISTRIBUTION)
+}
+set dbu [$block getDbUnitsPerMicron]
+set mux [dict get $clock_muxes clk_core]
+set source_net [[$mux getFirstOutput] getNet]
+set sinks [loads $source_net]
+set tap_count [expr {$clock_trunk_segments * $clock_trunk_taps}]
+set band [expr {double([$core dx]) / $tap_count}]
+set row [[[lindex [$block getRows] 0] getSite] getHeight]
+set centre_y [expr {[$core yMin] + (([$core dy] / $row) / 2) * $row}]
+set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+proc clear_of_macros {x y master} {
+  global macro_boxes row
+  set width [$master getWidth]
+  foreach box $macro_boxes {
+    if {$x + $width / 2 + $row < [$box xMin] || $x - $width / 2 - $row > [$box xMax] || $y + $row < [$box yMin] || $y - $row > [$box yMax]} {
+      continue
+    }
+    set north [expr {[$box yMax] + 2 * $row}]
+    set south [expr {[$box yMin] - 2 * $row}]
+    set y [expr {abs($north - $y) <= abs($y - $south) && $north < [[[ord::get_db_block] getCoreArea] yMax] ? $north : $south}]
+  }
+  return $y
+}
+create_ndr -name clock_trunk -spacing $clock_trunk_spacing
+set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
+set tap_master [[ord::get_db] findMaster $clock_tap_buffer]
+
+# A distribution buffer goes on the row and site nearest its spot, clear of fixed cells,
+# and stays there for the rest of the flow, so that legalisation moves the cells around
+# it instead and its wires keep their channel.
+proc fixed_boxes {row_y} {
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} && [[$inst getBBox] yMin] <= $row_y && $row_y < [[$inst getBBox] yMax]} {
+      lappend boxes [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+  }
+  return $boxes
+}
+proc firm_place {inst x y} {
+  global core row
+  set master [$inst getMaster]
+  set site [[[lindex [$::block getRows] 0] getSite] getWidth]
+  set width [$master getWidth]
+  set row_y [expr {[$core yMin] + round(double($y - [$master getHeight] / 2 - [$core yMin]) / $row) * $row}]
+  set left [expr {[$core xMin] + round(double($x - $width / 2 - [$core xMin]) / $site) * $site}]
+  set boxes [fixed_boxes $row_y]
+  for {set step 0} {$step < 200} {incr step} {
+    set try [expr {$left + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site}]
+    set clear 1
+    foreach box $boxes {
+      if {$try < [lindex $box 1] && [lindex $box 0] < $try + $width} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      break
+    }
+  }
+  foreach candidate [$::block getRows] {
+    if {[[$candidate getBBox] yMin] == $row_y} {
+      $inst setOrient [$candidate getOrient]
+    }
+  }
+  $inst setLocation $try $row_y
+  $inst setPlacementStatus FIRM
+}
+# A distribution buffer that would land on a macro moves along its row to the nearer
+# macro edge, so that its wires keep their channel.
+proc clear_along_row {x y master} {
+  global macro_boxes row
+  set width [$master getWidth]
+  foreach pass {1 2} {
     foreach box $macro_boxes {
       if {$x + $width / 2 + $row < [$box xMin] || $x - $width / 2 - $row > [$box xMax] || $y + $row < [$box yMin] || $y - $row > [$box yMax]} {
         continue
       }
-      set north [expr {[$box yMax] + 2 * $row}]
-      set south [expr {[$box yMin] - 2 * $row}]
-      set y [expr {abs($north - $y) <= abs($y - $south) && $north < [[[ord::get_db_block] getCoreArea] yMax] ? $north : $south}]
+      set west [expr {[$box xMin] - $width / 2 - 2 * $row}]
+      set east [expr {[$box xMax] + $width / 2 + 2 * $row}]
+      set x [expr {$x - $west <= $east - $x ? $west : $east}]
     }
-    return $y
   }
-  create_ndr -name clock_trunk -spacing $clock_trunk_spacing
-  set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
-  set tap_master [[ord::get_db] findMaster $clock_tap_buffer]
+  return $x
+}
+proc clock_buffer {name master x y input {rule ""}} {
+  global block distribution_buffers
+  set inst [odb::dbInst_create $block $master $name]
+  firm_place $inst [clear_along_row $x $y $master] $y
+  lappend distribution_buffers $inst
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block [regsub {_(\d+)$} $name {_net_\1}]]
+  $net setSigType CLOCK
+  [$inst getFirstOutput] connect $net
+  if {$rule ne ""} {
+    assign_ndr -ndr $rule -net [$net getName]
+  }
+  return $net
+}
+
+set distribution_buffers {}
+set tap_nets {}
+set gate_tap_nets {}
+proc band_taps {tap_index x y feed} {
+  global tap_master clock_gate_taps row tap_nets gate_tap_nets
+  lappend tap_nets [clock_buffer clktap_$tap_index $tap_master $x [expr {$y + $row}] $feed]
+  if {$clock_gate_taps} {
+    lappend gate_tap_nets [clock_buffer clkgatetap_$tap_index $tap_master $x [expr {$y - $row}] $feed]
+  }
+}
+
+if {$distribution eq "trunk"} {
+  # clk_core runs east from its mux along the centre line on a chain of trunk buffers, each
+  # driving the next one and the taps of its segment
   set feed $source_net
-  set tap_nets {}
-  set gate_tap_nets {}
   for {set segment 0} {$segment < $clock_trunk_segments} {incr segment} {
-    set trunk [odb::dbInst_create $block $trunk_master clktrunk_$segment]
     set x [expr {round([$core xMin] + $segment * $clock_trunk_taps * $band + [$trunk_master getWidth])}]
-    move_to $trunk $x [clear_of_macros $x $centre_y $trunk_master]
-    lappend held $trunk
-    [$trunk findITerm A] connect $feed
-    set feed [odb::dbNet_create $block clktrunk_net_$segment]
-    $feed setSigType CLOCK
-    [$trunk getFirstOutput] connect $feed
-    assign_ndr -ndr clock_trunk -net [$feed getName]
+    set feed [clock_buffer clktrunk_$segment $trunk_master $x $centre_y $feed clock_trunk]
     for {set index 0} {$index < $clock_trunk_taps} {incr index} {
       set tap_index [expr {$segment * $clock_trunk_taps + $index}]
-      set tap [odb::dbInst_create $block $tap_master clktap_$tap_index]
-      set x [expr {round([$core xMin] + ($tap_index + 0.5) * $band)}]
-      move_to $tap $x [clear_of_macros $x [expr {$centre_y + $row}] $tap_master]
-      lappend held $tap
-      [$tap findITerm A] connect $feed
-      set tap_net [odb::dbNet_create $block clktap_net_$tap_index]
-      $tap_net setSigType CLOCK
-      [$tap getFirstOutput] connect $tap_net
-      lappend tap_nets $tap_net
-      if {$clock_gate_taps} {
-        set gate_tap [odb::dbInst_create $block $tap_master clkgatetap_$tap_index]
-        move_to $gate_tap $x [clear_of_macros $x [expr {$centre_y - $row}] $tap_master]
-        lappend held $gate_tap
-        [$gate_tap findITerm A] connect $feed
-        set gate_net [odb::dbNet_create $block clkgatetap_net_$tap_index]
-        $gate_net setSigType CLOCK
-        [$gate_tap getFirstOutput] connect $gate_net
-        lappend gate_tap_nets $gate_net
+      band_taps $tap_index [expr {round([$core xMin] + ($tap_index + 0.5) * $band)}] $centre_y $feed
+    }
+  }
+  puts [format "cts: trunk of %d buffers and %d taps on %.1f um bands" $clock_trunk_segments $tap_count [expr {$band / $dbu}]]
+} else {
+  # M6 channels between the strap pairs of the grid
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6" && [$box getDX] > [$core dx] / 2} {
+          lappend straps [list [$box yMin] [$box yMax]]
+        }
       }
     }
   }
-  foreach term $sinks {
-    lassign [centre [$term getInst]] x y
-    set tap_index [expr {min($tap_count - 1, max(0, int(($x - [$core xMin]) / $band)))}]
-    set targets [expr {$clock_gate_taps && [string match ICG* [[[$term getInst] getMaster] getName]] ? $gate_tap_nets : $tap_nets}]
-    $term disconnect
-    $term connect [lindex $targets $tap_index]
+  set channels {}
+  set previous [$core yMin]
+  foreach strap [lsort -integer -index 0 -unique $straps] {
+    lassign $strap low high
+    if {$low - $previous > 2 * $row} {
+      lappend channels [list $previous $low]
+    }
+    set previous [expr {max($previous, $high)}]
   }
-  puts [format "cts: trunk of %d buffers and %d taps on %.1f um bands, %d sinks moved to the taps" \
-    $clock_trunk_segments $tap_count [expr {$band / $dbu}] [llength $sinks]]
+  set tree_channel 0
+  foreach channel $channels {
+    if {[lindex $channel 0] <= $centre_y && $centre_y < [lindex $channel 1]} {
+      break
+    }
+    incr tree_channel
+  }
+  set spine_channel [expr {$tree_channel + $clock_spine_channel}]
+  proc channel_middle {index} {
+    lassign [lindex $::channels $index] low high
+    expr {(($low + $high) / 2 / $::row) * $::row}
+  }
+  set tree_y [channel_middle $tree_channel]
+  set spine_y [channel_middle $spine_channel]
+  puts [format "cts: spine channel %.3f to %.3f um, tree channel %.3f to %.3f um" \
+    {*}[lmap value [concat [lindex $channels $spine_channel] [lindex $channels $tree_channel]] {expr {$value / double($dbu)}}]]
 
-  # the tree builder works on the tap nets, the pclk tree and every gated net only
-  set tree_nets [lmap net $tap_nets {$net getName}]
-  lappend tree_nets [[[[dict get $clock_muxes pclk] getFirstOutput] getNet] getName]
-  foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst getFirstOutput] getNet] ne "NULL"} {
-      lappend tree_nets [[[$inst getFirstOutput] getNet] getName]
+  # spine: repeaters from the mux along the centre line to the centre node, no loads
+  set centre_x [expr {round([$core xMin] + $tap_count / 2 * $band)}]
+  set spine_start [expr {[$core xMin] + [$trunk_master getWidth]}]
+  set feed $source_net
+  for {set index 0} {$index < $clock_spine_repeaters} {incr index} {
+    set x [expr {round($spine_start + $index * ($centre_x - $spine_start) / double($clock_spine_repeaters))}]
+    set feed [clock_buffer clkspine_$index $trunk_master $x $spine_y $feed clock_trunk]
+  }
+
+  # balanced tree: each node drives the two nodes of the next level at half its distance,
+  # down to the taps, so every tap is reached through the same wire and cells
+  set nodes [list [list $centre_x [clock_buffer clknode_0 $trunk_master $centre_x $tree_y $feed clock_trunk]]]
+  set node_index 1
+  set half [expr {$tap_count / 4 * $band}]
+  while {$half >= $band} {
+    set next {}
+    foreach node $nodes {
+      lassign $node x net
+      foreach side {-1 1} {
+        set child_x [expr {round($x + $side * $half)}]
+        lappend next [list $child_x [clock_buffer clknode_$node_index $trunk_master $child_x $tree_y $net clock_trunk]]
+        incr node_index
+      }
+    }
+    set nodes $next
+    set half [expr {$half / 2}]
+  }
+  foreach node $nodes {
+    lassign $node x net
+    foreach side {-1 1} {
+      set tap_x [expr {round($x + $side * $band / 2)}]
+      band_taps [expr {int(($tap_x - [$core xMin]) / $band)}] $tap_x $tree_y $net
     }
   }
-  puts "cts: trees below [llength $tree_nets] nets, [lrange $tree_nets 0 12]"
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus FIRM
+  set order [lsort -integer -indices [lmap net $tap_nets {regsub {.*_} [$net getName] {}}]]
+  set tap_nets [lmap index $order {lindex $tap_nets $index}]
+  set gate_tap_nets [lmap index $order {lindex $gate_tap_nets $index}]
+  puts [format "cts: spine of %d repeaters to the centre node at %.1f um, %d tree nodes, %d taps on %.1f um bands" \
+    $clock_spine_repeaters [expr {$centre_x / double($dbu)}] $node_index $tap_count [expr {$band / $dbu}]]
+}
+
+# sinks to the taps of their bands, clock gates to the gate taps
+proc band_of {x} {
+  global core band tap_count
+  expr {min($tap_count - 1, max(0, int(($x - [$core xMin]) / $band)))}
+}
+foreach term $sinks {
+  lassign [centre [$term getInst]] x y
+  set targets [expr {$clock_gate_taps && [string match ICG* [[[$term getInst] getMaster] getName]] ? $gate_tap_nets : $tap_nets}]
+  $term disconnect
+  $term connect [lindex $targets [band_of $x]]
+}
+puts "cts: [llength $sinks] sinks moved to the taps"
+
+# The divider gates and the counter that opens them sit beside the gate tap nearest the
+# centroid of their domain, so a divided clock differs from the clk_core registers it
+# exchanges with by the gate and its own tree only.
+if {$distribution ne "trunk"} {
+  set counter [lmap inst [$block getInsts] {expr {[string match $clock_divider_counter [$inst getName]] ? $inst : [continue]}}]
+  foreach gate $divider_gates {
+    lassign [dict get $divider_centroid $gate] x y
+    set tap_index [band_of $x]
+    set tap [$block findInst clkgatetap_$tap_index]
+    lassign [centre $tap] tap_x tap_y
+    move_to $gate $tap_x [expr {$tap_y - 2 * $row}]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [lindex $gate_tap_nets $tap_index]
+    puts [format "cts: %s beside clkgatetap_%d at (%.1f, %.1f) um" [$gate getName] $tap_index \
+      [expr {$tap_x / double($dbu)}] [expr {($tap_y - 2 * $row) / double($dbu)}]]
   }
+  lassign [centre [lindex $divider_gates [expr {[dict get $divider_count [lindex $divider_gates 0]] < [dict get $divider_count [lindex $divider_gates 1]]}]]] x y
+  foreach inst $counter {
+    move_to $inst $x [expr {$y - 2 * $row}]
+    puts "cts: [$inst getName] beside the divider gates"
+  }
+}
+
+# Clock gates whose registers lie in more than one band get one copy per band, on that
+# band's gate tap, so that no gated branch crosses a band. A copy takes the same enable
+# and test enable. The divider gates are copied too, and a gate below a divider gate
+# hangs on the divider gate's copy in its own band.
+proc gate_leaves {gate} {
+  set leaves {}
+  foreach term [loads [[$gate getFirstOutput] getNet]] {
+    set inst [$term getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend leaves {*}[gate_leaves $inst]
+    } else {
+      lappend leaves $term
+    }
+  }
+  return $leaves
+}
+proc split_gate {gate parents} {
+  global block clone_count split_gates
+  set output [[$gate getFirstOutput] getNet]
+  set by_band [dict create]
+  foreach term [gate_leaves $gate] {
+    dict lappend by_band [band_of [lindex [centre [$term getInst]] 0]] $term
+  }
+  set direct [loads $output]
+  set bands [lsort -integer [dict keys $by_band]]
+  set copies [dict create]
+  foreach band_index $bands {
+    if {$band_index == [lindex $bands 0]} {
+      set copy $gate
+      set net $output
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_band$band_index"]
+      foreach term [$gate getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+          [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+        }
+      }
+      set net [odb::dbNet_create $block "[$output getName]_band$band_index"]
+      $net setSigType CLOCK
+      [$copy getFirstOutput] connect $net
+      incr clone_count
+    }
+    dict set copies $band_index $net
+    [$copy findITerm CLK] disconnect
+    [$copy findITerm CLK] connect [dict get $parents $band_index]
+    set terms [dict get $by_band $band_index]
+    set sum_x 0
+    set sum_y 0
+    foreach term $terms {
+      lassign [centre [$term getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    if {$gate in $::divider_gates} {
+      lassign [centre [$block findInst clkgatetap_$band_index]] x y
+      move_to $copy $x [expr {$y - 2 * $::row}]
+    } else {
+      move_to $copy [expr {round($sum_x / [llength $terms])}] [expr {round($sum_y / [llength $terms])}]
+    }
+  }
+  if {[llength $bands] > 1} {
+    lappend split_gates "[$gate getName] in bands [join $bands {, }]"
+  }
+  # Below a divider gate, the gates of each band hang on a copy of their own without a
+  # tree, as the band's gates do on their gate tap.
+  set gate_parents $copies
+  if {$gate in $::divider_gates} {
+    set gate_bands [lsort -unique [lmap term $direct {
+      expr {[string match ICG* [[[$term getInst] getMaster] getName]] ? [band_of [lindex [centre [$term getInst]] 0]] : [continue]}
+    }]]
+    foreach band_index $gate_bands {
+      set copy [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_gate_fanout_cell] "[$gate getName]_gates$band_index"]
+      foreach term [$gate getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getMTerm] getName] ne "CLK"} {
+          [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+        }
+      }
+      [$copy findITerm CLK] connect [dict get $parents $band_index]
+      set net [odb::dbNet_create $block "[$output getName]_gates$band_index"]
+      $net setSigType CLOCK
+      [$copy getFirstOutput] connect $net
+      dict set gate_parents $band_index $net
+      lassign [centre [$block findInst clkgatetap_$band_index]] x y
+      move_to $copy $x [expr {$y - 3 * $::row}]
+      incr clone_count
+    }
+  }
+  foreach term $direct {
+    set inst [$term getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      split_gate $inst $gate_parents
+      continue
+    }
+    set band_index [band_of [lindex [centre $inst] 0]]
+    if {[dict get $copies $band_index] ne $output} {
+      $term disconnect
+      $term connect [dict get $copies $band_index]
+    }
+  }
+}
+if {$clock_gate_clones && $distribution ne "trunk"} {
+  set clone_count 0
+  set split_gates {}
+  set tap_parents [dict create]
+  foreach net $gate_tap_nets {
+    dict set tap_parents [llength [dict keys $tap_parents]] $net
+  }
+  set top_gates {}
+  foreach net $gate_tap_nets {
+    lappend top_gates {*}[lmap term [loads $net] {$term getInst}]
+  }
+  foreach gate $top_gates {
+    split_gate $gate $tap_parents
+  }
+  foreach line $split_gates {
+    puts "cts: $line"
+  }
+  puts "cts: [llength $split_gates] clock gates span more than one band, $clone_count copies added"
+}
+
+# the tree builder works on the tap nets, the pclk tree and every gated net only
+set tree_nets [lmap net $tap_nets {$net getName}]
+lappend tree_nets [[[[dict get $clock_muxes pclk] getFirstOutput] getNet] getName]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst getFirstOutput] getNet] eq "NULL"} {
+    continue
+  }
+  set net [[$inst getFirstOutput] getNet]
+  if {[llength [lmap term [loads $net] {expr {[string match ICG* [[[$term getInst] getMaster] getName]] ? [continue] : $term}}]]} {
+    lappend tree_nets [$net getName]
+  }
+}
+puts "cts: trees below [llength $tree_nets] nets, [lrange $tree_nets 0 12]"
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus FIRM
 }
 
 # The tree builder balances the divider gates badly while they start generated clocks,
@@ -290,6 +591,16 @@ foreach inst [$block getInsts] {
   lassign [centre $load] load_x load_y
   if {abs($x - $load_x) + abs($y - $load_y) < 30000} {
     bypass $inst
+    incr bypassed
+  }
+}
+
+# The tree builder puts a root buffer behind each tap, which is a buffer of the same
+# size, so the tap drives the first level itself.
+foreach net [expr {$distribution eq "trunk" ? {} : $tap_nets}] {
+  set below [loads $net]
+  if {[llength $below] == 1 && [string match clkbuf_* [[[lindex $below 0] getInst] getName]]} {
+    bypass [[lindex $below 0] getInst]
     incr bypassed
   }
 }
@@ -455,6 +766,9 @@ foreach inst [$block getInsts] {
   }
   puts "cts: [$inst getName] split into [llength $parts] parts"
 }
+
+estimate_parasitics -placement
+write_db $build/cts_unpadded.odb
 
 # Each branch is delayed by whole buffers until its latest sink is no earlier than the
 # latest sink of the tree, from the root down, timed with the wires estimated. Three

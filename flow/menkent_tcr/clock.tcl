@@ -14,18 +14,30 @@ set insertion_limit(clk_div2) 420
 set insertion_limit(clk_div4) 420
 set skew_limit 80
 
-# trunk
-# Four trunk buffers along the centre line, each a segment of 95 um with two taps, so
-# that every tap's band (48 um by the core height) holds about 900 sinks. Clock routes
-# of the trunk keep twice the normal spacing.
+# distribution
+# The spine runs from the mux to the centre node at the middle of the strip, in an M6
+# channel one strap pair south of the tree's, and the balanced tree below the centre node
+# reaches eight taps through 168 um of wire and three buffers each. Every band of 48 um
+# by the core height holds about 900 sinks. Spine and tree nets keep twice the normal
+# spacing and are routed first, on M6 and M7.
+set clock_distribution centre
+set clock_spine_repeaters 2
+set clock_spine_channel -1
 set clock_trunk_segments 4
 set clock_trunk_taps 2
 set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
 set clock_tap_buffer BUFx16f_ASAP7_75t_SL
 set clock_trunk_spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set clock_trunk_layers M6-M7
+set clock_trunk_nets {clktrunk_net_* clkspine_net_* clknode_net_*}
 
 # The clock gates of a band, four on average, hang on a tap of their own without a tree,
 # because the tree builder would put two levels of buffers ahead of them, and the gated
-# branches below them set the insertion delay of the whole tree.
+# branches below them set the insertion delay of the whole tree. A gate whose registers
+# lie in several bands gets a copy in each.
 set clock_gate_taps 1
+set clock_gate_clones 1
+
+# Below each divider gate copy, the gates of the band hang on a stronger copy of their own.
+set clock_gate_fanout_cell ICGx5_ASAP7_75t_SL
+set clock_divider_counter {clocks.divider_phase*}

@@ -11,6 +11,14 @@ extended Kalman filter. It is written in SystemVerilog and implemented flat in A
 
 The full routed layout of run 12 is in runs/r12-final.png. Run 13 drew both pictures again, byte for byte the same.
 
+**Release 1.2 is in progress on the head.** It feeds the clk_core tree from the centre
+of the strip (plan section "Release 1.2: the centre-fed clk_core tree") and carries
+release 1.1's reset values in the RTL, model, documents and the locked testbench. No
+port, pin, outline or function changes beyond release 1.1's. The new tree was built on
+the same scan database as release 1.0's trunk and judged at the clock stage and after
+global routing (run 16, runs/r16-centre-fed-tree.rst). It is not signed off, and its
+clean `make release` has not run. What stays open is listed under Open.
+
 **Release 1.1 is commit c38855e with run 15, signed off.** It changes only the reset
 values of TIMING_SCALE and TIMING_R, to the 0xF800 and 0x0200_0000 that the Kalman filter
 section of the specification derives, by an ECO on release 1.0's routed database: four
@@ -22,8 +30,8 @@ applicable, the die goal and the ECO's goals in force) and under the release bar
 the record compared (30 checks; run 15, runs/r15-release-1-1.rst). Setup at SS is met by
 11.313 ps. Hold ends at 8.726 ps at SS and 8.717 ps at TT, 0.008 and 0.013 ps under
 release 1.0's, because the patch redraws wires under the clk_core trunk; that misses the
-plan's bar and is listed under Open. The patch is eco/reset_values.patch, applied by make
-to a copy of the RTL, bench and documents, whose bench runs in CI. The detailed route
+plan's bar and is listed under Open. The patch, eco/reset_values.patch at that commit, is
+folded into the head for release 1.2. The detailed route
 stops with DRT-1231 unless net9036 loses its wires first; the cause is a wire of that
 pin's own net split on a gcell line over the pin in release 1.0's database (run 14), and
 the ECO removes that net's wires as a workaround.
@@ -38,15 +46,13 @@ frozen 384.75 x 76.95 um, DRC and LVS pass, IR drop is 2.45%, and signoff/pendin
 empty. The clk_core trunk gives 321.8 ps of insertion at SS. Run 13 repeated run 12
 (commit 4daa861, runs/r12-release.rst) exactly: its final database, netlist, DEF,
 abstract and timing models are the same byte for byte, and both sign-offs gave the same
-figures. Commits after a877020 add release 1.1 beside release 1.0's files. Of the flow
-scripts, settings and checks that build release 1.0, only the floorplan check changed (it
-also reads routed wires' layers now), and release 1.0's sign-off was not run again after
-that. The items under Open stay open in this release.
+figures. Since then the RTL, constraints, clock stage and global route stage have changed for
+releases 1.1 and 1.2, so release 1.0 is rebuilt from its own commit (Earlier releases). The items under Open stay open in this release.
 
-**RTL freeze.** The RTL is frozen at commit 06ff487, the last commit that changed it.
-The first full pass to GDS and sign-off (run 6) called for no change to it. From the
-freeze on, a change to the RTL needs a reason from a report, a review or a failing test,
-given in its commit message.
+**RTL freeze.** The RTL was frozen at commit 06ff487. The first full pass to GDS and
+sign-off (run 6) called for no change to it. From the freeze on, a change to the RTL needs
+a reason from a report, a review or a failing test, given in its commit message. The one
+change since is release 1.1's reset values of TIMING_SCALE and TIMING_R (commit 42a63f1).
 
 ## Targets
 
@@ -121,17 +127,32 @@ A miss would stand in signoff/pending with its figure; the list is empty since r
 the clone to the end of the release sign-off, of which 55 min were the routed buffer
 stage's two detailed routes and 67 min the two sign-offs.
 
+## Earlier releases
+
 ```
-make release-1.1
+scripts/rebuild_release a877020 release FOLDER THREADS=8 SIGNOFF_JOBS=12
+scripts/rebuild_release c38855e release-1.1 FOLDER THREADS=8 SIGNOFF_JOBS=12
 ```
 
-This builds release 1.1 from a clean checkout: release 1.0's database (compared with run
-13's by content), the patched copy and its reference synthesis, the register diff, the
-ECO stage on release 1.0's final database, its own checks and hand-off views, and the
-sign-off of signoff/menkent_tcr_eco.toml, recorded and then under `--release`. Release
-1.0's files are not changed by it, so `make release` still builds release 1.0. Where run
-13's build folder is at hand, release 1.0's stages are taken from it; run 15 took 1 h 41
-min that way, 26 min of it the ECO's detailed route at up to 35 GB.
+Releases 1.0 and 1.1 are rebuilt from their own commits. The script clones the repository
+into FOLDER/menkent, which must be new or empty, checks out the commit and runs the make
+target there with the arguments that follow it. HOME is set under FOLDER when it is empty,
+and `--no-make` as the first argument stops after the checkout. Both commits carry release
+1.0's testbench, not the locked testbench of release 1.1, so their sign-off compares only
+the specification's locked limits, which are unchanged since release 1.0. The script
+therefore places a lock folder beside the clone that holds only the limits file of the
+checkout it runs from.
+
+The lock check was run in scratch clones made with `--no-make`, and beside a full copy of
+the lock folder it fails on release 1.0's testbench at both commits. The make of either commit was not run for this text.
+
+| Folder | Commit | Lock folder | Configuration | Lock check |
+|---|---|---|---|---|
+| release_1_0 | a877020 | limits only | signoff/menkent_tcr.toml | PASS, 2 of 2 items |
+| release_1_1 | c38855e | limits only | signoff/menkent_tcr.toml | PASS, 2 of 2 items |
+| release_1_1 | c38855e | limits only | signoff/menkent_tcr_eco.toml | PASS, 1 of 1 item |
+| release_1_0_full_lock | a877020 | full copy | signoff/menkent_tcr.toml | FAIL, 8 of 123 locked files missing or changed (the testbench and the seven reset_defaults vector files) |
+| release_1_1_full_lock | c38855e | full copy | signoff/menkent_tcr.toml | FAIL, the same 8 files |
 
 ## Layout of the repository
 
@@ -139,13 +160,12 @@ min that way, 26 min of it the ECO's detailed route at up to 35 GB.
 |---|---|
 | rtl/ | the RTL, one module per file |
 | model/ | the Python reference model and the vector generator (`make model`) |
-| tb/ | the self-checking testbench, its vectors (generated by `make model`) and macro models |
+| tb/ | the self-checking testbench, its vectors (generated by `make model`) and macro models, locked for release 1.2 |
 | constraints/ | one SDC per mode, func and shift |
 | flow/ | the Tcl flow library (flow/lib), the block's settings (flow/menkent_tcr) and the make fragments |
-| scripts/ | the project's own checks: floorplan, scan chains, scan shift, reset X check, clock report, SLVT share |
+| scripts/ | the project's own checks: floorplan, scan chains, scan shift, reset X check, clock report, clock layers, SLVT share; the rebuild of earlier releases |
 | tests/cases/ | the scripts that make the bad inputs of the own checks |
-| eco/ | the release 1.1 patch, applied by make to a copy of the RTL, bench and documents |
-| signoff/ | the sign-off configurations of releases 1.0 and 1.1, the specification's locked limits, open items |
+| signoff/ | the sign-off configuration, the specification's locked limits, open items |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | the table of runs and a record of each run that decided something |
 
