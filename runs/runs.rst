@@ -189,3 +189,14 @@ come the same way from ``make release-1.1`` (run 15).
      - 0 beyond stock
      - 108,095 placed
      - 382.6 x 74.8 um
+   * - r16 centre-fed clk_core tree against release 1.0's trunk (not routed)
+     - 1321f3a
+     - global route
+     - -4.09 ps (trunk on the same database: -2.09 ps)
+     - +2.35 ps
+     - -7.9 ps
+     - +9.92 ps (estimated)
+     - 0
+     - not routed
+     - 107,618 placed
+     - 382.6 x 74.8 um

@@ -12,8 +12,8 @@ set regions {
 set clock_roots {
   clocks.core_mux.mux clk_core mux
   clocks.apb_mux.mux pclk mux
-  clocks.div2_gate.gate clk_div2 gate
-  clocks.div4_gate.gate clk_div4 gate
+  clocks.div2_gate.gate* clk_div2 gate
+  clocks.div4_gate.gate* clk_div4 gate
 }
 
 # The GUI always exits with status 0, so a failure leaves no image behind and the
@@ -47,7 +47,7 @@ foreach {fraction name} $regions {
     -anchor "bottom center" -color white -size 14 $name
 }
 
-# clock trees from their muxes and divider gates, highlight groups 1 to 4
+# clock trees from their muxes and divider gates, highlight groups 1 to 4, and the spine and tree in group 5
 proc clock_cells {net} {
   set cells {}
   foreach term [$net getITerms] {
@@ -64,26 +64,40 @@ proc clock_cells {net} {
 }
 set clock_nets 0
 set group 1
-set colours {yellow cyan magenta red}
-set roots [lmap {name clock kind} $clock_roots {set name}]
-set legend_x 2.0
-foreach {name clock kind} $clock_roots {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "no instance $name"
+set colours {yellow cyan magenta red white}
+set roots {}
+foreach {pattern clock kind} $clock_roots {
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend roots [$inst getName]
+    }
   }
-  set pending [list [[$inst getFirstOutput] getNet]]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    gui::highlight_net [$net getName] $group
-    incr clock_nets
-    foreach cell [clock_cells $net] {
-      if {[lsearch -exact $roots [$cell getName]] < 0} {
-        lappend pending [[$cell getFirstOutput] getNet]
+}
+set legend_x 2.0
+foreach {pattern clock kind} $clock_roots {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {![llength $found]} {
+    error "no instance $pattern"
+  }
+  foreach inst $found {
+    set pending [list [[$inst getFirstOutput] getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      gui::highlight_net [$net getName] $group
+      incr clock_nets
+      foreach cell [clock_cells $net] {
+        if {[lsearch -exact $roots [$cell getName]] < 0} {
+          lappend pending [[$cell getFirstOutput] getNet]
+        }
       }
     }
   }
-  set box [$inst getBBox]
+  set box [[lindex $found 0] getBBox]
   set anchor [expr {[$box xMin] > [$die xMax] / 2 ? "top right" : "top left"}]
   add_label -position [list [microns [$box xMin]] [microns [$box yMin]]] -anchor $anchor \
     -color white -size 10 "$clock $kind"
@@ -91,6 +105,20 @@ foreach {name clock kind} $clock_roots {
     -color [lindex $colours [expr {$group - 1}]] -size 12 "$clock tree"
   set legend_x [expr {$legend_x + 40.0}]
   incr group
+}
+
+# the spine and the balanced tree over the clk_core tree
+set spine_nets 0
+foreach net [$block getNets] {
+  if {[regexp {^(clkspine|clknode|clktrunk)_net_} [$net getName]]} {
+    gui::highlight_net [$net getName] $group
+    incr spine_nets
+  }
+}
+if {$spine_nets} {
+  add_label -position [list $legend_x -0.5] -anchor "top left" \
+    -color [lindex $colours [expr {$group - 1}]] -size 12 "spine and tree"
+  set legend_x [expr {$legend_x + 40.0}]
 }
 
 # macros
