@@ -114,15 +114,27 @@ earlier trial of this run). Release 1.2's insertion target (at most 290 ps at SS
 therefore missed at global route by about 56 ps, and the branches below the gate taps are
 where the next attempt has to take it.
 
+A second trial on the same scan database gave the spine and nodes BUFx24 and the divider
+gate's copies for the nested gates ICGx8DC (settings copied outside the repository). Its
+clock stage balanced clk_core to 360.4 ps, against 354.9 ps with BUFx16f and ICGx5 (the
+cts log's last round), so the larger cells were not taken further.
+
 Copies of gates
 ---------------
 
 Twenty-one gates had registers in more than one band: the clk_div4 divider gate (bands 1
 to 5) and twenty enable gates, among them five of the gates below the divider gate. The
 clock stage added 32 copies in all, three of them the divider gate's copies for the
-gates below it. The constraints define clk_div2 and clk_div4 on every copy of their divider gate. Whether the sign-off's
-equivalence and clock checks follow the copies is decided by the full pass that follows
-this run.
+gates below it. The constraints define clk_div2 and clk_div4 on every copy of their divider gate. The sign-off's equivalence,
+crossing and structure checks passed on the database after hold repair, which holds the
+copies (``signoff run`` of a scratch configuration naming ``hold_shift.odb``, ``--only
+equiv,crossings,structure``)::
+
+   PASS  structure    7 of 7 items passed, 39 s
+   PASS  crossings    8 of 8 items passed, 62 s
+   PASS  equiv        6 of 6 items passed, 73 s
+
+Its clock checks need the extracted layout and follow in the full pass.
 
 Channels
 --------

@@ -108,45 +108,73 @@ Clock tree
 The clk_core tree starts at the clock mux of ``clk_core``, which is placed beside the west
 pin with any buffer between them and takes the SLVT cell of its size. The pclk mux is
 placed beside the ``pclk`` pin in the same way. The divider gates of clk_div2 and clk_div4
-are placed at the centroids of their registers, the symbol packer for clk_div2 and the
-Kalman filter and offset tracker for clk_div4. The enable gates that synthesis inferred
+are placed beside the gate tap nearest the centroid of their registers, the symbol packer
+for clk_div2 and the Kalman filter and offset tracker for clk_div4. The enable gates that synthesis inferred
 (ICGx1, RVT) become ICGx2 in SLVT, because the branches behind them set the latency that
 the rest of the tree is balanced to. The divider gates become ICGx2 in SLVT as well
-(``clock_divider_gate_cell``), and the constraints find them by their instance names. The
+(``clock_divider_gate_cell``), and the constraints find them and their copies by their
+instance names. The
 placed muxes and gates are held in place while the tree is built, since the tree builder
 otherwise moves them to the middle of their sinks.
 
-clk_core runs east from its mux on a trunk of four BUFx16f (SLVT) along the centre line
-of the core, one at the west end of each quarter of the core width. Each trunk buffer
-drives the next one and two taps, and each tap drives the sinks of one of eight bands of
-47.8 um, about 700 registers. The clock gates of a band, four on average and the divider
-gates among them, hang on a second tap of the band, with no tree ahead of them. The
-trunk nets keep twice the normal spacing (a non-default rule) and are routed on M6, with
-M7 for the short vertical steps. The tree builder builds only the trees below the taps
-and below every clock gate, and the pclk tree. It sees clk_div2 and clk_div4 as gated
-branches of clk_core, which they are. Its trees are of BUFx16f and BUFx12f (SLVT), with
-sink clusters of at most 20 registers within 50 um, which keeps the slew at the clock
-pins under 60 ps at TT. Clock wires are estimated with the resistance and capacitance of
-M5 while the trees are built. The platform's default clock wire estimate is close to
-three times the M5 resistance.
+clk_core leaves its mux on a spine of two BUFx16f (SLVT), one beside the mux and one at
+a quarter of the core width, which carries it along the centre line to the centre node
+at 192.4 um. The spine drives no load on the way. From the centre node a balanced tree
+of BUFx16f reaches two quarter-point nodes (96 and 288 um), four eighth-point nodes (48,
+144, 240 and 336 um) and, from each eighth-point node, the taps of two bands, so that
+every tap is reached through the same three node buffers and about 168 um of wire. Each
+tap drives the sinks of one of eight bands of 47.8 um by the core height, about 700
+registers. The clock gates of a band hang on a second tap of the band, with no tree
+ahead of them.
 
-The trunk spacing follows from the repeater delay of M6 (11.9 ohm/um and 0.176 fF/um in
-the platform's figures). A stage of length *L* costs the buffer's own delay, about 20 ps,
-plus 0.5 r c L\ :sup:`2` of wire, so the delay per micron, 20 / L + 0.5 r c L, is least
-at L = (2 x 20 / r c)\ :sup:`1/2` = 138 um, and 7% above that least value at 95.6 um, a
-quarter of the core. The quarter is taken so that every segment carries two bands of the
-same width. The trunk's wire delay at that length is 9 ps a segment.
+A clock gate whose registers lie in more than one band gets a copy in each of those
+bands, with the same enable and test enable, on that band's gate tap and at the
+centroid of its registers there, so that no gated branch crosses a band. The divider
+gates are copied the same way, beside each band's gate tap, and the constraints define
+clk_div2 and clk_div4 on every copy (``clocks.div2_gate.gate*``). The clock gates below
+a divider gate hang, band by band, on a further copy of the divider gate in ICGx5 with
+no tree ahead of them. The divider counter is placed beside the gate of the larger
+divided domain.
 
-The global router takes one layer range for all clock nets, so the trunk nets are routed
-first as the only clock nets, on M6 and M7, and their guides are put back once the
-whole design is routed. The stage fails if a trunk net has runs on other layers.
+The spine and the tree nets keep twice the normal spacing (a non-default rule) and run
+on M6, the spine in the channel between the M6 strap pairs south of the centre line and
+the tree in the channel on it, with M7 for the via stacks and the step between the two.
+Their buffers are placed on the row and site nearest their spot, clear of fixed cells,
+and stay fixed for the rest of the flow, so that legalisation moves the cells around
+them instead. A buffer that would land on a trig table moves along its row to the
+nearer edge of the table. The tree builder builds only the trees below the taps and
+below every clock gate, and the pclk tree. Its trees are of BUFx16f and BUFx12f (SLVT),
+with sink clusters of at most 20 registers within 50 um, which keeps the slew at the
+clock pins under 60 ps at TT. The root buffer that it puts behind each register tap is
+removed, since the tap is a buffer of the same size. Clock wires are estimated with the
+resistance and capacitance of M5 while the trees are built. The platform's default
+clock wire estimate is close to three times the M5 resistance.
 
-Three structures were judged at the clock tree stage and after global routing, with the
-wires estimated (run 10, below). The trunk with the clock gates inside the tap trees
+Release 1.0 fed the taps from the west end, on a trunk of four BUFx16f each driving the
+next one and two taps (``CLOCK_DISTRIBUTION=trunk`` builds it again for comparison). Its
+far taps were 114 ps behind its first ones at SS, and every nearer branch was delayed to
+the far band. The segment length of both structures follows from the repeater delay of
+M6 (11.9 ohm/um and 0.176 fF/um in the platform's figures). A stage of length *L* costs
+the buffer's own delay, about 20 ps, plus 0.5 r c L\ :sup:`2` of wire, so the delay per
+micron, 20 / L + 0.5 r c L, is least at L = (2 x 20 / r c)\ :sup:`1/2` = 138 um, and 7%
+above that least value at 95.6 um, a quarter of the core.
+
+The global router takes one layer range for all clock nets, so the spine and tree nets
+are routed first, alone, on M6 and M7, and their guides are put back once the whole
+design is routed. The router may put the horizontal run of a net between two channels
+in any row between its pins, so the spine is routed with the tree's channel closed on M6
+west of the centre node, and the tree with the spine's channel closed. The stage fails
+if one of these nets has runs on other layers, or if a run of the spine lies beside a
+run of the tree in the same gcell row. After routing, ``scripts/check_clock_layers.py``
+reads the same from the routed wires.
+
+Release 1.0's structures were judged at the clock tree stage and after global routing,
+with the wires estimated (run 10). The trunk with the clock gates inside the tap trees
 gave the same insertion as the tree builder's own H-tree, because the tree builder put
 two levels of buffers ahead of the gates and the gated branches are the deepest. Taps of
 their own for the gates took 22 ps off. Clusters of 30 registers in place of 20 added
-7 ps, since the gated branches kept three levels.
+7 ps, since the gated branches kept three levels. The centre-fed tree was judged against
+release 1.0's trunk on one scan database in run 16.
 
 The SRAM clock pins are disconnected while the tree is built, because the tree builder
 would otherwise put them on a separate tree, clocked ahead of the registers that feed
@@ -160,7 +188,10 @@ slowest gated branch, so they are removed. So are tree buffers with a single buf
 gate as their load within 30 um. The tree is then balanced by the flow. Each branch, from
 the root down, is delayed by whole buffers (BUFx2, SLVT, taken as 22 ps) until its latest
 sink is no earlier than the latest sink of the whole tree. This runs in three rounds with
-the wires estimated, because the added buffers load the nets above them. The pclk tree
+the wires estimated, because the added buffers load the nets above them. The database
+before the first round is written as ``cts_unpadded.odb``, whose clock report gives the
+deepest branch without padding. The clock report counts the delay buffers of each tree
+and names the cell that each chain feeds. The pclk tree
 is delayed to the same latency as the clk_core tree. In shift mode scan_clk drives both
 trees, and the APB fields cross from one to the other as plain paths, so trees of
 different latency would miss hold there by the difference. The delay costs nothing

@@ -103,8 +103,9 @@ stitched chains with `scripts/check_scan.tcl`, and shows both checks failing on 
 copies (a bank turned; a synchronizer stage at a chain end and a pclk flop in a clk_core
 chain). `.ci/run` calls it. It installs any missing tool from the distribution (apt
 packages, after `apt-get update`) and sets HOME when the runner gives none. On a clean
-clone of 6f19646, started with an empty HOME, it passed in 23 min 44 s, beside the
-placement of run 11; every tool was present, so nothing was installed.
+clone of d091094, started with an empty HOME at the lowest priority beside the detailed
+route of run 17, it passed in 30 min 45 s; every tool was present, so nothing was
+installed.
 
 ## Sign-off
 
@@ -188,8 +189,22 @@ the lock folder it fails on release 1.0's testbench at both commits. The make of
   because it would be a fifth cell outside the patch. Twelve more pins of release 1.0's
   database are in the state that stopped every routed ECO with DRT-1231 (a wire split on
   a gcell line over its own pin).
-- The ECO's detailed route holds every other net as fixed wiring, and with fixed nets
-  the router visits every worker of the die: 26 minutes and 35 GB for ten nets.
+- Release 1.1's ECO route held every other net as fixed wiring, and with fixed nets the
+  router visits every worker of the die: 26 minutes and 35 GB for ten nets (run 15).
+- Release 1.2 is not signed off, and its clean `make release` has not run. Its first
+  full pass (run 17, runs/r17-centre-fed-route.rst) was stopped in detailed routing,
+  which did not converge (24 to 27 violations from the 6th to the 31st iteration).
+- Release 1.2's insertion target (clk_core at most 290 ps at SS) is missed by the
+  centre-fed tree in run 16: 345.9 ps after global routing, against 338.1 ps for release
+  1.0's trunk on the same database. Every tap is reached at about 196 ps, and gated
+  branches take 120 to 165 ps below their gate taps. A trial with BUFx24 spine and node
+  buffers and an ICGx8DC divider gate copy balanced at 360.4 ps at the clock stage,
+  against 354.9 ps. Both count as attempts against the target.
+- The routed hold repair still targets FF only, while SS and TT bound in release 1.0.
+- The sign-off's clock checks have not yet read a database with the clock gate copies.
+  Its equivalence, crossing and structure checks passed on one (run 16's database after
+  hold repair, `signoff run --only equiv,crossings,structure` on a scratch configuration
+  that names it).
 - The hand-off models give the symbol outputs their clock-to-output from clk_core, so the
   chip times them with a multicycle of two (integration notes, Hand-off views).
 - The block is about twice its planned size, most of the excess in the Kalman filter.
