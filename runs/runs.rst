@@ -200,3 +200,14 @@ come the same way from ``make release-1.1`` (run 15).
      - not routed
      - 107,618 placed
      - 382.6 x 74.8 um
+   * - r17 first detailed route of the centre-fed tree, stopped
+     - 1321f3a
+     - detailed route, not converged (24 violations, node buffers on two trig tables)
+     - not extracted
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 24 routing violations at the stop
+     - 107,618 placed
+     - 382.6 x 74.8 um

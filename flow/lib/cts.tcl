@@ -219,18 +219,30 @@ proc firm_place {inst x y} {
   $inst setPlacementStatus FIRM
 }
 # A distribution buffer that would land on a macro moves along its row to the nearer
-# macro edge, so that its wires keep their channel.
+# end of the macros there, taken together where they abut, so that its wires keep their
+# channel.
 proc clear_along_row {x y master} {
   global macro_boxes row
   set width [$master getWidth]
-  foreach pass {1 2} {
-    foreach box $macro_boxes {
-      if {$x + $width / 2 + $row < [$box xMin] || $x - $width / 2 - $row > [$box xMax] || $y + $row < [$box yMin] || $y - $row > [$box yMax]} {
-        continue
-      }
-      set west [expr {[$box xMin] - $width / 2 - 2 * $row}]
-      set east [expr {[$box xMax] + $width / 2 + 2 * $row}]
-      set x [expr {$x - $west <= $east - $x ? $west : $east}]
+  set spans {}
+  foreach box $macro_boxes {
+    if {$y + $row < [$box yMin] || $y - $row > [$box yMax]} {
+      continue
+    }
+    lappend spans [list [expr {[$box xMin] - $width / 2 - 2 * $row}] [expr {[$box xMax] + $width / 2 + 2 * $row}]]
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+    } else {
+      lappend merged $span
+    }
+  }
+  foreach span $merged {
+    lassign $span west east
+    if {$x > $west && $x < $east} {
+      return [expr {$x - $west <= $east - $x ? $west : $east}]
     }
   }
   return $x

@@ -193,7 +193,10 @@ the lock folder it fails on release 1.0's testbench at both commits. The make of
   router visits every worker of the die: 26 minutes and 35 GB for ten nets (run 15).
 - Release 1.2 is not signed off, and its clean `make release` has not run. Its first
   full pass (run 17, runs/r17-centre-fed-route.rst) was stopped in detailed routing,
-  which did not converge (24 to 27 violations from the 6th to the 31st iteration).
+  which did not converge (24 to 27 violations from the 6th to the 31st iteration). All
+  24 violations were tree nets' via stacks cut by two trig tables, on which the clock
+  stage had left two node buffers. The clock stage is fixed, and a clock stage with the
+  fix leaves no buffer on a macro, but it has not been routed.
 - Release 1.2's insertion target (clk_core at most 290 ps at SS) is missed by the
   centre-fed tree in run 16: 345.9 ps after global routing, against 338.1 ps for release
   1.0's trunk on the same database. Every tap is reached at about 196 ps, and gated
