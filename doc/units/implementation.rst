@@ -142,7 +142,7 @@ the tree in the channel on it, with M7 for the via stacks and the step between t
 Their buffers are placed on the row and site nearest their spot, clear of fixed cells,
 and stay fixed for the rest of the flow, so that legalisation moves the cells around
 them instead. A buffer that would land on a trig table moves along its row to the
-nearer edge of the table. The tree builder builds only the trees below the taps and
+nearer end of the tables there, taken together where two stand back to back. The tree builder builds only the trees below the taps and
 below every clock gate, and the pclk tree. Its trees are of BUFx16f and BUFx12f (SLVT),
 with sink clusters of at most 20 registers within 50 um, which keeps the slew at the
 clock pins under 60 ps at TT. The root buffer that it puts behind each register tap is
