@@ -110,10 +110,10 @@ pin with any buffer between them and takes the SLVT cell of its size. The pclk m
 placed beside the ``pclk`` pin in the same way. The divider gates of clk_div2 and clk_div4
 are placed beside the gate tap nearest the centroid of their registers, the symbol packer
 for clk_div2 and the Kalman filter and offset tracker for clk_div4. The enable gates that synthesis inferred
-(ICGx1, RVT) become ICGx2 in SLVT, because the branches behind them set the latency that
-the rest of the tree is balanced to. The divider gates become ICGx2 in SLVT as well
-(``clock_divider_gate_cell``), and the constraints find them and their copies by their
-instance names. The
+(ICGx1, RVT) become ICGx5 in SLVT (``clock_gate_cell_fast``), because the branches behind
+them set the latency that the rest of the tree is balanced to. The divider gates become
+ICGx8DC in SLVT (``clock_divider_gate_cell``), and the constraints find them and their
+copies by their instance names. The
 placed muxes and gates are held in place while the tree is built, since the tree builder
 otherwise moves them to the middle of their sinks.
 
@@ -132,8 +132,21 @@ bands, with the same enable and test enable, on that band's gate tap and at the
 centroid of its registers there, so that no gated branch crosses a band. The divider
 gates are copied the same way, beside each band's gate tap, and the constraints define
 clk_div2 and clk_div4 on every copy (``clocks.div2_gate.gate*``). The clock gates below
-a divider gate hang, band by band, on a further copy of the divider gate in ICGx5 with
-no tree ahead of them. The divider counter is placed beside the gate of the larger
+a divider gate hang, band by band, on a further copy of the divider gate in ICGx8DC with
+no tree ahead of them.
+
+The stage builds the trees below the gates itself. The registers of each gate copy on a
+gate tap are cut into clusters of at most 20 within 50 um, at the median of the wider
+side, and each cluster gets a leaf buffer (BUFx16f) at its centroid. The gate is then
+copied until no copy drives more than six leaf buffers (``clock_gate_leaf_fanout``), each
+copy at the centroid of its own. A gate below a divider gate gets a copy per cluster,
+which drives its registers without a leaf buffer, and the divider gate's copy above them
+is copied in the same way over those copies. Every gated register is thus three cells
+below its tree node (the gate tap, a gate and a leaf buffer, or below a divider gate the
+gate tap and two gates), as a register on a register tap is (the tap, a first-level
+buffer and a leaf buffer). The tree builder had put a root and two levels of buffers
+under every gate, five cells below the node, and the gated branches set the insertion
+delay of the whole tree. The divider counter is placed beside the gate of the larger
 divided domain.
 
 The spine and the tree nets keep twice the normal spacing (a non-default rule) and run
@@ -142,8 +155,8 @@ the tree in the channel on it, with M7 for the via stacks and the step between t
 Their buffers are placed on the row and site nearest their spot, clear of fixed cells,
 and stay fixed for the rest of the flow, so that legalisation moves the cells around
 them instead. A buffer that would land on a trig table moves along its row to the
-nearer end of the tables there, taken together where two stand back to back. The tree builder builds only the trees below the taps and
-below every clock gate, and the pclk tree. Its trees are of BUFx16f and BUFx12f (SLVT),
+nearer end of the tables there, taken together where two stand back to back. The tree builder builds only the trees below the register
+taps and the pclk tree. Its trees are of BUFx16f and BUFx12f (SLVT),
 with sink clusters of at most 20 registers within 50 um, which keeps the slew at the
 clock pins under 60 ps at TT. The root buffer that it puts behind each register tap is
 removed, since the tap is a buffer of the same size. Clock wires are estimated with the

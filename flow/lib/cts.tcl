@@ -23,6 +23,8 @@ foreach {name value} {
   clock_gate_clones 0
   clock_divider_counter {}
   clock_gate_fanout_cell ICGx5_ASAP7_75t_SL
+  clock_gate_leaves 0
+  clock_gate_leaf_fanout 6
 } {
   if {![info exists $name]} {
     set $name $value
@@ -521,11 +523,129 @@ if {$clock_gate_clones && $distribution ne "trunk"} {
   puts "cts: [llength $split_gates] clock gates span more than one band, $clone_count copies added"
 }
 
-# the tree builder works on the tap nets, the pclk tree and every gated net only
+# gated branches
+# The tree builder puts a root and two levels of buffers under every gate, five cells
+# below the tree node against three for a register tap. Instead a gate copy on a gate tap
+# drives a leaf buffer per cluster of its registers, and a gate below a divider gate gets
+# a copy per cluster that drives the registers itself. Gates are copied further until
+# none drives more than clock_gate_leaf_fanout leaves.
+proc cluster {terms size diameter} {
+  set xs [lmap term $terms {lindex [centre [$term getInst]] 0}]
+  set ys [lmap term $terms {lindex [centre [$term getInst]] 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $terms]
+  set parts [expr {($count + $size - 1) / $size}]
+  if {$parts < 2 && $dx + $dy <= $diameter} {
+    return [list $terms]
+  }
+  set parts [expr {max($parts, 2)}]
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -real -index 0 [lmap term $terms {list [lindex [centre [$term getInst]] $axis] $term}]]
+  set cut [expr {round($count * ($parts / 2) / double($parts))}]
+  set cut [expr {min(max($cut, 1), $count - 1)}]
+  concat [cluster [lmap entry [lrange $sorted 0 [expr {$cut - 1}]] {lindex $entry 1}] $size $diameter] \
+    [cluster [lmap entry [lrange $sorted $cut end] {lindex $entry 1}] $size $diameter]
+}
+proc centroid {terms} {
+  set sum_x 0
+  set sum_y 0
+  foreach term $terms {
+    lassign [centre [$term getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  list [expr {round($sum_x / [llength $terms])}] [expr {round($sum_y / [llength $terms])}]
+}
+proc spread_gate {gate size diameter} {
+  global block
+  set output [[$gate getFirstOutput] getNet]
+  set parts [cluster [loads $output] $size $diameter]
+  set index 0
+  foreach part $parts {
+    if {$index == 0} {
+      set copy $gate
+      set net $output
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_part$index"]
+      foreach term [$gate getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+          [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+        }
+      }
+      set net [odb::dbNet_create $block "[$output getName]_part$index"]
+      $net setSigType CLOCK
+      [$copy getFirstOutput] connect $net
+      foreach term $part {
+        $term disconnect
+        $term connect $net
+      }
+    }
+    move_to $copy {*}[centroid $part]
+    incr index
+  }
+  return [expr {$index - 1}]
+}
+set gated_nets {}
+if {$clock_gate_leaves && $distribution ne "trunk"} {
+  set leaf_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+  set leaf_index 0
+  set gate_copies 0
+  set register_gates {}
+  set fanout_gates {}
+  set leaf_gates {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [[$inst getFirstOutput] getNet] eq "NULL"} {
+      continue
+    }
+    set below [loads [[$inst getFirstOutput] getNet]]
+    if {[llength [lmap term $below {expr {[string match ICG* [[[$term getInst] getMaster] getName]] ? [continue] : $term}}]]} {
+      lappend register_gates $inst
+    } elseif {[llength $below]} {
+      lappend fanout_gates $inst
+    }
+  }
+  set cluster_diameter [expr {$clock_cluster_diameter * $dbu}]
+  foreach gate $register_gates {
+    set parent [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+    if {[string match ICG* [[$parent getMaster] getName]]} {
+      incr gate_copies [spread_gate $gate $clock_cluster_size $cluster_diameter]
+      continue
+    }
+    lappend leaf_gates $gate
+    set output [[$gate getFirstOutput] getNet]
+    set registers [lmap term [loads $output] {expr {[string match ICG* [[[$term getInst] getMaster] getName]] ? [continue] : $term}}]
+    foreach part [cluster $registers $clock_cluster_size $cluster_diameter] {
+      set leaf [odb::dbInst_create $block $leaf_master clkbuf_leaf_gate_$leaf_index]
+      move_to $leaf {*}[centroid $part]
+      set net [odb::dbNet_create $block clknet_leaf_gate_$leaf_index]
+      $net setSigType CLOCK
+      [$leaf getFirstOutput] connect $net
+      foreach term $part {
+        $term disconnect
+        $term connect $net
+      }
+      [$leaf findITerm A] connect $output
+      incr leaf_index
+    }
+  }
+  foreach gate [concat $leaf_gates $fanout_gates] {
+    incr gate_copies [spread_gate $gate $clock_gate_leaf_fanout inf]
+  }
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gated_nets [[$inst getFirstOutput] getNet]
+    }
+  }
+  puts "cts: [llength $leaf_gates] gates on $leaf_index leaf buffers, [expr {[llength $register_gates] - [llength $leaf_gates]}] on their registers, $gate_copies copies added"
+}
+
+# the tree builder works on the tap nets, the pclk tree and any gated net left without leaves
 set tree_nets [lmap net $tap_nets {$net getName}]
 lappend tree_nets [[[[dict get $clock_muxes pclk] getFirstOutput] getNet] getName]
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst getFirstOutput] getNet] eq "NULL"} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst getFirstOutput] getNet] eq "NULL"
+      || [[$inst getFirstOutput] getNet] in $gated_nets} {
     continue
   }
   set net [[$inst getFirstOutput] getNet]

@@ -6,7 +6,9 @@ set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 
 # The divider gates start the clk_div2 and clk_div4 trees, which are the longest branches.
-set clock_divider_gate_cell ICGx2_ASAP7_75t_SL
+# Their copies drive up to six leaf buffers or gates each, so they take the strongest gate.
+set clock_divider_gate_cell ICGx8DC_ASAP7_75t_SL
+set clock_gate_cell_fast ICGx5_ASAP7_75t_SL
 
 # limits of the specification, in ps
 set insertion_limit(clk_core) 350
@@ -39,5 +41,12 @@ set clock_gate_taps 1
 set clock_gate_clones 1
 
 # Below each divider gate copy, the gates of the band hang on a stronger copy of their own.
-set clock_gate_fanout_cell ICGx5_ASAP7_75t_SL
+set clock_gate_fanout_cell ICGx8DC_ASAP7_75t_SL
 set clock_divider_counter {clocks.divider_phase*}
+
+# Every gate copy drives leaf buffers of its own, one per cluster of its registers, and
+# no copy drives more than six, so that a gated register lies three cells below its tree
+# node, as a register on a register tap does. A gate below a divider gate gets a copy per
+# cluster, which drives its registers without a leaf buffer.
+set clock_gate_leaves 1
+set clock_gate_leaf_fanout 6
