@@ -32,7 +32,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
 	$(call flow_run,cts,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc $(FLOW_OPENROAD) flow/lib/cts.tcl)
 	@grep '^cts:' $(FLOW_BUILD)/cts.log
 
-# timing repair at the slow corner, then hold at the fast corner in each mode
+# timing repair at the slow corner, then hold at FF, SS and TT in each mode
 $(FLOW_BUILD)/repair.inputs: $(FLOW_BUILD)/cts.odb constraints/func.sdc flow/lib/repair.tcl $(BACKEND_LIB) FORCE
 	$(call flow_stamp)
 
@@ -44,15 +44,19 @@ $(FLOW_BUILD)/hold_func.inputs: $(FLOW_BUILD)/repair.odb constraints/func.sdc fl
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/hold_func.odb: $(FLOW_BUILD)/hold_func.inputs
-	$(call flow_run,hold_func,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc $(FLOW_OPENROAD) flow/lib/hold.tcl)
-	@tail -n 1 $(FLOW_BUILD)/hold_func_slack.txt
+	$(call flow_run,hold_func_FF,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc HOLD_CORNER=FF HOLD_START=repair HOLD_END=hold_func_FF $(FLOW_OPENROAD) flow/lib/hold.tcl)
+	$(call flow_run,hold_func_SS,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc HOLD_CORNER=SS HOLD_START=hold_func_FF HOLD_END=hold_func_SS $(FLOW_OPENROAD) flow/lib/hold.tcl)
+	$(call flow_run,hold_func,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc HOLD_CORNER=TT HOLD_START=hold_func_SS HOLD_END=hold_func $(FLOW_OPENROAD) flow/lib/hold.tcl)
+	@cat $(FLOW_BUILD)/hold_func_FF_slack.txt $(FLOW_BUILD)/hold_func_SS_slack.txt $(FLOW_BUILD)/hold_func_slack.txt
 
 $(FLOW_BUILD)/hold_shift.inputs: $(FLOW_BUILD)/hold_func.odb constraints/shift.sdc flow/lib/hold.tcl $(BACKEND_LIB) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/hold_shift.odb: $(FLOW_BUILD)/hold_shift.inputs
-	$(call flow_run,hold_shift,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc $(FLOW_OPENROAD) flow/lib/hold.tcl)
-	@tail -n 1 $(FLOW_BUILD)/hold_shift_slack.txt
+	$(call flow_run,hold_shift_FF,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc HOLD_CORNER=FF HOLD_START=hold_func HOLD_END=hold_shift_FF $(FLOW_OPENROAD) flow/lib/hold.tcl)
+	$(call flow_run,hold_shift_SS,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc HOLD_CORNER=SS HOLD_START=hold_shift_FF HOLD_END=hold_shift_SS $(FLOW_OPENROAD) flow/lib/hold.tcl)
+	$(call flow_run,hold_shift,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc HOLD_CORNER=TT HOLD_START=hold_shift_SS HOLD_END=hold_shift $(FLOW_OPENROAD) flow/lib/hold.tcl)
+	@cat $(FLOW_BUILD)/hold_shift_FF_slack.txt $(FLOW_BUILD)/hold_shift_SS_slack.txt $(FLOW_BUILD)/hold_shift_slack.txt
 
 # global route, no overflow
 $(FLOW_BUILD)/grt.inputs: $(FLOW_BUILD)/hold_shift.odb constraints/func.sdc flow/lib/grt.tcl $(BACKEND_LIB) FORCE
@@ -69,7 +73,7 @@ $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/grt.odb flow/lib/route.tcl $(FLOW_LIB)
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
 	$(call flow_run,route,$(FLOW_ENV) $(ROUTE_OPENROAD) flow/lib/route.tcl)
 
-# hold repaired on the extracted routes at the fast corner, one mode a session
+# hold repaired on the extracted routes, one mode and one corner a session
 ECO_LIB := $(BACKEND_LIB) flow/$(FLOW_BLOCK)/eco.tcl flow/lib/route_eco_sdc.tcl
 
 $(FLOW_BUILD)/eco_func.inputs: $(FLOW_BUILD)/route.odb constraints/func.sdc flow/lib/route_eco.tcl flow/lib/route_eco_apply.tcl $(ECO_LIB) FORCE
@@ -91,7 +95,7 @@ $(FLOW_BUILD)/eco_swaps.odb: $(FLOW_BUILD)/eco_swaps.inputs
 	$(call flow_run,eco_shift_apply,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc ECO_START=eco_func ECO_END=eco_swaps $(FLOW_OPENROAD) flow/lib/route_eco_apply.tcl)
 	@grep -h '^route_eco:' $(FLOW_BUILD)/eco_shift.log $(FLOW_BUILD)/eco_shift_apply.log
 
-# Delay cells for the hold misses that the swaps leave in either mode, and resizing for
+# Delay cells for the hold misses that the swaps leave in either mode at FF, SS or TT, and resizing for
 # setup misses, then the touched nets routed again. Without a miss the swapped database
 # passes through unchanged and nothing is routed. The detailed route runs in sessions of
 # its own: where one stops with DRT-1231, the next also removes the wires of the named
@@ -101,9 +105,13 @@ $(FLOW_BUILD)/eco_shift.inputs: $(FLOW_BUILD)/eco_swaps.odb constraints/func.sdc
 	$(call flow_stamp,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 
 $(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/eco_shift.inputs
-	$(call flow_run,eco_misses_func,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=eco_swaps $(FLOW_OPENROAD) flow/lib/route_eco_misses.tcl)
-	$(call flow_run,eco_misses_shift,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc ECO_START=eco_swaps $(FLOW_OPENROAD) flow/lib/route_eco_misses.tcl)
-	@grep -h '^route_eco:.*misses' $(FLOW_BUILD)/eco_misses_func.log $(FLOW_BUILD)/eco_misses_shift.log
+	$(call flow_run,eco_misses_func_FF,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=eco_swaps ECO_HOLD_CORNER=FF $(FLOW_OPENROAD) flow/lib/route_eco_misses.tcl)
+	$(call flow_run,eco_misses_func_SS,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=eco_swaps ECO_HOLD_CORNER=SS $(FLOW_OPENROAD) flow/lib/route_eco_misses.tcl)
+	$(call flow_run,eco_misses_func_TT,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=eco_swaps ECO_HOLD_CORNER=TT $(FLOW_OPENROAD) flow/lib/route_eco_misses.tcl)
+	$(call flow_run,eco_misses_shift_FF,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc ECO_START=eco_swaps ECO_HOLD_CORNER=FF $(FLOW_OPENROAD) flow/lib/route_eco_misses.tcl)
+	$(call flow_run,eco_misses_shift_SS,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc ECO_START=eco_swaps ECO_HOLD_CORNER=SS $(FLOW_OPENROAD) flow/lib/route_eco_misses.tcl)
+	$(call flow_run,eco_misses_shift_TT,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc ECO_START=eco_swaps ECO_HOLD_CORNER=TT $(FLOW_OPENROAD) flow/lib/route_eco_misses.tcl)
+	@grep -h '^route_eco:.*misses' $(FLOW_BUILD)/eco_misses_*_*.log
 	$(call flow_run,eco_buffer,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=eco_swaps ECO_END=eco_shift $(FLOW_OPENROAD) flow/lib/route_eco_buffer.tcl)
 	@grep -h '^route_eco:' $(FLOW_BUILD)/eco_buffer.log
 	$(call flow_run,eco_route,$(FLOW_ENV) ECO_END=eco_shift tclsh flow/lib/route_eco_retry.tcl $(ROUTE_OPENROAD) flow/lib/route_eco_detail.tcl)

@@ -4,8 +4,8 @@ Implementation after placement
 The stages after global placement turn the placed netlist into the routed block. Scan
 flops replace the plain flops before placement, so that the placer sees their real size,
 and the chains are stitched once every flop has a place. The clock tree is built next,
-timing is repaired with the built tree at the slow corner and hold again at the fast
-corner in both modes, and the design is routed, filled and streamed. Each stage saves its
+timing is repaired with the built tree at the slow corner and hold again at FF, SS and TT
+in both modes, and the design is routed, filled and streamed. Each stage saves its
 database in the flow's build folder and is redone only when the content of its inputs
 changes.
 
@@ -30,7 +30,7 @@ changes.
      - slew, capacitance, fanout, setup and hold at SS with the built tree
    * - hold
      - ``hold_func.odb``, ``hold_shift.odb``
-     - hold at FF, functional mode first, then shift mode
+     - hold at FF, SS and TT, functional mode first, then shift mode
    * - grt
      - ``grt.odb``
      - global route without overflow, repair on the routed estimate
@@ -216,10 +216,13 @@ constraints are therefore read only after the tree is built, with ``clock_tree_b
 in every stage from repair on. Repair at the slow corner fixes slew, capacitance and
 fanout first, then setup with a margin of 10 ps and hold with a margin of 15 ps.
 
-Hold is then repaired at the fast corner with a margin of 10 ps, in a session of its own
-for each mode, the functional mode first and the shift mode on its result. One corner and
-one mode are loaded at a time, because generated clocks mix the latencies of corners
-loaded together. The functional pass covers the SRAM inputs, which need about 50 ps of
+Hold is then repaired with a margin of 10 ps in a session of its own for each mode and
+corner, at FF, SS and TT in that order, each on the result of the one before, the
+functional mode first and the shift mode on its result. One corner and one mode are
+loaded at a time, because generated clocks mix the latencies of corners loaded together.
+The FF pass may take setup slack, which it does not see. The SS and TT passes keep every
+setup slack of their session, and SS is the corner where setup binds. In release 1.0 only
+FF was repaired, and the sign-off's worst hold stood at SS and TT (8.73 ps in run 12). The functional pass covers the SRAM inputs, which need about 50 ps of
 hold, and the shift paths into SI, which the functional constraints time as clk_core
 paths. The shift pass covers the same paths on ``scan_clk`` and the scan ports. It leaves
 ``scan_en`` free instead of holding it at 1, because OpenSTA passes no rising edge through
@@ -240,8 +243,9 @@ GDS, where the sign-off's rule decks judge them. The ASAP7 technology file has n
 rules, so the antenna check that follows finds nothing to repair, and the stage fails if
 it finds anything.
 
-Hold is then repaired once more on the routed database, at the fast corner and in a
-session of its own for each mode (``flow/lib/route_eco.tcl``). Each session extracts the
+Hold is then repaired once more on the routed database, first by flavor swaps at FF in a
+session of its own for each mode (``flow/lib/route_eco.tcl``), then by delay cells for
+the misses left at FF, SS or TT. Each session extracts the
 routed wires first and reads the constraints after them, as the sign-off does, because
 the port budgets count from the mean clock arrival that the constraints measure as they
 are read. The shift session leaves ``scan_en`` free, and it must already be free while the
@@ -280,8 +284,9 @@ in the sign-off's rule decks.
 
 The swaps cannot reach a chain hop whose launching flop also starts a functional path
 with little setup slack. The misses that they leave are judged again on the swapped
-database, at FF in each mode (``flow/lib/route_eco_misses.tcl``), with the parasitics of
-the shift session, since no wire has changed. Each miss is listed with the smallest of
+database, at FF, SS and TT in each mode, one session a corner
+(``flow/lib/route_eco_misses.tcl``), with the parasitics of the shift session, since no
+wire has changed. Where several sessions list a pin, the largest cell is kept. Each miss is listed with the smallest of
 the kit's delay cells (HB1xp67 to HB4xp67, LVT) that lifts it over the target when it is
 placed in front of the failing pin alone. A session at SS in func mode
 (``flow/lib/route_eco_buffer.tcl``) then inserts those cells by ``insert_buffer

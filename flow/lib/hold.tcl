@@ -3,8 +3,7 @@ source [file dirname [info script]]/kit.tcl
 set build $::env(FLOW_BUILD)
 source [file join [file dirname $::env(FLOW_SETUP)] clock.tcl]
 foreach {name value} {
-  hold_corner FF
-  fast_hold_margin 10
+  hold_margin 10
   repair_buffer_percent 20
 } {
   if {![info exists $name]} {
@@ -13,11 +12,17 @@ foreach {name value} {
 }
 
 # One mode and one corner a session, because generated clocks mix the latencies of
-# corners loaded together. The functional pass runs first and the shift pass on its result.
+# corners loaded together. Each mode is repaired at FF, then SS, then TT, each session
+# on the result of the one before (flow/backend.mk), and the functional passes run
+# before the shift passes. In release 1.0 the buffer stage repaired FF alone, and the
+# worst hold of the sign-off stood at SS and TT (8.73 ps, run 12) under the 10 ps that FF
+# was repaired to.
 set mode [file rootname [file tail $::env(FLOW_SDC)]]
-set start [dict get {func repair shift hold_func} $mode]
+set corner $::env(HOLD_CORNER)
+set start $::env(HOLD_START)
+set end $::env(HOLD_END)
 
-read_kit $hold_corner
+read_kit $corner
 read_db $build/$start.odb
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
@@ -37,13 +42,22 @@ estimate_parasitics -placement
 # the kit's delay cells, kept out of synthesis, serve hold here
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
-# hold at the fast corner; setup has its margin at the slow corner and is not seen here
-repair_timing -hold -hold_margin $fast_hold_margin -max_buffer_percent $repair_buffer_percent \
-  -allow_setup_violations
+# At FF, setup has its margin at the slow corner and is not seen here, so hold buffers may
+# take setup slack. At SS, the corner that binds setup, and at TT, repair_timing keeps
+# every setup slack that the session sees.
+report_worst_slack -min -digits 1
+if {$corner eq "FF"} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_buffer_percent \
+    -allow_setup_violations
+} else {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_buffer_percent
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-write_db $build/hold_$mode.odb
-report_checks -path_delay min -format slack_only > $build/hold_${mode}_slack.txt
-report_worst_slack -min -digits 1 >> $build/hold_${mode}_slack.txt
+write_db $build/$end.odb
+set slack [open $build/${end}_slack.txt w]
+puts $slack "hold, $mode at $corner: [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps,\
+  setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+close $slack

@@ -9,22 +9,25 @@ if {![info exists route_adjustment]} {
   set route_adjustment 0.25
 }
 
-# hold misses left after the swaps in either mode, the larger cell where both list a pin
+# hold misses left after the swaps in either mode at any corner, the largest cell where
+# several sessions list a pin
 set plan [dict create]
 foreach mode {func shift} {
-  set misses [open $build/eco_$mode.misses]
-  while {[gets $misses line] >= 0} {
-    lassign $line pin cell before after
-    if {$cell eq ""} {
-      puts "route_eco: $mode, $pin misses hold by $before ps and takes no delay cell"
-      continue
+  foreach corner $eco_hold_corners {
+    set misses [open $build/eco_${mode}_$corner.misses]
+    while {[gets $misses line] >= 0} {
+      lassign $line pin cell before after
+      if {$cell eq ""} {
+        puts "route_eco: $mode at $corner, $pin misses hold by $before ps and takes no delay cell"
+        continue
+      }
+      if {![dict exists $plan $pin] ||
+          [lsearch $eco_delay_cells $cell] > [lsearch $eco_delay_cells [dict get $plan $pin]]} {
+        dict set plan $pin $cell
+      }
     }
-    if {![dict exists $plan $pin] ||
-        [lsearch $eco_delay_cells $cell] > [lsearch $eco_delay_cells [dict get $plan $pin]]} {
-      dict set plan $pin $cell
-    }
+    close $misses
   }
-  close $misses
 }
 
 # Functional setup at the slow corner, on the wires of the swapped database. The swaps
@@ -39,7 +42,7 @@ set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 
 if {![dict size $plan] && $worst >= $eco_setup_margin} {
   file copy -force $build/$start.odb $build/$end.odb
-  puts "route_eco: no hold miss under $eco_hold_margin ps at $eco_hold_corner in either mode\
+  puts "route_eco: no hold miss under $eco_hold_margin ps at $eco_hold_corners in either mode\
     and no setup miss under $eco_setup_margin ps at $timing_corner, $start.odb passed through unchanged"
   exit
 }

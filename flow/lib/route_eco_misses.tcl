@@ -4,9 +4,10 @@ set build $::env(FLOW_BUILD)
 source [file join [file dirname $::env(FLOW_SETUP)] eco.tcl]
 set mode [file rootname [file tail $::env(FLOW_SDC)]]
 
-# Hold at the fast corner after the swaps of both modes. The swaps changed no wire, so
-# the shift session's parasitics serve.
-read_kit $eco_hold_corner
+# Hold at one corner (ECO_HOLD_CORNER) after the swaps of both modes. The swaps changed
+# no wire, so the shift session's parasitics serve.
+set corner $::env(ECO_HOLD_CORNER)
+read_kit $corner
 read_db $build/$::env(ECO_START).odb
 read_spef $build/eco_shift.spef
 source [file dirname [info script]]/route_eco_sdc.tcl
@@ -21,7 +22,7 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_margin 
     -group_path_count 1000 -endpoint_path_count 1] {
   lappend ends [$path_end pin]
 }
-set misses [open $build/eco_$mode.misses w]
+set misses [open $build/eco_${mode}_$corner.misses w]
 set count 0
 foreach pin $ends {
   set before [get_property $pin slack_min]
@@ -43,4 +44,4 @@ foreach pin $ends {
   puts [format "route_eco: %s, %s at %.2f ps, %.2f ps with %s" $mode [get_full_name $pin] $before $after $cell]
 }
 close $misses
-puts "route_eco: $mode, $count misses under $eco_hold_margin ps at $eco_hold_corner after the swaps"
+puts "route_eco: $mode, $count misses under $eco_hold_margin ps at $corner after the swaps"

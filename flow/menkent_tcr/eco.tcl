@@ -3,8 +3,10 @@
 set eco_start final.odb
 set eco_patches eco
 
-# routed hold repair, in ps
+# routed hold repair, in ps: the flavor swaps at FF, then delay cells for the misses
+# left at any of eco_hold_corners, each corner timed in a session of its own
 set eco_hold_corner FF
+set eco_hold_corners {FF SS TT}
 # A scratch run may raise the target by ECO_HOLD_MARGIN, so that the buffer stage has
 # misses to mend. Only the buffer stage's inputs record it.
 set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
