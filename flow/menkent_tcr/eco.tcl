@@ -18,6 +18,9 @@ set eco_setup_guard 500
 set eco_flop_setup_guard 50
 
 # routed buffer repair, where misses remain after the swaps
-set eco_setup_margin 0
+# Resizing mends setup to 15 ps at SS, over the sign-off's goal of 11.29 ps, because the
+# centre-fed tree reached detailed routing at -3.46 ps where release 1.0's trunk stood at
+# +11.29 ps.
+set eco_setup_margin 15
 set eco_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set eco_delay_setup_guard 20
