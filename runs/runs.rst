@@ -211,3 +211,14 @@ come the same way from ``make release-1.1`` (run 15).
      - 24 routing violations at the stop
      - 107,618 placed
      - 382.6 x 74.8 um
+   * - r18 fixed clock stage routed, stopped in the buffer stage
+     - 25e6e74
+     - detailed route (0 violations) and routed repair up to the buffer stage's route
+     - -3.46 ps routed, +2.68 ps after the buffer stage (-8.42 ps at global route)
+     - not extracted
+     - -23.7 ps at global route
+     - -12.20 ps (FF) before the routed repair
+     - 0
+     - 0 routing violations
+     - 107,722 at global route
+     - 382.6 x 74.8 um

@@ -305,7 +305,8 @@ placed in front of the failing pin alone. A session at SS in func mode
 (``flow/lib/route_eco_buffer.tcl``) then inserts those cells by ``insert_buffer
 -load_pins``. Where a pin's setup slack at SS would fall under 20 ps, the next smaller
 cell is used, and where even the smallest breaks that limit the pin keeps its miss. Setup
-paths under 0 ps at SS are mended by resizing alone, because rebuffering builds its trees
+paths under 15 ps at SS, a little over the sign-off's goal of 11.29 ps, are mended by
+resizing alone, because rebuffering builds its trees
 from global routes, which a routed database lacks (RSZ-0074). Every other placed cell is
 locked while the new and resized cells are legalised. The wires of each net on a new,
 moved or resized cell are removed, and those nets get an incremental global route. A
