@@ -222,3 +222,14 @@ come the same way from ``make release-1.1`` (run 15).
      - 0 routing violations
      - 107,722 at global route
      - 382.6 x 74.8 um
+   * - r19 gated branches built by the clock stage, to sign-off (fail: two nodes off their rows, three scan enable slews)
+     - 25a78c7
+     - sign-off
+     - +17.58 ps
+     - met
+     - 0
+     - +9.41 ps (FF)
+     - 0
+     - 0 beyond stock
+     - 107,134 placed
+     - 382.6 x 74.8 um
