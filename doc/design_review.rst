@@ -205,7 +205,10 @@ new tree against release 1.0's on the same database is run 16 (r16-centre-fed-tr
        without padding before routing.
      - Run 16: the clock report of the tree before padding, after padding and after
        global routing, against release 1.0's structure on the same scan database, with
-       the delay buffers counted and the deepest unpadded branch broken down
+       the delay buffers counted and the deepest unpadded branch broken down. Run 19:
+       with the branches below the gates built by the clock stage, the deepest unpadded
+       branch is 328.2 ps at the clock stage and clk_core insertion 290.5 ps routed at SS,
+       against 321.8 ps in release 1.0
    * - C2
      - medium
      - A spine on M7, which is vertical in the kit, crosses 18 strap pairs, and the router

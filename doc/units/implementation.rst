@@ -152,11 +152,15 @@ divided domain.
 The spine and the tree nets keep twice the normal spacing (a non-default rule) and run
 on M6, the spine in the channel between the M6 strap pairs south of the centre line and
 the tree in the channel on it, with M7 for the via stacks and the step between the two.
-Their buffers are placed on the row and site nearest their spot, clear of fixed cells,
-and stay fixed for the rest of the flow, so that legalisation moves the cells around
-them instead. A buffer that would land on a trig table moves along its row to the
-nearer end of the tables there, taken together where two stand back to back. The tree builder builds only the trees below the register
-taps and the pclk tree. Its trees are of BUFx16f and BUFx12f (SLVT),
+Their buffers are placed on the site of a row segment nearest their spot, clear of fixed
+cells, and stay fixed for the rest of the flow, so that legalisation moves the cells
+around them instead. A buffer that would land on a trig table moves along its row to the
+nearer end of the gap that the tables and their halo cut in the row, taken together
+where two stand back to back. Run 19 placed two nodes in that gap, clear of the tables
+but off the row, where they had no rail and no tap, and the sign-off's grid, LVS and IR
+checks failed on them. The stage now stops if no row site lies within 400 sites of a
+buffer's spot. The tree builder builds only the trees below the register taps and the
+pclk tree. Its trees are of BUFx16f and BUFx12f (SLVT),
 with sink clusters of at most 20 registers within 50 um, which keeps the slew at the
 clock pins under 60 ps at TT. The root buffer that it puts behind each register tap is
 removed, since the tap is a buffer of the same size. Clock wires are estimated with the
@@ -250,7 +254,11 @@ Routing, fill and stream
 
 Signals route on M2 to M7 and clocks on M4 to M7, with the layer adjustment of 0.25
 that the platform uses. Global routing must end without overflow. Timing is repaired once
-more on the global route estimate and the moved nets are routed again. The violations
+more on the global route estimate and the moved nets are routed again. For its design
+rule repair, ``scan_en`` and ``scan_mode`` are freed from their case analysis, because
+``repair_design`` passes over held nets, and slew is repaired with a margin of 30%. The
+scan enable nets of the clock gate copies read 286 to 319 ps of slew on this estimate in
+run 19 and 321 to 324 ps extracted, over the kit's 320 ps. The violations
 that detailed routing leaves are counted in its log, and the database goes on to fill and
 GDS, where the sign-off's rule decks judge them. The ASAP7 technology file has no antenna
 rules, so the antenna check that follows finds nothing to repair, and the stage fails if

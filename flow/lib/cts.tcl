@@ -191,16 +191,43 @@ proc fixed_boxes {row_y} {
   }
   return $boxes
 }
-proc firm_place {inst x y} {
+proc row_bottom {y master} {
   global core row
+  expr {[$core yMin] + round(double($y - [$master getHeight] / 2 - [$core yMin]) / $row) * $row}
+}
+proc row_segments {row_y} {
+  set segments {}
+  foreach candidate [$::block getRows] {
+    set box [$candidate getBBox]
+    if {[$box yMin] == $row_y} {
+      lappend segments [list [$box xMin] [$box xMax] [$candidate getOrient]]
+    }
+  }
+  return $segments
+}
+
+# A buffer outside a row segment has no rail and no tap, so the spot must lie on one.
+proc firm_place {inst x y} {
+  global core
   set master [$inst getMaster]
   set site [[[lindex [$::block getRows] 0] getSite] getWidth]
   set width [$master getWidth]
-  set row_y [expr {[$core yMin] + round(double($y - [$master getHeight] / 2 - [$core yMin]) / $row) * $row}]
+  set row_y [row_bottom $y $master]
   set left [expr {[$core xMin] + round(double($x - $width / 2 - [$core xMin]) / $site) * $site}]
   set boxes [fixed_boxes $row_y]
-  for {set step 0} {$step < 200} {incr step} {
+  set segments [row_segments $row_y]
+  set placed 0
+  for {set step 0} {$step < 400} {incr step} {
     set try [expr {$left + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site}]
+    set orient ""
+    foreach segment $segments {
+      if {$try >= [lindex $segment 0] && $try + $width <= [lindex $segment 1]} {
+        set orient [lindex $segment 2]
+      }
+    }
+    if {$orient eq ""} {
+      continue
+    }
     set clear 1
     foreach box $boxes {
       if {$try < [lindex $box 1] && [lindex $box 0] < $try + $width} {
@@ -209,45 +236,38 @@ proc firm_place {inst x y} {
       }
     }
     if {$clear} {
+      set placed 1
       break
     }
   }
-  foreach candidate [$::block getRows] {
-    if {[[$candidate getBBox] yMin] == $row_y} {
-      $inst setOrient [$candidate getOrient]
-    }
+  if {!$placed} {
+    error "cts: no free row site for [$inst getName] within 400 sites of ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
   }
+  $inst setOrient $orient
   $inst setLocation $try $row_y
   $inst setPlacementStatus FIRM
 }
 # A distribution buffer that would land on a macro moves along its row to the nearer
-# end of the macros there, taken together where they abut, so that its wires keep their
-# channel.
+# end of the gap that the macros and their halo cut in the row, taken together where
+# macros abut, so that its wires keep their channel.
 proc clear_along_row {x y master} {
-  global macro_boxes row
   set width [$master getWidth]
-  set spans {}
-  foreach box $macro_boxes {
-    if {$y + $row < [$box yMin] || $y - $row > [$box yMax]} {
-      continue
-    }
-    lappend spans [list [expr {[$box xMin] - $width / 2 - 2 * $row}] [expr {[$box xMax] + $width / 2 + 2 * $row}]]
-  }
-  set merged {}
-  foreach span [lsort -integer -index 0 $spans] {
-    if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1]} {
-      lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
-    } else {
-      lappend merged $span
+  set segments [lsort -integer -index 0 [row_segments [row_bottom $y $master]]]
+  foreach segment $segments {
+    if {$x - $width / 2 >= [lindex $segment 0] && $x + $width / 2 <= [lindex $segment 1]} {
+      return $x
     }
   }
-  foreach span $merged {
-    lassign $span west east
-    if {$x > $west && $x < $east} {
-      return [expr {$x - $west <= $east - $x ? $west : $east}]
+  set best ""
+  foreach segment $segments {
+    set west [expr {[lindex $segment 0] + $width / 2}]
+    set east [expr {[lindex $segment 1] - $width / 2}]
+    set spot [expr {min(max($x, $west), $east)}]
+    if {$best eq "" || abs($spot - $x) < abs($best - $x)} {
+      set best $spot
     }
   }
-  return $x
+  return $best
 }
 proc clock_buffer {name master x y input {rule ""}} {
   global block distribution_buffers

@@ -180,7 +180,15 @@ restore_trunk_guides
 
 # repair on the routed estimate, then route the nets that moved
 estimate_parasitics -global_routing
-repair_design
+
+# repair_design passes over nets held by case analysis, and the scan enable nets of the
+# clock gate copies read 286 to 319 ps of slew here and 321 to 324 ps extracted (run 19),
+# over the kit's 320 ps. The test inputs are therefore freed for this repair, and slew is
+# repaired with a margin of 30%, which buffered 21 nets in a trial on a global-routed
+# database of the centre-fed tree.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 30
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5
 global_route -start_incremental

@@ -64,7 +64,7 @@ proc clock_cells {net} {
 }
 set clock_nets 0
 set group 1
-set colours {yellow cyan magenta red white}
+set colours {yellow cyan magenta red "#008000"}
 set roots {}
 foreach {pattern clock kind} $clock_roots {
   foreach inst [$block getInsts] {

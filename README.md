@@ -7,17 +7,25 @@ table lookups, slices 16QAM decisions, and closes both loops with one four-state
 extended Kalman filter. It is written in SystemVerilog and implemented flat in ASAP7 at
 1.0625 GHz, with eight SRAM macros, and the chip tiles it 16 times.
 
-![Clock trees and SRAM macros of the routed block, west pins at the left (run 12)](runs/r12-overview.png)
+![Clock trees of the centre-fed clk_core tree and SRAM macros of the routed block, west pins at the left (run 19, not signed off)](runs/r19-overview.png)
 
-The full routed layout of run 12 is in runs/r12-final.png. Run 13 drew both pictures again, byte for byte the same.
+The picture is run 19's, the routed release 1.2 tree, whose sign-off failed on two node buffers off their rows and three scan enable slews (Open). Release 1.0's trunk is in runs/r12-overview.png and its full routed layout in runs/r12-final.png.
 
 **Release 1.2 is in progress on the head.** It feeds the clk_core tree from the centre
 of the strip (plan section "Release 1.2: the centre-fed clk_core tree") and carries
 release 1.1's reset values in the RTL, model, documents and the locked testbench. No
-port, pin, outline or function changes beyond release 1.1's. The new tree was built on
-the same scan database as release 1.0's trunk and judged at the clock stage and after
-global routing (run 16, runs/r16-centre-fed-tree.rst). It is not signed off, and its
-clean `make release` has not run. What stays open is listed under Open.
+port, pin, outline or function changes beyond release 1.1's; only the clock tree and the
+flow change. A spine runs from the clk_core mux to a centre node, a balanced tree
+reaches eight band taps, every clock gate has a copy in each band that its registers
+reach, and the clock stage builds the branches below the gates itself, so that every
+register lies three cells below its tree node. Hold is now repaired at FF, SS and TT. Run
+19 (runs/r19-gated-branches.rst) took this tree from the clock stage to the sign-off:
+clk_core insertion 290.5 ps at SS (release 1.0: 321.8 ps), skew 25.1 ps, setup +17.58 ps,
+hold +9.41 ps, 49.53 mW with 6.38 mW in the clock tree, and no DRC error. Its sign-off
+failed on two node buffers placed off their rows (grid, LVS, IR) and on three scan enable
+slews of clock gate copies (up to 324.4 ps against 320 ps). Both are fixed in the flow,
+and the fixed flow has been run to global routing only. Release 1.2 is not signed off,
+and its clean `make release` has not run. signoff/pending lists each miss.
 
 **Release 1.1 is commit c38855e with run 15, signed off.** It changes only the reset
 values of TIMING_SCALE and TIMING_R, to the 0xF800 and 0x0200_0000 that the Kalman filter
@@ -81,6 +89,18 @@ for byte and its sign-off gave the same figures.
 | DRC, LVS | no error beyond a stock block's | pass | same run |
 | scan shift through every chain of the final netlist | every bit | 16 chains, 541 shift cycles, no error | `scripts/scan_shift_sim`, run 12 |
 
+Release 1.2 adds targets of its own. Run 19 reached its sign-off, which failed (Open),
+so these figures are not signed off.
+
+| Target | Limit | Release 1.0 (run 12) | Run 19 |
+|---|---|---|---|
+| clk_core insertion delay at SS | at most 290 ps | 321.8 ps | 290.5 ps, missed by 0.5 ps |
+| clk_core skew at SS | at most 50 ps | 57.3 ps | 25.1 ps |
+| clock tree power at the workload, TT | under 6.98 mW | 6.98 mW | 6.38 mW |
+| balancing delay buffers, clk_core tree | fewer than release 1.0 | 374 on run 16's scan database | 222 |
+| setup at SS, sign-off goal | at least 11.29 ps | 11.29 ps | 17.58 ps |
+| power at the workload, sign-off goal | under 50.11 mW | 50.11 mW | 49.53 mW |
+
 ## Tools
 
 The project needs the `signoff` command installed on the machine: its verdict is the
@@ -124,7 +144,7 @@ also its flat timing. The sign-off runs with `--record`, which writes its figure
 runs/signoff.csv, and `SIGNOFF_JOBS` sets its cores (runs 12 and 13 used
 `THREADS=8 SIGNOFF_JOBS=12`). `make release` runs the same and then the sign-off again
 with `--release`, which compares the figures with the record and fails on any open item.
-A miss would stand in signoff/pending with its figure; the list is empty since run 8. Run 13, one `make release`, took 4 h 19 min from
+A miss stands in signoff/pending with its figure and cause. The list was empty from run 8 to release 1.1, and holds release 1.2's misses from run 19. Run 13, one `make release`, took 4 h 19 min from
 the clone to the end of the release sign-off, of which 55 min were the routed buffer
 stage's two detailed routes and 67 min the two sign-offs.
 
@@ -178,8 +198,9 @@ the lock folder it fails on release 1.0's testbench at both commits. The make of
   is a wire of that pin's own net split on a gcell line over the pin (run 14).
 - The trial of the buffer stage with a 10.5 ps target at FF (57 delay cells on run 13's
   build, runs/r13-release-confirmation.rst) lifted FF hold from 9.908 to only 10.094 ps
-  and left the binding SS and TT hold at 8.73 ps, for 49 um of wire and 224 vias. More
-  hold margin at SS would need the target set at that corner; that is not built.
+  and left the binding SS and TT hold at 8.73 ps, for 49 um of wire and 224 vias. Hold
+  is now repaired at FF, SS and TT before routing and in the buffer stage. In run 19 the
+  sign-off's worst hold was 9.41 ps at FF, with 25.94 ps at SS and 16.98 ps at TT.
 - The flow's own shift sessions read the kit's clock gate Liberty with its when
   condition, which the sign-off drops.
 - Release 1.1's hold at SS and TT ends 0.008 and 0.013 ps under release 1.0's (8.726
@@ -191,23 +212,24 @@ the lock folder it fails on release 1.0's testbench at both commits. The make of
   a gcell line over its own pin).
 - Release 1.1's ECO route held every other net as fixed wiring, and with fixed nets the
   router visits every worker of the die: 26 minutes and 35 GB for ten nets (run 15).
-- Release 1.2 is not signed off, and its clean `make release` has not run. Its first
-  full pass (run 17, runs/r17-centre-fed-route.rst) was stopped in detailed routing,
-  which did not converge (24 to 27 violations from the 6th to the 31st iteration). All
-  24 violations were tree nets' via stacks cut by two trig tables, on which the clock
-  stage had left two node buffers. The clock stage is fixed, and a clock stage with the
-  fix leaves no buffer on a macro, but it has not been routed.
-- Release 1.2's insertion target (clk_core at most 290 ps at SS) is missed by the
-  centre-fed tree in run 16: 345.9 ps after global routing, against 338.1 ps for release
-  1.0's trunk on the same database. Every tap is reached at about 196 ps, and gated
-  branches take 120 to 165 ps below their gate taps. A trial with BUFx24 spine and node
-  buffers and an ICGx8DC divider gate copy balanced at 360.4 ps at the clock stage,
-  against 354.9 ps. Both count as attempts against the target.
-- The routed hold repair still targets FF only, while SS and TT bound in release 1.0.
-- The sign-off's clock checks have not yet read a database with the clock gate copies.
-  Its equivalence, crossing and structure checks passed on one (run 16's database after
-  hold repair, `signoff run --only equiv,crossings,structure` on a scratch configuration
-  that names it).
+- Release 1.2 is not signed off, and its clean `make release` has not run. Run 19's
+  sign-off failed on clknode_2 and clknode_6, which the clock stage had placed in the
+  gap that the trig tables' halo cuts in their row (grid, LVS and IR), and on three scan
+  enable pins of clock gate copies at 321.1 to 324.4 ps of slew, whose nets
+  `repair_design` had passed over because case analysis held them. The clock stage now
+  places its buffers only on row sites, and global routing repairs those nets with the
+  test inputs freed. A global route with both fixes has no cell off a row; it has not
+  been routed or signed off.
+- Release 1.2's insertion target (clk_core at most 290 ps at SS) is missed by 0.5 ps
+  after three attempts: the centre-fed tree (345.9 ps at global route, run 16), BUFx24
+  nodes with ICGx8DC gates (360.4 ps at the clock stage) and the gated branches built by
+  the clock stage (290.5 ps routed, run 19). What is left lies above the taps (about
+  181 ps to the tap inputs) and in balancing delay set with estimated wires. It stands in
+  signoff/pending, so the release sign-off, which fails on any open item, cannot pass
+  while it stays.
+- Skew (at most 50 ps at SS: 25.1 ps), clock tree power (under 6.98 mW: 6.38 mW) and the
+  balancing delay buffers (fewer than release 1.0: 222 against 374 on the same scan
+  database) are met in run 19, which is not signed off.
 - The hand-off models give the symbol outputs their clock-to-output from clk_core, so the
   chip times them with a multicycle of two (integration notes, Hand-off views).
 - The block is about twice its planned size, most of the excess in the Kalman filter.
