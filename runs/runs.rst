@@ -233,3 +233,14 @@ come the same way from ``make release-1.1`` (run 15).
      - 0 beyond stock
      - 107,134 placed
      - 382.6 x 74.8 um
+   * - r20 fixed flow routed, stopped in the buffer stage's route at the session's end
+     - 23e8643
+     - detailed route (0 violations) and routed repair up to the buffer stage's route
+     - +5.89 ps routed, +15.65 ps after the buffer stage's resizing (-0.40 ps at global route)
+     - not extracted
+     - -0.4 ps at global route
+     - -11.15 ps (FF, shift) before the routed repair
+     - 0
+     - 0 routing violations
+     - 110,566 at global route
+     - 382.6 x 74.8 um

@@ -24,7 +24,8 @@ clk_core insertion 290.5 ps at SS (release 1.0: 321.8 ps), skew 25.1 ps, setup +
 hold +9.41 ps, 49.53 mW with 6.38 mW in the clock tree, and no DRC error. Its sign-off
 failed on two node buffers placed off their rows (grid, LVS, IR) and on three scan enable
 slews of clock gate copies (up to 324.4 ps against 320 ps). Both are fixed in the flow,
-and the fixed flow has been run to global routing only. Release 1.2 is not signed off,
+and the fixed flow has been routed without violations (run 20), with +15.65 ps of setup
+at SS after the routed repair's resizing, but not filled or signed off. Release 1.2 is not signed off,
 and its clean `make release` has not run. signoff/pending lists each miss.
 
 **Release 1.1 is commit c38855e with run 15, signed off.** It changes only the reset
@@ -218,8 +219,9 @@ the lock folder it fails on release 1.0's testbench at both commits. The make of
   enable pins of clock gate copies at 321.1 to 324.4 ps of slew, whose nets
   `repair_design` had passed over because case analysis held them. The clock stage now
   places its buffers only on row sites, and global routing repairs those nets with the
-  test inputs freed. A global route with both fixes has no cell off a row; it has not
-  been routed or signed off.
+  test inputs freed. A global route with both fixes has no cell off a row, and its
+  detailed route converged (run 20, runs/r20-fixed-flow-route.rst); the session ended in
+  its routed repair, so it has not been filled or signed off.
 - Release 1.2's insertion target (clk_core at most 290 ps at SS) is missed by 0.5 ps
   after three attempts: the centre-fed tree (345.9 ps at global route, run 16), BUFx24
   nodes with ICGx8DC gates (360.4 ps at the clock stage) and the gated branches built by
