@@ -203,9 +203,17 @@ The tree builder's own latency balancing times the new tree before its wires are
 estimated. Its delay buffers come out too long and make every register later than the
 slowest gated branch, so they are removed. So are tree buffers with a single buffer or
 gate as their load within 30 um. The tree is then balanced by the flow. Each branch, from
-the root down, is delayed by whole buffers (BUFx2, SLVT, taken as 22 ps) until its latest
-sink is no earlier than the latest sink of the whole tree. This runs in three rounds with
-the wires estimated, because the added buffers load the nets above them. The database
+the root down, is delayed by whole buffers (BUFx2, SLVT, taken as 22 ps) as long as its
+latest sink stays no later than the balance target. This runs in three rounds with the
+wires estimated, because the added buffers load the nets above them. The target is the
+latest sink that no delay buffer stands above, less a guard of 10 ps
+(``clock_delay_guard``). Up to run 20 the target was the latest sink of the whole tree,
+read again in each round, so it followed the branches that the first round's buffers had
+made late (329.4 to 333.1 ps at the clock stage of run 20); and once routed, the padded
+registers stood up to 9.8 ps later than the latest register without a delay buffer
+(293.6 against 283.8 ps at SS on run 20's routed database, read by a probe with the
+clock report's extraction), because the buffers keep their estimated delay while the
+wires that they balance shrink. That padding set the clk_core insertion delay. The database
 before the first round is written as ``cts_unpadded.odb``, whose clock report gives the
 deepest branch without padding. The clock report counts the delay buffers of each tree
 and names the cell that each chain feeds. The pclk tree

@@ -17,6 +17,7 @@ foreach {name value} {
   clock_gates_at_root {}
   clock_delay_buffer BUFx2_ASAP7_75t_SL
   clock_delay_step 22
+  clock_delay_guard 0
   clock_distribution trunk
   clock_spine_repeaters 2
   clock_spine_channel -1
@@ -923,8 +924,14 @@ estimate_parasitics -placement
 write_db $build/cts_unpadded.odb
 
 # Each branch is delayed by whole buffers until its latest sink is no earlier than the
-# latest sink of the tree, from the root down, timed with the wires estimated. Three
-# rounds correct for the load that the new buffers add.
+# balance target, from the root down, timed with the wires estimated. Three rounds
+# correct for the load that the new buffers add. The target is the latest sink that no
+# delay buffer stands above, less clock_delay_guard: a target read from every sink would
+# follow the branches that the buffers themselves made late, and did (329.4 to 333.1 ps
+# over three rounds in run 20). The guard allows for the delay buffers keeping their
+# estimated delay after routing while the wires that they balance shrink: on run 20's
+# routed database, padded registers stood up to 9.8 ps later than the latest register
+# without a delay buffer (293.6 against 283.8 ps at SS).
 set_propagated_clock [all_clocks]
 set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
 set delay_index 0
@@ -947,6 +954,23 @@ proc latest {net} {
     }
   }
   dict set latest_below $net $found
+  return $found
+}
+proc latest_unpadded {net} {
+  global latency
+  set found -inf
+  foreach term [sink_loads $net] {
+    set inst [$term getInst]
+    if {[string match clkdelay_* [$inst getName]]} {
+      continue
+    }
+    set name "[string map {\\ {}} [$inst getName]]/[[$term getMTerm] getName]"
+    if {[dict exists $latency $name]} {
+      set found [expr {max($found, [dict get $latency $name])}]
+    } elseif {[tree_cell $inst] && [$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
+      set found [expr {max($found, [latest_unpadded [[$inst getFirstOutput] getNet]])}]
+    }
+  }
   return $found
 }
 proc delay_branch {net target added} {
@@ -988,18 +1012,18 @@ foreach round {1 2 3} {
   # In shift mode scan_clk drives both trees, and the APB fields cross from the pclk tree
   # to the clk_core tree as plain paths. The pclk tree is therefore delayed to the
   # clk_core tree's latency, which costs nothing against its 10 ns period.
-  set target -inf
+  set latest_sink -inf
   foreach port_name {clk_core pclk} {
     set root [[dict get $clock_muxes $port_name] getFirstOutput]
-    set latest_below [dict create]
-    set target [expr {max($target, [latest [$root getNet]])}]
+    set latest_sink [expr {max($latest_sink, [latest_unpadded [$root getNet]])}]
   }
+  set target [expr {$latest_sink - $clock_delay_guard}]
   foreach port_name {clk_core pclk} {
     set root [[dict get $clock_muxes $port_name] getFirstOutput]
     set latest_below [dict create]
     set before $delay_index
     delay_branch [$root getNet] $target 0.0
-    puts [format "cts: round %d, %s tree balanced to %.1f ps with %d delay buffers" $round $port_name $target [expr {$delay_index - $before}]]
+    puts [format "cts: round %d, %s tree balanced to %.1f ps (latest unpadded sink %.1f ps) with %d delay buffers" $round $port_name $target $latest_sink [expr {$delay_index - $before}]]
   }
 }
 

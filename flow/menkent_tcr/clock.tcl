@@ -50,3 +50,8 @@ set clock_divider_counter {clocks.divider_phase*}
 # cluster, which drives its registers without a leaf buffer.
 set clock_gate_leaves 1
 set clock_gate_leaf_fanout 6
+
+# Balancing pads each branch with whole delay buffers up to the latest sink that no delay
+# buffer stands above, less this guard in ps, since the padded branches came out up to
+# 9.8 ps later than that sink once routed (run 20).
+set clock_delay_guard 10
