@@ -244,3 +244,14 @@ come the same way from ``make release-1.1`` (run 15).
      - 0 routing violations
      - 110,566 at global route
      - 382.6 x 74.8 um
+   * - r21 balance target held at the latest unpadded sink (10 ps guard), to detailed route
+     - b8dbbcb
+     - detailed route (0 violations); routed clk_core insertion 286.0 ps at SS
+     - -0.84 ps at global route
+     - 22.77 ps at global route
+     - -2.3 ps at global route
+     - not run
+     - 0
+     - 0 routing violations
+     - 106,890 at global route (legalised cells)
+     - 382.6 x 74.8 um
