@@ -1,11 +1,11 @@
 Run 21: the balance target held at the latest unpadded sink, to detailed route
 =============================================================================
 
-Run 21 was ``make grt THREADS=8`` and then ``make route THREADS=8`` at commit b8dbbcb in
-the working build, from the clock stage on the same scan database as runs 19 and 20. It
-is the fourth attempt at release 1.2's insertion target and checks the change before the
-release run (run 22) of the same commit. It stopped after detailed routing; the release
-run carries the rest.
+Run 21 was ``make grt THREADS=8`` and then ``make route`` (detailed routing at its fixed
+eight threads) at commit b8dbbcb in the working build, from the clock stage on the same
+scan database as runs 19 and 20. It is the fourth attempt at release 1.2's insertion
+target and checks the change before the release run (run 22) of the same commit. It
+stopped after detailed routing; the release run carries the rest.
 
 Cause and change
 ----------------
