@@ -208,7 +208,10 @@ new tree against release 1.0's on the same database is run 16 (r16-centre-fed-tr
        the delay buffers counted and the deepest unpadded branch broken down. Run 19:
        with the branches below the gates built by the clock stage, the deepest unpadded
        branch is 328.2 ps at the clock stage and clk_core insertion 290.5 ps routed at SS,
-       against 321.8 ps in release 1.0
+       against 321.8 ps in release 1.0. Runs 21 and 23: with the balancing held at the
+       latest unpadded register less a 10 ps guard, 42 delay buffers in the clk_core tree,
+       and the deepest unpadded branch is the latest register, at 286.1 ps routed at SS
+       (run 23, the release run)
    * - C2
      - medium
      - A spine on M7, which is vertical in the kit, crosses 18 strap pairs, and the router
@@ -218,7 +221,8 @@ new tree against release 1.0's on the same database is run 16 (r16-centre-fed-tr
        the step between channels.
      - The global route stage's guide check (layers, length and rows of each spine and
        tree net), and ``scripts/check_clock_layers.py`` on the routed wires, which fails
-       on ``tests/cases/lower_spine.tcl``
+       on ``tests/cases/lower_spine.tcl``. Run 23: spine on M6 rows 31.376 to 32.208 um,
+       tree on rows 36.496 to 37.008 um, PASS, and the lowered copy caught
    * - C3
      - medium
      - With release 1.1's testbench in the locked files, rebuilding release 1.0 at a877020

@@ -4,7 +4,7 @@ Run 21: the balance target held at the latest unpadded sink, to detailed route
 Run 21 was ``make grt THREADS=8`` and then ``make route`` (detailed routing at its fixed
 eight threads) at commit b8dbbcb in the working build, from the clock stage on the same
 scan database as runs 19 and 20. It is the fourth attempt at release 1.2's insertion
-target and checks the change before the release run (run 22) of the same commit. It
+target and checks the change before the release runs (runs 22 and 23) of the same commit. It
 stopped after detailed routing; the release run carries the rest.
 
 Cause and change
@@ -66,4 +66,5 @@ buffers in 24 nets. Detailed routing converged::
 It took 2,428 s and 30.4 GB and left 493,069 um of wire and 1,041,114 vias.
 
 Not run in this build: the routed repair, the buffer stage, fill, GDS, the own checks, the
-hand-off views and the sign-off, which run 22 ran on a clean clone of the same commit.
+hand-off views and the sign-off, which runs 22 and 23 ran on clean clones of the same
+commit (runs/r23-release-1-2.rst).
