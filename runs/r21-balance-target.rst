@@ -1,5 +1,5 @@
 Run 21: the balance target held at the latest unpadded sink, to detailed route
-=============================================================================
+==============================================================================
 
 Run 21 was ``make grt THREADS=8`` and then ``make route`` (detailed routing at its fixed
 eight threads) at commit b8dbbcb in the working build, from the clock stage on the same

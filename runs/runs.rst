@@ -255,3 +255,25 @@ come the same way from ``make release-1.1`` (run 15).
      - 0 routing violations
      - 106,890 at global route (legalised cells)
      - 382.6 x 74.8 um
+   * - r22 release 1.2, one make release on an earlier machine, record lost
+     - b8dbbcb
+     - SIGNOFF PASS, recorded and under the release bars; the machine was shut down before the record landed, and its build is lost
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 382.6 x 74.8 um
+   * - r23 release 1.2, one make release
+     - b8dbbcb
+     - SIGNOFF PASS, recorded and under the release bars; clk_core insertion 286.1 ps at SS
+     - +16.3 ps (worst of every clock)
+     - met
+     - 0
+     - +10.0 ps (FF)
+     - 0
+     - 0 beyond stock
+     - 106,926 placed
+     - 382.6 x 74.8 um

@@ -7,26 +7,33 @@ table lookups, slices 16QAM decisions, and closes both loops with one four-state
 extended Kalman filter. It is written in SystemVerilog and implemented flat in ASAP7 at
 1.0625 GHz, with eight SRAM macros, and the chip tiles it 16 times.
 
-![Clock trees of the centre-fed clk_core tree and SRAM macros of the routed block, west pins at the left (run 19, not signed off)](runs/r19-overview.png)
+![Clock trees of the centre-fed clk_core tree and SRAM macros of the routed block, west pins at the left (run 23, release 1.2)](runs/r23-overview.png)
 
-The picture is run 19's, the routed release 1.2 tree, whose sign-off failed on two node buffers off their rows and three scan enable slews (Open). Release 1.0's trunk is in runs/r12-overview.png and its full routed layout in runs/r12-final.png.
+The picture is release 1.2's final database (run 23): the spine and balanced tree along
+the centre line feed eight band taps. Release 1.0's west-fed trunk is in
+runs/r12-overview.png and its full routed layout in runs/r12-final.png.
 
-**Release 1.2 is in progress on the head.** It feeds the clk_core tree from the centre
-of the strip (plan section "Release 1.2: the centre-fed clk_core tree") and carries
-release 1.1's reset values in the RTL, model, documents and the locked testbench. No
-port, pin, outline or function changes beyond release 1.1's; only the clock tree and the
-flow change. A spine runs from the clk_core mux to a centre node, a balanced tree
-reaches eight band taps, every clock gate has a copy in each band that its registers
-reach, and the clock stage builds the branches below the gates itself, so that every
-register lies three cells below its tree node. Hold is now repaired at FF, SS and TT. Run
-19 (runs/r19-gated-branches.rst) took this tree from the clock stage to the sign-off:
-clk_core insertion 290.5 ps at SS (release 1.0: 321.8 ps), skew 25.1 ps, setup +17.58 ps,
-hold +9.41 ps, 49.53 mW with 6.38 mW in the clock tree, and no DRC error. Its sign-off
-failed on two node buffers placed off their rows (grid, LVS, IR) and on three scan enable
-slews of clock gate copies (up to 324.4 ps against 320 ps). Both are fixed in the flow,
-and the fixed flow has been routed without violations (run 20), with +15.65 ps of setup
-at SS after the routed repair's resizing, but not filled or signed off. Release 1.2 is not signed off,
-and its clean `make release` has not run. signoff/pending lists each miss.
+**Release 1.2 is commit b8dbbcb with run 23, signed off.** It feeds the clk_core tree
+from the centre of the strip (plan section "Release 1.2: the centre-fed clk_core tree")
+and carries release 1.1's reset values of TIMING_SCALE and TIMING_R in the RTL, model,
+documents and the locked testbench. From release 1.1 only the clock tree and the flow
+change: no port, pin, outline or function. A spine on M6 runs from the clk_core mux to a
+centre node, a balanced tree of nodes reaches eight band taps, every clock gate has a
+copy in each band that its registers reach, the clock stage builds the branches below
+the gates itself, and the balancing pads a branch only up to the latest register
+without a delay buffer, less a 10 ps guard. Hold is repaired at FF, SS and TT. One `make
+release THREADS=8 SIGNOFF_JOBS=12` on a clean clone of b8dbbcb, with the locked limits,
+testbench and pending list beside it, ran from RTL to GDS, through the project's own
+checks and their bad inputs and the hand-off views with their checks, and gave SIGNOFF
+PASS in the recorded sign-off (28 checks) and again under the release bars with the
+lock, the goals and the record compared (29 checks; run 23,
+runs/r23-release-1-2.rst). clk_core insertion is 286.1 ps at SS (release 1.0: 321.8 ps),
+skew 29.1 ps (57.3), with 42 balancing delay buffers in the clk_core tree (374 for
+release 1.0's structure on run 16's scan database); setup is met by 16.3 ps at SS and
+hold by 10.0 ps at FF, power is 49.50 mW with 6.35 mW in the clock tree, IR drop 2.45%,
+and DRC and LVS pass on the frozen 384.75 x 76.95 um die. Run 22, the same make on an
+earlier machine, also gave SIGNOFF PASS in both sign-offs, but that machine was shut
+down before its record landed and its build is lost. What stays open is under Open.
 
 **Release 1.1 is commit c38855e with run 15, signed off.** It changes only the reset
 values of TIMING_SCALE and TIMING_R, to the 0xF800 and 0x0200_0000 that the Kalman filter
@@ -65,42 +72,45 @@ change since is release 1.1's reset values of TIMING_SCALE and TIMING_R (commit 
 
 ## Targets
 
-The figures are run 12's. Run 13, the release run, rebuilt the same final database byte
-for byte and its sign-off gave the same figures.
+The figures are release 1.2's, from run 23 (`make release` of b8dbbcb): the sign-off's
+report of its recorded run, the project's own checks and the clock report on the final
+database. Release 1.0's figures (run 12) are in runs/r12-release.rst and, beside run
+23's, in runs/r23-release-1-2.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| symbols out per polarization per clk_core cycle, 2.004 samples per symbol | at least 1.99 | 1.9961 | bench `workload`, sign-off of run 12 |
+| symbols out per polarization per clk_core cycle, 2.004 samples per symbol | at least 1.99 | 1.9961 | bench `workload`, sign-off of run 23 |
 | recovery loop latency | at most 28 cycles | 24 | bench `gaps`, same run |
 | input-to-output latency spread over 20 reset releases | 0 | 0 | bench `resets`, same run |
-| mutants caught, all / control | 85% / 70% | 100% / 100% (30 of 30 / 20 of 20 in run 9) | sign-off of run 12 |
-| line / branch coverage | 90% / 90% | 97.8% / 96.5% | sign-off of run 12; both are part of CI |
+| mutants caught, all / control | 85% / 70% | 100% / 100% | sign-off of run 23 |
+| line / branch coverage | 90% / 90% | 97.8% / 96.5% | sign-off of run 23; both are part of CI |
 | die area, frozen outline | 29,606 to 29,607 um2 | 29,606.5 um2 (384.75 x 76.95 um) | same run |
-| cells | about 50,000 planned, 150,000 in the netlist | 105,567 at synthesis, 108,091 placed | same run |
-| SLVT share | at most 25% | 11.44% | `scripts/vt_share.tcl`, run 12 |
-| setup at SS, FF, TT in func and shift | no violation | +11.3 ps (func, SS) | sign-off of run 12 |
-| hold at SS, TT, FF in func and shift | no violation | +8.7 ps (func and shift, SS and TT) | same run |
-| clk_core insertion delay, SS / FF | at most 350 ps | 321.8 / 209.0 ps | `scripts/clock_report.tcl`, run 12 |
-| clk_div2, clk_div4 insertion delay, SS | at most 420 ps | 283.3, 301.2 ps | same run |
-| skew within a domain, SS / FF | at most 80 ps | clk_core 57.3 / 27.0, clk_div2 4.3 / 4.7, clk_div4 23.6 / 27.0 ps | same run |
-| skew between clk_core and divided-clock registers that exchange data, SS / FF | at most 80 ps | 18.2 / 13.2 (clk_div2), 28.7 / 23.5 ps (clk_div4) | same run |
-| clock pin slew at TT | at most 60 ps | 44.3 ps | sign-off of run 12 |
-| static IR drop, fed over the M9 block pins | at most 3% per rail | 2.45% (17.15 mV) | same run |
-| power, workload run at 1.0625 GHz, TT | no limit | 50.1 mW: SRAM macros 31.1 (23.9 from their Liberty views, 7.2 the stated figures), clock tree 7.0, registers 7.1, other logic 4.9, with 1.4 of leakage among them | same run |
+| cells | about 50,000 planned, 150,000 in the netlist | 105,566 at synthesis, 106,926 placed | same run |
+| SLVT share | at most 25% | 10.99% | `scripts/vt_share.tcl`, run 23 |
+| setup at SS, FF, TT in func and shift | no violation | +16.3 ps (func, SS) | sign-off of run 23 |
+| hold at SS, TT, FF in func and shift | no violation | +10.0 ps (func and shift, FF) | same run |
+| clk_core insertion delay, SS / FF | at most 350 ps | 286.1 / 201.4 ps | `scripts/clock_report.tcl`, run 23 |
+| clk_div2, clk_div4 insertion delay, SS | at most 420 ps | 261.7, 287.7 ps | same run |
+| skew within a domain, SS / FF | at most 80 ps | clk_core 29.1 / 24.1, clk_div2 3.7 / 4.1, clk_div4 29.7 / 18.0 ps | same run |
+| skew between clk_core and divided-clock registers that exchange data, SS / FF | at most 80 ps | 17.4 / 12.0 (clk_div2), 27.1 / 15.8 ps (clk_div4) | same run |
+| clock pin slew at TT | at most 60 ps | 40.0 ps | sign-off of run 23 |
+| static IR drop, fed over the M9 block pins | at most 3% per rail | 2.45% (17.16 mV) | same run |
+| power, workload run at 1.0625 GHz, TT | no limit | 49.5 mW: SRAM macros 31.1, clock tree 6.4, registers 7.1, other logic 4.9, with 1.3 of leakage among them | same run |
 | DRC, LVS | no error beyond a stock block's | pass | same run |
-| scan shift through every chain of the final netlist | every bit | 16 chains, 541 shift cycles, no error | `scripts/scan_shift_sim`, run 12 |
+| scan shift through every chain of the final netlist | every bit | 16 chains, 541 shift cycles, no error | `scripts/scan_shift_sim`, run 23 |
 
-Release 1.2 adds targets of its own. Run 19 reached its sign-off, which failed (Open),
-so these figures are not signed off.
+Release 1.2 adds targets of its own. The two that the sign-off measures are goals in
+signoff/menkent_tcr.toml; the others are read from the clock report and the sign-off's
+power figures.
 
-| Target | Limit | Release 1.0 (run 12) | Run 19 |
+| Target | Limit | Release 1.0 (run 12) | Release 1.2 (run 23) |
 |---|---|---|---|
-| clk_core insertion delay at SS | at most 290 ps | 321.8 ps | 290.5 ps, missed by 0.5 ps |
-| clk_core skew at SS | at most 50 ps | 57.3 ps | 25.1 ps |
-| clock tree power at the workload, TT | under 6.98 mW | 6.98 mW | 6.38 mW |
-| balancing delay buffers, clk_core tree | fewer than release 1.0 | 374 on run 16's scan database | 222 |
-| setup at SS, sign-off goal | at least 11.29 ps | 11.29 ps | 17.58 ps |
-| power at the workload, sign-off goal | under 50.11 mW | 50.11 mW | 49.53 mW |
+| clk_core insertion delay at SS | at most 290 ps | 321.8 ps | 286.1 ps |
+| clk_core skew at SS | at most 50 ps | 57.3 ps | 29.1 ps |
+| clock tree power at the workload, TT | under 6.98 mW | 6.98 mW | 6.35 mW |
+| balancing delay buffers, clk_core tree | fewer than release 1.0 | 374 on run 16's scan database | 42 |
+| setup at SS, sign-off goal | at least 11.29 ps | 11.29 ps | 16.35 ps |
+| power at the workload, sign-off goal | under 50.11 mW | 50.11 mW | 49.50 mW |
 
 ## Tools
 
@@ -124,8 +134,9 @@ stitched chains with `scripts/check_scan.tcl`, and shows both checks failing on 
 copies (a bank turned; a synchronizer stage at a chain end and a pclk flop in a clk_core
 chain). `.ci/run` calls it. It installs any missing tool from the distribution (apt
 packages, after `apt-get update`) and sets HOME when the runner gives none. On a clean
-clone of d091094, started with an empty HOME at the lowest priority beside the detailed
-route of run 17, it passed in 30 min 45 s; every tool was present, so nothing was
+clone of 75dc9b5 (release 1.2's flow; later commits change only records and documents),
+started with an empty HOME at the lowest priority beside the synthesis and placement of
+run 23, it passed in 2,144 s (35 min 44 s); every tool was present, so nothing was
 installed.
 
 ## Sign-off
@@ -135,19 +146,23 @@ make signoff
 ```
 
 This rebuilds the block from a clean checkout to GDS (3 h 45 min in run 13 at
-eight threads, with up to 31 GB during each detailed route, so one route at a time), runs the project's
+eight threads, 3 h 48 min in run 23 on a machine with slower cores, with up to 31 GB
+during each detailed route, so one route at a time), runs the project's
 own checks and their bad-input runs, writes the hand-off views and runs the whole
 `signoff run signoff/menkent_tcr.toml`. The own checks cover what the sign-off tool does
 not measure: a scan shift through every chain of the final netlist, a four-state reset
 simulation, clock insertion delay and skew with extracted parasitics at SS and FF, the
 SLVT share and the chains. The block is one flat level, so the sign-off's flat timing is
 also its flat timing. The sign-off runs with `--record`, which writes its figures to
-runs/signoff.csv, and `SIGNOFF_JOBS` sets its cores (runs 12 and 13 used
+runs/signoff.csv, and `SIGNOFF_JOBS` sets its cores (runs 12, 13 and 23 used
 `THREADS=8 SIGNOFF_JOBS=12`). `make release` runs the same and then the sign-off again
 with `--release`, which compares the figures with the record and fails on any open item.
-A miss stands in signoff/pending with its figure and cause. The list was empty from run 8 to release 1.1, and holds release 1.2's misses from run 19. Run 13, one `make release`, took 4 h 19 min from
-the clone to the end of the release sign-off, of which 55 min were the routed buffer
-stage's two detailed routes and 67 min the two sign-offs.
+A miss stands in signoff/pending with its figure and cause. The list was empty from run
+8 to release 1.1, held release 1.2's misses from run 19 until commit b8dbbcb, and is empty for
+release 1.2. Run 13, one `make release`, took 4 h 19 min from the clone to the end of
+the release sign-off, of which 55 min were the routed buffer stage's two detailed routes
+and 67 min the two sign-offs. Run 23 took 6 h 18 min, of which 96 min were the detailed
+route, 54 min the buffer stage's route and 78 min the two sign-offs.
 
 ## Earlier releases
 
@@ -194,14 +209,17 @@ the lock folder it fails on release 1.0's testbench at both commits. The make of
 ## Open
 
 - The routed buffer stage (`flow/lib/route_eco_buffer.tcl`) runs its detailed route over
-  the whole block, about 30 minutes and 31 GB a try for any number of cells. Its first
-  try in runs 12 and 13 stopped with DRT-1231 on an untouched scan enable pin; the cause
-  is a wire of that pin's own net split on a gcell line over the pin (run 14).
+  the whole block, about 30 minutes and 31 GB a try for any number of cells (54 minutes
+  for 14 cells and 22 nets on the slower machine of run 23). Its first try in runs 12
+  and 13 stopped with DRT-1231 on an untouched scan enable pin; the cause is a wire of
+  that pin's own net split on a gcell line over the pin (run 14). In run 23 it ended
+  clean in its first try.
 - The trial of the buffer stage with a 10.5 ps target at FF (57 delay cells on run 13's
   build, runs/r13-release-confirmation.rst) lifted FF hold from 9.908 to only 10.094 ps
   and left the binding SS and TT hold at 8.73 ps, for 49 um of wire and 224 vias. Hold
-  is now repaired at FF, SS and TT before routing and in the buffer stage. In run 19 the
-  sign-off's worst hold was 9.41 ps at FF, with 25.94 ps at SS and 16.98 ps at TT.
+  is now repaired at FF, SS and TT before routing and in the buffer stage. In release 1.2
+  the sign-off's worst hold is 10.01 ps at FF, with 26.27 ps at SS and 16.19 ps at TT in
+  func mode (run 23).
 - The flow's own shift sessions read the kit's clock gate Liberty with its when
   condition, which the sign-off drops.
 - Release 1.1's hold at SS and TT ends 0.008 and 0.013 ps under release 1.0's (8.726
@@ -213,28 +231,14 @@ the lock folder it fails on release 1.0's testbench at both commits. The make of
   a gcell line over its own pin).
 - Release 1.1's ECO route held every other net as fixed wiring, and with fixed nets the
   router visits every worker of the die: 26 minutes and 35 GB for ten nets (run 15).
-- Release 1.2 is not signed off, and its clean `make release` has not run. Run 19's
-  sign-off failed on clknode_2 and clknode_6, which the clock stage had placed in the
-  gap that the trig tables' halo cuts in their row (grid, LVS and IR), and on three scan
-  enable pins of clock gate copies at 321.1 to 324.4 ps of slew, whose nets
-  `repair_design` had passed over because case analysis held them. The clock stage now
-  places its buffers only on row sites, and global routing repairs those nets with the
-  test inputs freed. A global route with both fixes has no cell off a row, and its
-  detailed route converged (run 20, runs/r20-fixed-flow-route.rst); the session ended in
-  its routed repair, so it has not been filled or signed off.
-- Release 1.2's insertion target (clk_core at most 290 ps at SS) is missed by 0.5 ps
-  after three attempts: the centre-fed tree (345.9 ps at global route, run 16), BUFx24
-  nodes with ICGx8DC gates (360.4 ps at the clock stage) and the gated branches built by
-  the clock stage (290.5 ps routed, run 19). What is left lies above the taps (about
-  181 ps to the tap inputs) and in balancing delay set with estimated wires. It stands in
-  signoff/pending, so the release sign-off, which fails on any open item, cannot pass
-  while it stays.
-- Skew (at most 50 ps at SS: 25.1 ps), clock tree power (under 6.98 mW: 6.38 mW) and the
-  balancing delay buffers (fewer than release 1.0: 222 against 374 on the same scan
-  database) are met in run 19, which is not signed off.
+- Seven pins of release 1.2's final database are in the DRT-1231 state (a wire end of the
+  pin's own net on a gcell line over the pin), all with another connection to their net
+  (`scripts/split_pins.py`, run 23). A later routed ECO that touches them may stop as
+  release 1.0's did.
 - The hand-off models give the symbol outputs their clock-to-output from clk_core, so the
   chip times them with a multicycle of two (integration notes, Hand-off views).
 - The block is about twice its planned size, most of the excess in the Kalman filter.
 - Synthesis merges the low bits of the carrier weight registers with the symbol count
   registers, whose next states are equal; the sign-off's RTL comparison lists them as
-  moved registers and rests 1,847 of its 22,637 compare points on random cycles (run 12).
+  moved registers and rests 1,828 of its 22,746 compare points on 20,000 random cycles
+  (run 23; 1,847 of 22,637 in run 12).
