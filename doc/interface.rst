@@ -24,7 +24,7 @@ Ports
      - in
      - 1
      -
-     - main clock, 1.0625 GHz
+     - main clock, 1.0625 GHz or 1.125 GHz (the speed grade)
    * - ``pclk``
      - in
      - 1

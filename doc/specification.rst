@@ -52,7 +52,8 @@ offset.
 
 The symbol packer collects two clk_core cycles of derotated symbols into one clk_div2
 word of four slots per polarization, each with a valid bit. Throughput is up to two
-symbols per polarization per clk_core cycle, 2.125 GBd.
+symbols per polarization per clk_core cycle, 2.125 GBd at the 1,062.5 MHz grade and
+2.25 GBd at the 1,125 MHz grade (Speed grades).
 
 Gaps
 ~~~~
@@ -223,6 +224,51 @@ state machine and its side of the handshake only.
    * - ``presetn`` alone
      - The access in flight is abandoned and no setting changes. No access is accepted
        until the pclk logic is out of reset and the handshake has closed.
+
+Speed grades
+------------
+
+The block was specified for clk_core at 1,062.5 MHz, and release 1.3 adds a second
+speed grade at 1,125 MHz, at which every subcarrier runs at 2.25 GBd per polarization.
+The chip selects the grade by the clock that it supplies. Ports, pins, outline,
+registers, memories and latencies in cycles are the same at both grades. The layout is
+closed at the 1,125 MHz grade from synthesis on, and one final database, netlist, GDS,
+abstract and set of timing models serve both grades. The periods under Clocks and
+resets are those of the 1,062.5 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - clk_core
+     - clk_div2
+     - clk_div4
+     - pclk and scan_clk
+     - Functional constraints
+     - Sign-off configuration and limits
+   * - 1,062.5 MHz
+     - 941.176 ps
+     - 1882.353 ps
+     - 3764.706 ps
+     - 10 ns
+     - constraints/func.sdc
+     - signoff/menkent_tcr.toml, signoff/menkent_tcr.limits.toml
+   * - 1,125 MHz
+     - 888.889 ps
+     - 1777.778 ps
+     - 3555.556 ps
+     - 10 ns
+     - constraints/func_1125mhz.sdc
+     - signoff/menkent_tcr_1125mhz.toml, signoff/menkent_tcr_1125mhz.limits.toml
+
+Every other limit is the same at both grades. The port budgets are absolute delays, and
+the bench figures count cycles. The limits of one clk_core period follow the grade's
+period (941.176 or 888.889 ps). They apply to the paths between clk_core and the divided
+clocks, to the reset inputs and to the APB crossings. ``symbol_phase`` has half a
+clk_core period, 470 ps at 1,062.5 MHz and 444 ps at 1,125 MHz. The IR drop limit of 3%
+per rail applies at each grade's workload power, with the workload run at that grade's
+clk_core period. Shift mode and its constraints (constraints/shift.sdc) are the same at
+both grades.
 
 Modes
 -----

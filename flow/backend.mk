@@ -25,28 +25,28 @@ $(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/scan.inputs
 	@grep '^scan_stitch: chain' $(FLOW_BUILD)/scan.log
 
 # clock tree
-$(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/scan.odb constraints/func.sdc flow/lib/cts.tcl $(BACKEND_LIB) FORCE
+$(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/scan.odb $(FLOW_FUNC_SDC) flow/lib/cts.tcl $(BACKEND_LIB) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
-	$(call flow_run,cts,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc $(FLOW_OPENROAD) flow/lib/cts.tcl)
+	$(call flow_run,cts,$(FLOW_ENV) FLOW_SDC=$(FLOW_FUNC_SDC) $(FLOW_OPENROAD) flow/lib/cts.tcl)
 	@grep '^cts:' $(FLOW_BUILD)/cts.log
 
 # timing repair at the slow corner, then hold at FF, SS and TT in each mode
-$(FLOW_BUILD)/repair.inputs: $(FLOW_BUILD)/cts.odb constraints/func.sdc flow/lib/repair.tcl $(BACKEND_LIB) FORCE
+$(FLOW_BUILD)/repair.inputs: $(FLOW_BUILD)/cts.odb $(FLOW_FUNC_SDC) flow/lib/repair.tcl $(BACKEND_LIB) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/repair.inputs
-	$(call flow_run,repair,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc $(FLOW_OPENROAD) flow/lib/repair.tcl)
+	$(call flow_run,repair,$(FLOW_ENV) FLOW_SDC=$(FLOW_FUNC_SDC) $(FLOW_OPENROAD) flow/lib/repair.tcl)
 	@cat $(FLOW_BUILD)/repair_slack.txt
 
-$(FLOW_BUILD)/hold_func.inputs: $(FLOW_BUILD)/repair.odb constraints/func.sdc flow/lib/hold.tcl $(BACKEND_LIB) FORCE
+$(FLOW_BUILD)/hold_func.inputs: $(FLOW_BUILD)/repair.odb $(FLOW_FUNC_SDC) flow/lib/hold.tcl $(BACKEND_LIB) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/hold_func.odb: $(FLOW_BUILD)/hold_func.inputs
-	$(call flow_run,hold_func_FF,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc HOLD_CORNER=FF HOLD_START=repair HOLD_END=hold_func_FF $(FLOW_OPENROAD) flow/lib/hold.tcl)
-	$(call flow_run,hold_func_SS,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc HOLD_CORNER=SS HOLD_START=hold_func_FF HOLD_END=hold_func_SS $(FLOW_OPENROAD) flow/lib/hold.tcl)
-	$(call flow_run,hold_func,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc HOLD_CORNER=TT HOLD_START=hold_func_SS HOLD_END=hold_func $(FLOW_OPENROAD) flow/lib/hold.tcl)
+	$(call flow_run,hold_func_FF,$(FLOW_ENV) FLOW_SDC=$(FLOW_FUNC_SDC) HOLD_CORNER=FF HOLD_START=repair HOLD_END=hold_func_FF $(FLOW_OPENROAD) flow/lib/hold.tcl)
+	$(call flow_run,hold_func_SS,$(FLOW_ENV) FLOW_SDC=$(FLOW_FUNC_SDC) HOLD_CORNER=SS HOLD_START=hold_func_FF HOLD_END=hold_func_SS $(FLOW_OPENROAD) flow/lib/hold.tcl)
+	$(call flow_run,hold_func,$(FLOW_ENV) FLOW_SDC=$(FLOW_FUNC_SDC) HOLD_CORNER=TT HOLD_START=hold_func_SS HOLD_END=hold_func $(FLOW_OPENROAD) flow/lib/hold.tcl)
 	@cat $(FLOW_BUILD)/hold_func_FF_slack.txt $(FLOW_BUILD)/hold_func_SS_slack.txt $(FLOW_BUILD)/hold_func_slack.txt
 
 $(FLOW_BUILD)/hold_shift.inputs: $(FLOW_BUILD)/hold_func.odb constraints/shift.sdc flow/lib/hold.tcl $(BACKEND_LIB) FORCE
@@ -59,11 +59,11 @@ $(FLOW_BUILD)/hold_shift.odb: $(FLOW_BUILD)/hold_shift.inputs
 	@cat $(FLOW_BUILD)/hold_shift_FF_slack.txt $(FLOW_BUILD)/hold_shift_SS_slack.txt $(FLOW_BUILD)/hold_shift_slack.txt
 
 # global route, no overflow
-$(FLOW_BUILD)/grt.inputs: $(FLOW_BUILD)/hold_shift.odb constraints/func.sdc flow/lib/grt.tcl $(BACKEND_LIB) FORCE
+$(FLOW_BUILD)/grt.inputs: $(FLOW_BUILD)/hold_shift.odb $(FLOW_FUNC_SDC) flow/lib/grt.tcl $(BACKEND_LIB) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.inputs
-	$(call flow_run,grt,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc $(FLOW_OPENROAD) flow/lib/grt.tcl)
+	$(call flow_run,grt,$(FLOW_ENV) FLOW_SDC=$(FLOW_FUNC_SDC) $(FLOW_OPENROAD) flow/lib/grt.tcl)
 	@cat $(FLOW_BUILD)/grt_slack.txt
 
 # detailed route and antennas
@@ -76,20 +76,20 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
 # hold repaired on the extracted routes, one mode and one corner a session
 ECO_LIB := $(BACKEND_LIB) flow/$(FLOW_BLOCK)/eco.tcl flow/lib/route_eco_sdc.tcl
 
-$(FLOW_BUILD)/eco_func.inputs: $(FLOW_BUILD)/route.odb constraints/func.sdc flow/lib/route_eco.tcl flow/lib/route_eco_apply.tcl $(ECO_LIB) FORCE
+$(FLOW_BUILD)/eco_func.inputs: $(FLOW_BUILD)/route.odb $(FLOW_FUNC_SDC) flow/lib/route_eco.tcl flow/lib/route_eco_apply.tcl $(ECO_LIB) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/eco_func.odb: $(FLOW_BUILD)/eco_func.inputs
-	$(call flow_run,eco_func,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=route $(ROUTE_OPENROAD) flow/lib/route_eco.tcl)
-	$(call flow_run,eco_func_apply,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=route ECO_END=eco_func $(FLOW_OPENROAD) flow/lib/route_eco_apply.tcl)
+	$(call flow_run,eco_func,$(FLOW_ENV) FLOW_SDC=$(FLOW_FUNC_SDC) ECO_START=route $(ROUTE_OPENROAD) flow/lib/route_eco.tcl)
+	$(call flow_run,eco_func_apply,$(FLOW_ENV) FLOW_SDC=$(FLOW_FUNC_SDC) ECO_START=route ECO_END=eco_func $(FLOW_OPENROAD) flow/lib/route_eco_apply.tcl)
 	@grep -h '^route_eco:' $(FLOW_BUILD)/eco_func.log $(FLOW_BUILD)/eco_func_apply.log
 
 # the shift session swaps a launching flop only where the slow corner's functional setup allows it
-$(FLOW_BUILD)/eco_swaps.inputs: $(FLOW_BUILD)/eco_func.odb constraints/func.sdc constraints/shift.sdc flow/lib/route_eco.tcl flow/lib/route_eco_apply.tcl flow/lib/route_eco_setup.tcl $(ECO_LIB) FORCE
+$(FLOW_BUILD)/eco_swaps.inputs: $(FLOW_BUILD)/eco_func.odb $(FLOW_FUNC_SDC) constraints/shift.sdc flow/lib/route_eco.tcl flow/lib/route_eco_apply.tcl flow/lib/route_eco_setup.tcl $(ECO_LIB) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/eco_swaps.odb: $(FLOW_BUILD)/eco_swaps.inputs
-	$(call flow_run,eco_setup,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=eco_func $(FLOW_OPENROAD) flow/lib/route_eco_setup.tcl)
+	$(call flow_run,eco_setup,$(FLOW_ENV) FLOW_SDC=$(FLOW_FUNC_SDC) ECO_START=eco_func $(FLOW_OPENROAD) flow/lib/route_eco_setup.tcl)
 	@grep -h '^route_eco:' $(FLOW_BUILD)/eco_setup.log
 	$(call flow_run,eco_shift,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc ECO_START=eco_func $(ROUTE_OPENROAD) flow/lib/route_eco.tcl)
 	$(call flow_run,eco_shift_apply,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc ECO_START=eco_func ECO_END=eco_swaps $(FLOW_OPENROAD) flow/lib/route_eco_apply.tcl)
@@ -100,19 +100,19 @@ $(FLOW_BUILD)/eco_swaps.odb: $(FLOW_BUILD)/eco_swaps.inputs
 # passes through unchanged and nothing is routed. The detailed route runs in sessions of
 # its own: where one stops with DRT-1231, the next also removes the wires of the named
 # pins' nets, for three tries at most. The fill stage reads the result as eco_shift.odb.
-$(FLOW_BUILD)/eco_shift.inputs: $(FLOW_BUILD)/eco_swaps.odb constraints/func.sdc constraints/shift.sdc flow/lib/route_eco_misses.tcl flow/lib/route_eco_buffer.tcl \
+$(FLOW_BUILD)/eco_shift.inputs: $(FLOW_BUILD)/eco_swaps.odb $(FLOW_FUNC_SDC) constraints/shift.sdc flow/lib/route_eco_misses.tcl flow/lib/route_eco_buffer.tcl \
   flow/lib/route_eco_detail.tcl flow/lib/route_eco_retry.tcl $(ECO_LIB) FORCE
 	$(call flow_stamp,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 
 $(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/eco_shift.inputs
-	$(call flow_run,eco_misses_func_FF,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=eco_swaps ECO_HOLD_CORNER=FF $(FLOW_OPENROAD) flow/lib/route_eco_misses.tcl)
-	$(call flow_run,eco_misses_func_SS,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=eco_swaps ECO_HOLD_CORNER=SS $(FLOW_OPENROAD) flow/lib/route_eco_misses.tcl)
-	$(call flow_run,eco_misses_func_TT,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=eco_swaps ECO_HOLD_CORNER=TT $(FLOW_OPENROAD) flow/lib/route_eco_misses.tcl)
+	$(call flow_run,eco_misses_func_FF,$(FLOW_ENV) FLOW_SDC=$(FLOW_FUNC_SDC) ECO_START=eco_swaps ECO_HOLD_CORNER=FF $(FLOW_OPENROAD) flow/lib/route_eco_misses.tcl)
+	$(call flow_run,eco_misses_func_SS,$(FLOW_ENV) FLOW_SDC=$(FLOW_FUNC_SDC) ECO_START=eco_swaps ECO_HOLD_CORNER=SS $(FLOW_OPENROAD) flow/lib/route_eco_misses.tcl)
+	$(call flow_run,eco_misses_func_TT,$(FLOW_ENV) FLOW_SDC=$(FLOW_FUNC_SDC) ECO_START=eco_swaps ECO_HOLD_CORNER=TT $(FLOW_OPENROAD) flow/lib/route_eco_misses.tcl)
 	$(call flow_run,eco_misses_shift_FF,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc ECO_START=eco_swaps ECO_HOLD_CORNER=FF $(FLOW_OPENROAD) flow/lib/route_eco_misses.tcl)
 	$(call flow_run,eco_misses_shift_SS,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc ECO_START=eco_swaps ECO_HOLD_CORNER=SS $(FLOW_OPENROAD) flow/lib/route_eco_misses.tcl)
 	$(call flow_run,eco_misses_shift_TT,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc ECO_START=eco_swaps ECO_HOLD_CORNER=TT $(FLOW_OPENROAD) flow/lib/route_eco_misses.tcl)
 	@grep -h '^route_eco:.*misses' $(FLOW_BUILD)/eco_misses_*_*.log
-	$(call flow_run,eco_buffer,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc ECO_START=eco_swaps ECO_END=eco_shift $(FLOW_OPENROAD) flow/lib/route_eco_buffer.tcl)
+	$(call flow_run,eco_buffer,$(FLOW_ENV) FLOW_SDC=$(FLOW_FUNC_SDC) ECO_START=eco_swaps ECO_END=eco_shift $(FLOW_OPENROAD) flow/lib/route_eco_buffer.tcl)
 	@grep -h '^route_eco:' $(FLOW_BUILD)/eco_buffer.log
 	$(call flow_run,eco_route,$(FLOW_ENV) ECO_END=eco_shift tclsh flow/lib/route_eco_retry.tcl $(ROUTE_OPENROAD) flow/lib/route_eco_detail.tcl)
 	@grep -h '^route_eco:' $(FLOW_BUILD)/eco_route.log

@@ -2,6 +2,8 @@ FLOW_BLOCK ?= menkent_tcr
 FLOW_BUILD ?= $(or $(BUILD),build)/flow
 FLOW_THREADS ?= $(or $(THREADS),4)
 FLOW_SETUP := flow/$(FLOW_BLOCK)/setup.tcl
+# The layout is closed at the 1,125 MHz grade and signed off at both.
+FLOW_FUNC_SDC := constraints/func_1125mhz.sdc
 FLOW_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 TAPS ?= 3
 
@@ -53,11 +55,11 @@ $(FLOW_BUILD)/grid.odb: $(FLOW_BUILD)/grid.inputs
 	$(call flow_run,grid,$(FLOW_ENV) $(FLOW_OPENROAD) flow/lib/grid.tcl)
 
 # global placement
-$(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/grid.odb constraints/func.sdc flow/lib/place.tcl flow/lib/scan_swap.tcl $(FLOW_LIB) FORCE
+$(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/grid.odb $(FLOW_FUNC_SDC) flow/lib/place.tcl flow/lib/scan_swap.tcl $(FLOW_LIB) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.inputs
-	$(call flow_run,place,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc $(FLOW_OPENROAD) flow/lib/place.tcl)
+	$(call flow_run,place,$(FLOW_ENV) FLOW_SDC=$(FLOW_FUNC_SDC) $(FLOW_OPENROAD) flow/lib/place.tcl)
 	@cat $(FLOW_BUILD)/place_slack.txt
 
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/lib/picture.tcl
@@ -65,8 +67,10 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/lib/picture.tcl
 
 # what every landing runs: the flow to global placement, then the constraints, macros and supplies
 ci-place: $(FLOW_BUILD)/place.odb
-	$(call flow_run,check_func,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc $(FLOW_OPENROAD) flow/lib/checks.tcl)
+	$(call flow_run,check_func,$(FLOW_ENV) FLOW_SDC=$(FLOW_FUNC_SDC) $(FLOW_OPENROAD) flow/lib/checks.tcl)
 	@tail -n 1 $(FLOW_BUILD)/check_func.log
+	$(call flow_run,check_func_1062mhz,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc $(FLOW_OPENROAD) flow/lib/checks.tcl)
+	@tail -n 1 $(FLOW_BUILD)/check_func_1062mhz.log
 	$(call flow_run,check_shift,$(FLOW_ENV) FLOW_SDC=constraints/shift.sdc $(FLOW_OPENROAD) flow/lib/checks.tcl)
 	@tail -n 1 $(FLOW_BUILD)/check_shift.log
 

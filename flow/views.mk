@@ -2,12 +2,14 @@ VIEWS := $(FLOW_BUILD)/views
 VIEWS_DATABASE ?= $(FLOW_BUILD)/final.odb
 VIEWS_CORNERS := SS TT FF
 VIEWS_OPENROAD := openroad -exit -no_init -threads 2
-VIEWS_MODES := func shift
+# Hand-off constraints, named after the SDC that each is written from. The functional ones
+# are written at both grades; the mode is the part of the name before the first underscore.
+VIEWS_CONSTRAINTS := func func_1125mhz shift
+VIEWS_SDCS := $(foreach name,$(VIEWS_CONSTRAINTS),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(name)_$(corner).sdc))
 VIEWS_FILES := $(VIEWS)/$(FLOW_BLOCK).lef $(VIEWS)/$(FLOW_BLOCK).v \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(FLOW_BLOCK)_$(corner).lib $(VIEWS)/$(FLOW_BLOCK)_$(corner).spef) \
-  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(mode)_$(corner).sdc))
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(FLOW_BLOCK)_$(corner).lib $(VIEWS)/$(FLOW_BLOCK)_$(corner).spef) $(VIEWS_SDCS)
 HANDOFF := $(FLOW_BUILD)/handoff_timing
-HANDOFF_CHECKS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(HANDOFF)/$(mode)_$(corner).log))
+HANDOFF_CHECKS := $(foreach name,$(VIEWS_CONSTRAINTS),$(foreach corner,$(VIEWS_CORNERS),$(HANDOFF)/$(name)_$(corner).log))
 HANDOFF_REFERENCES := $(HANDOFF_CHECKS:.log=.reference)
 
 # Lists the output pins of a Liberty model that have no arc. The scan outputs are tied low
@@ -34,12 +36,14 @@ views: $(VIEWS_FILES) $(HANDOFF_CHECKS) views-timing-fails model-check-views mod
 	@ls -l $(VIEWS_FILES)
 	@cat $(HANDOFF_CHECKS) | grep '^check_handoff_timing:'
 
-$(VIEWS)/views.inputs: $(VIEWS_DATABASE) constraints/func.sdc flow/lib/views.tcl $(FLOW_LIB) FORCE
+$(VIEWS)/views.inputs: $(VIEWS_DATABASE) $(FLOW_FUNC_SDC) flow/lib/views.tcl $(FLOW_LIB) FORCE
 	$(call flow_stamp,TAPS=$(TAPS))
 
-# one session a corner, each with only that corner's Liberty
+# One session a corner, each with only that corner's Liberty. The models are written from
+# the constraints that the layout is closed at. write_timing_model sets the port delays
+# aside and counts from the clock edges, so the period moves no arc beyond rounding.
 $(VIEWS)/$(FLOW_BLOCK)_%.lib $(VIEWS)/$(FLOW_BLOCK)_%.spef: $(VIEWS)/views.inputs
-	$(call flow_run,views_$*,$(FLOW_ENV) FLOW_SDC=constraints/func.sdc VIEWS_CORNER=$* VIEWS_DATABASE=$(VIEWS_DATABASE) \
+	$(call flow_run,views_$*,$(FLOW_ENV) FLOW_SDC=$(FLOW_FUNC_SDC) VIEWS_CORNER=$* VIEWS_DATABASE=$(VIEWS_DATABASE) \
 	  $(VIEWS_OPENROAD) flow/lib/views.tcl)
 
 # The slow corner's session writes the abstract as well.
@@ -66,28 +70,40 @@ $(VIEWS_LIBERTY)/%.lib: $(KIT)/lib/NLDM/%.lib
 	  END { if (!dropped) exit 1 }' $< > $@.new || { echo "views: no clock gate arc with a condition in $<"; exit 1; }
 	mv $@.new $@
 
-# One session a mode and corner. The port budgets are resolved against that corner's mean
-# clock arrival and written with their reference pins, so each corner has its own file.
-VIEWS_SDC_SESSION = $(call flow_run,views_$(1)_$*,$(FLOW_ENV) VIEWS_MODE=$(1) VIEWS_CORNER=$* VIEWS_DATABASE=$(VIEWS_DATABASE) \
-  VIEWS_LIBERTY=$(VIEWS_LIBERTY) VIEWS_REFERENCE=$(HANDOFF)/$(1)_$*.reference $(VIEWS_OPENROAD) scripts/write_handoff_sdc.tcl)
+# One session for each hand-off name and corner. The port budgets are resolved against that
+# corner's mean clock arrival and written with their reference pins, so each corner has its
+# own file. The reference figures carry the mode's name, as the sign-off's do.
+views_mode = $(firstword $(subst _, ,$(1)))
+VIEWS_SDC_SESSION = $(call flow_run,views_$(1)_$*,$(FLOW_ENV) VIEWS_MODE=$(call views_mode,$(1)) VIEWS_SDC=constraints/$(1).sdc \
+  VIEWS_CORNER=$* VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_LIBERTY=$(VIEWS_LIBERTY) VIEWS_REFERENCE=$(HANDOFF)/$(1)_$*.reference \
+  $(VIEWS_OPENROAD) scripts/write_handoff_sdc.tcl)
 
 .SECONDARY: $(HANDOFF_REFERENCES)
 
+# Make takes the rule with the shorter stem, so func_1125mhz_SS.sdc comes from the
+# func_1125mhz rules below and not from the func ones.
 $(VIEWS)/func_%.sdc $(HANDOFF)/func_%.reference: $(VIEWS)/$(FLOW_BLOCK)_%.spef constraints/func.sdc scripts/write_handoff_sdc.tcl $(VIEWS_GATES) $(FLOW_LIB)
 	$(call VIEWS_SDC_SESSION,func)
+
+$(VIEWS)/func_1125mhz_%.sdc $(HANDOFF)/func_1125mhz_%.reference: $(VIEWS)/$(FLOW_BLOCK)_%.spef constraints/func_1125mhz.sdc scripts/write_handoff_sdc.tcl $(VIEWS_GATES) $(FLOW_LIB)
+	$(call VIEWS_SDC_SESSION,func_1125mhz)
 
 $(VIEWS)/shift_%.sdc $(HANDOFF)/shift_%.reference: $(VIEWS)/$(FLOW_BLOCK)_%.spef constraints/shift.sdc scripts/write_handoff_sdc.tcl $(VIEWS_GATES) $(FLOW_LIB)
 	$(call VIEWS_SDC_SESSION,shift)
 
-# hand-off timing in a fresh OpenSTA session against the committed constraints, each mode
-# and corner
+# hand-off timing in a fresh OpenSTA session against the committed constraints, each
+# hand-off name and corner
 HANDOFF_STA := sta -no_init -no_splash -exit -threads 2
-HANDOFF_SESSION = env FLOW_SETUP=$(FLOW_SETUP) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(VIEWS)/$(FLOW_BLOCK).v \
-  HANDOFF_SPEF=$(VIEWS)/$(FLOW_BLOCK)_$(2).spef HANDOFF_SDC=$(3) HANDOFF_REFERENCE=$(4) HANDOFF_LIBERTY=$(VIEWS_LIBERTY) \
-  $(HANDOFF_STA) scripts/check_handoff_timing.tcl
+HANDOFF_SESSION = env FLOW_SETUP=$(FLOW_SETUP) HANDOFF_MODE=$(call views_mode,$(1)) HANDOFF_NAME=$(1) HANDOFF_CORNER=$(2) \
+  HANDOFF_NETLIST=$(VIEWS)/$(FLOW_BLOCK).v HANDOFF_SPEF=$(VIEWS)/$(FLOW_BLOCK)_$(2).spef HANDOFF_SDC=$(3) HANDOFF_REFERENCE=$(4) \
+  HANDOFF_LIBERTY=$(VIEWS_LIBERTY) $(HANDOFF_STA) scripts/check_handoff_timing.tcl
 
 $(HANDOFF)/func_%.log: $(VIEWS)/func_%.sdc $(HANDOFF)/func_%.reference $(VIEWS)/$(FLOW_BLOCK).v $(VIEWS)/$(FLOW_BLOCK)_%.spef scripts/check_handoff_timing.tcl
 	$(call HANDOFF_SESSION,func,$*,$<,$(word 2,$^)) > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
+	mv $@.new $@
+
+$(HANDOFF)/func_1125mhz_%.log: $(VIEWS)/func_1125mhz_%.sdc $(HANDOFF)/func_1125mhz_%.reference $(VIEWS)/$(FLOW_BLOCK).v $(VIEWS)/$(FLOW_BLOCK)_%.spef scripts/check_handoff_timing.tcl
+	$(call HANDOFF_SESSION,func_1125mhz,$*,$<,$(word 2,$^)) > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
 	mv $@.new $@
 
 $(HANDOFF)/shift_%.log: $(VIEWS)/shift_%.sdc $(HANDOFF)/shift_%.reference $(VIEWS)/$(FLOW_BLOCK).v $(VIEWS)/$(FLOW_BLOCK)_%.spef scripts/check_handoff_timing.tcl
@@ -104,17 +120,26 @@ HANDOFF_FAULT_VERDICT := ^check_handoff_timing: FAIL \(func SS\): (setup|hold) .
 views-timing-fails: $(FAULT_BUILD)/handoff_func_SS.sdc $(HANDOFF)/func_SS.reference $(VIEWS)/$(FLOW_BLOCK).v $(VIEWS)/$(FLOW_BLOCK)_SS.spef
 	@$(call fault_caught,check_handoff_timing,$(call HANDOFF_SESSION,func,SS,$<,$(HANDOFF)/func_SS.reference),$(HANDOFF_FAULT_VERDICT))
 
-# After the sign-off, the hand-off timing against its own figures.
+# After the sign-offs, the hand-off timing of each grade against the figures of that grade's
+# run. The shift constraints are the same at both grades, so they are compared with both.
 SIGNOFF_REPORT ?= $(BUILD)/signoff/menkent_tcr/report.json
+SIGNOFF_REPORT_1125MHZ ?= $(BUILD)/signoff/menkent_tcr_1125mhz/report.json
 
-views-signoff-compare: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(mode)_$(corner).sdc))
+# $(1) configuration name, $(2) its report, $(3) hand-off names
+define views_compare
+python3 -c "import json, sys; figures = json.load(open(sys.argv[1]))['figures']; \
+  print('\n'.join(f'{key} {value}' for key, value in figures.items() if '_slack_' in key))" \
+  $(2) > $(HANDOFF)/signoff_$(1).reference || failed=1; \
+$(foreach name,$(3),$(foreach corner,$(VIEWS_CORNERS), \
+  $(call HANDOFF_SESSION,$(name),$(corner),$(VIEWS)/$(name)_$(corner).sdc,$(HANDOFF)/signoff_$(1).reference) \
+    > $(HANDOFF)/signoff_$(1)_$(name)_$(corner).log 2>&1 || failed=1; \
+  grep '^check_handoff_timing:' $(HANDOFF)/signoff_$(1)_$(name)_$(corner).log \
+    || tail -n 5 $(HANDOFF)/signoff_$(1)_$(name)_$(corner).log;))
+endef
+
+views-signoff-compare: $(VIEWS_SDCS)
 	@mkdir -p $(HANDOFF)
-	python3 -c "import json, sys; figures = json.load(open(sys.argv[1]))['figures']; \
-	  print('\n'.join(f'{key} {value}' for key, value in figures.items() if '_slack_' in key))" \
-	  $(SIGNOFF_REPORT) > $(HANDOFF)/signoff.reference
-	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
-	  $(call HANDOFF_SESSION,$$mode,$$corner,$(VIEWS)/$${mode}_$$corner.sdc,$(HANDOFF)/signoff.reference) \
-	    > $(HANDOFF)/signoff_$${mode}_$$corner.log 2>&1; status=$$?; \
-	  grep '^check_handoff_timing:' $(HANDOFF)/signoff_$${mode}_$$corner.log || tail -n 5 $(HANDOFF)/signoff_$${mode}_$$corner.log; \
-	  test $$status -eq 0 || failed=1; \
-	done; done; test -z "$$failed"
+	@failed=; \
+	$(call views_compare,menkent_tcr,$(SIGNOFF_REPORT),func shift) \
+	$(call views_compare,menkent_tcr_1125mhz,$(SIGNOFF_REPORT_1125MHZ),func_1125mhz shift) \
+	test -z "$$failed"

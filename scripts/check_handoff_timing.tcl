@@ -1,13 +1,15 @@
 # usage: HANDOFF_MODE=func|shift HANDOFF_CORNER=SS|TT|FF HANDOFF_NETLIST=menkent_tcr.v HANDOFF_SPEF=menkent_tcr_SS.spef
 #   HANDOFF_SDC=func_SS.sdc HANDOFF_REFERENCE=func_SS.reference HANDOFF_LIBERTY=build/flow/views_liberty
 #   sta -no_init -no_splash -exit scripts/check_handoff_timing.tcl
+# optional: HANDOFF_NAME (default MODE), the name of the hand-off constraints in messages (func_1125mhz)
 # The reference holds the lines "setup_slack_MODE_CORNER_ns VALUE" and "hold_slack_MODE_CORNER_ns VALUE".
 set root [file dirname [file dirname [file normalize [info script]]]]
 set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "?"}]
 set corner [expr {[info exists ::env(HANDOFF_CORNER)] ? $::env(HANDOFF_CORNER) : "?"}]
+set handoff [expr {[info exists ::env(HANDOFF_NAME)] ? $::env(HANDOFF_NAME) : $mode}]
 
 proc fail {message} {
-  puts "check_handoff_timing: FAIL ($::mode $::corner): $message"
+  puts "check_handoff_timing: FAIL ($::handoff $::corner): $message"
   exit 1
 }
 
@@ -99,4 +101,4 @@ if {[llength $failed]} {
   fail [join $failed ", "]
 }
 puts [format "check_handoff_timing: PASS (%s %s): setup %.3f ps, hold %.3f ps, each within 1 ps of the reference" \
-  $mode $corner [expr {[dict get $measured setup] * 1e3}] [expr {[dict get $measured hold] * 1e3}]]
+  $handoff $corner [expr {[dict get $measured setup] * 1e3}] [expr {[dict get $measured hold] * 1e3}]]

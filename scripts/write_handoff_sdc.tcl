@@ -1,7 +1,9 @@
 # usage: FLOW_SETUP=flow/menkent_tcr/setup.tcl FLOW_BUILD=build/flow VIEWS_MODE=func|shift VIEWS_CORNER=SS|TT|FF
 #   VIEWS_LIBERTY=build/flow/views_liberty openroad -exit -no_init scripts/write_handoff_sdc.tcl
-# optional: VIEWS_DATABASE (default FLOW_BUILD/final.odb), VIEWS_REFERENCE (default
-# FLOW_BUILD/handoff_timing/MODE_CORNER.reference)
+# optional: VIEWS_SDC (default constraints/MODE.sdc), VIEWS_DATABASE (default FLOW_BUILD/final.odb),
+# VIEWS_REFERENCE (default FLOW_BUILD/handoff_timing/NAME_CORNER.reference)
+# The hand-off file is views/NAME_CORNER.sdc, where NAME is the name of the SDC read
+# (func_1125mhz for constraints/func_1125mhz.sdc). The reference figures are named after the mode.
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $::env(FLOW_SETUP)
 source $root/flow/lib/kit.tcl
@@ -9,8 +11,10 @@ set build $::env(FLOW_BUILD)
 set views $build/views
 set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
+set committed_sdc [expr {[info exists ::env(VIEWS_SDC)] ? $::env(VIEWS_SDC) : "constraints/$mode.sdc"}]
+set handoff [file rootname [file tail $committed_sdc]]
 set database [expr {[info exists ::env(VIEWS_DATABASE)] ? $::env(VIEWS_DATABASE) : "$build/final.odb"}]
-set reference [expr {[info exists ::env(VIEWS_REFERENCE)] ? $::env(VIEWS_REFERENCE) : "$build/handoff_timing/${mode}_$corner.reference"}]
+set reference [expr {[info exists ::env(VIEWS_REFERENCE)] ? $::env(VIEWS_REFERENCE) : "$build/handoff_timing/${handoff}_$corner.reference"}]
 
 # Liberty of this corner, with the clock gates as the sign-off reads them
 source $platform/liberty_suppressions.tcl
@@ -25,7 +29,7 @@ read_spef $views/${design}_$corner.spef
 
 # The port budgets are resolved here, against the mean clock arrival of this corner.
 set ::clock_tree_built 1
-read_constraints $root/constraints/$mode.sdc
+read_constraints [file join $root $committed_sdc]
 set_propagated_clock [all_clocks]
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
@@ -42,10 +46,10 @@ set stream [open $reference w]
 puts $stream [format "setup_slack_%s_%s_ns %.6f" $mode $corner $setup]
 puts $stream [format "hold_slack_%s_%s_ns %.6f" $mode $corner $hold]
 close $stream
-puts [format "write_handoff_sdc: %s %s, setup %.3f ps, hold %.3f ps" $mode $corner [expr {$setup * 1e3}] [expr {$hold * 1e3}]]
+puts [format "write_handoff_sdc: %s %s, setup %.3f ps, hold %.3f ps" $handoff $corner [expr {$setup * 1e3}] [expr {$hold * 1e3}]]
 
 # The writer gives no units, and the values are in the Liberty units of the kit.
-set sdc $views/${mode}_$corner.sdc
+set sdc $views/${handoff}_$corner.sdc
 write_sdc -no_timestamp -digits 6 $sdc.new
 set stream [open $sdc.new]
 set text [read $stream]

@@ -127,11 +127,13 @@ mode = "func"
 macro_mw.fakeram7_64x21 = 0.6
 macro_mw.fakeram7_256x32 = 1.2
 
-# release 1.2 keeps release 1.0's setup and power as floors (run 12)
+# release 1.0's setup slack stays a floor (run 12)
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.01129
 
+# Release 1.3 closes the layout at 1,125 MHz, which costs power at this grade too, so
+# release 1.0's floor of 50.11 mW (run 12) is raised to 52.0 mW.
 [[goal]]
 figure = "power_mw"
-max = 50.11
+max = 52.0

@@ -251,7 +251,8 @@ data, or completes a write without performing it. This was seen with a variant o
 reset_alone that ran the sweep at one pclk period of 0.2 to 1.04 ns, with ``presetn``
 from the setup phase to 14 or 30 edges into the access phase. At 1.1 ns the sweep
 passes. Such rates lie outside the interface, which allows pclk up to half of clk_core's
-rate (a period of 1.88 ns or more).
+rate (a period of 1.88 ns or more at the 1,062.5 MHz grade, 1.78 ns at the 1,125 MHz
+grade).
 
 Results
 ~~~~~~~

@@ -1,7 +1,9 @@
 source $::env(FLOW_SETUP)
 source [file dirname [info script]]/kit.tcl
 set build $::env(FLOW_BUILD)
-set mode [file rootname [file tail $::env(FLOW_SDC)]]
+# func_1125mhz.sdc is the functional mode at the 1,125 MHz grade
+set constraints [file rootname [file tail $::env(FLOW_SDC)]]
+set mode [lindex [split $constraints _] 0]
 set failures {}
 
 read_kit $timing_corner
@@ -12,24 +14,24 @@ read_constraints $::env(FLOW_SDC)
 # OpenSTA passes no edge through a clock gate whose SE is held at 1, so in shift mode the
 # divided-clock registers look unclocked here. Their shift timing is left to the sign-off run.
 if {$mode eq "func"} {
-  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $build/check_setup_$mode.txt
-  set channel [open $build/check_setup_$mode.txt]
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $build/check_setup_$constraints.txt
+  set channel [open $build/check_setup_$constraints.txt]
   set findings [string trim [read $channel]]
   close $channel
   if {$findings ne ""} {
-    lappend failures "check_setup in $mode:\n$findings"
+    lappend failures "check_setup in $constraints:\n$findings"
   }
 
   # An input without a delay leaves its registers looking timed. It fails here when a
   # trial delay shows that it reaches a register or an output in this mode.
-  check_setup -verbose -no_input_delay > $build/check_inputs_$mode.txt
-  set channel [open $build/check_inputs_$mode.txt]
+  check_setup -verbose -no_input_delay > $build/check_inputs_$constraints.txt
+  set channel [open $build/check_inputs_$constraints.txt]
   set undelayed [lmap line [split [read $channel] "\n"] { if {![string match "  *" $line]} continue; string trim $line }]
   close $channel
   foreach name $undelayed {
     set_input_delay 0 -clock [lindex [all_clocks] 0] [get_ports $name]
     if {[llength [find_timing_paths -from [get_ports $name] -path_delay max]]} {
-      lappend failures "input $name has no input delay in $mode"
+      lappend failures "input $name has no input delay in $constraints"
     }
   }
 }
@@ -82,10 +84,10 @@ foreach net {VDD VSS} {
 }
 
 if {[llength $failures]} {
-  puts "FAIL ($mode)"
+  puts "FAIL ($constraints)"
   foreach failure $failures {
     puts "  $failure"
   }
   exit 1
 }
-puts "PASS ($mode): [llength $macros] macros, constraints and supplies"
+puts "PASS ($constraints): [llength $macros] macros, constraints and supplies"

@@ -17,7 +17,8 @@ foreach {name value} {
 # before the shift passes. In release 1.0 the buffer stage repaired FF alone, and the
 # worst hold of the sign-off stood at SS and TT (8.73 ps, run 12) under the 10 ps that FF
 # was repaired to.
-set mode [file rootname [file tail $::env(FLOW_SDC)]]
+# the mode is the name of the SDC up to its grade (func_1125mhz.sdc is func)
+set mode [lindex [split [file rootname [file tail $::env(FLOW_SDC)]] _] 0]
 set corner $::env(HOLD_CORNER)
 set start $::env(HOLD_START)
 set end $::env(HOLD_END)

@@ -3,7 +3,8 @@ source [file dirname [info script]]/kit.tcl
 set build $::env(FLOW_BUILD)
 source [file join [file dirname $::env(FLOW_SETUP)] clock.tcl]
 source [file join [file dirname $::env(FLOW_SETUP)] eco.tcl]
-set mode [file rootname [file tail $::env(FLOW_SDC)]]
+# the mode is the name of the SDC up to its grade (func_1125mhz.sdc is func)
+set mode [lindex [split [file rootname [file tail $::env(FLOW_SDC)]] _] 0]
 set start $::env(ECO_START)
 
 # one mode and one corner a session, as in the hold stages

@@ -1,7 +1,8 @@
 source $::env(FLOW_SETUP)
 source [file dirname [info script]]/kit.tcl
 set build $::env(FLOW_BUILD)
-set mode [file rootname [file tail $::env(FLOW_SDC)]]
+# the mode is the name of the SDC up to its grade (func_1125mhz.sdc is func)
+set mode [lindex [split [file rootname [file tail $::env(FLOW_SDC)]] _] 0]
 
 read_kit $timing_corner
 read_db $build/$::env(ECO_START).odb

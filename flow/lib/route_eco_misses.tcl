@@ -2,7 +2,8 @@ source $::env(FLOW_SETUP)
 source [file dirname [info script]]/kit.tcl
 set build $::env(FLOW_BUILD)
 source [file join [file dirname $::env(FLOW_SETUP)] eco.tcl]
-set mode [file rootname [file tail $::env(FLOW_SDC)]]
+# the mode is the name of the SDC up to its grade (func_1125mhz.sdc is func)
+set mode [lindex [split [file rootname [file tail $::env(FLOW_SDC)]] _] 0]
 
 # Hold at one corner (ECO_HOLD_CORNER) after the swaps of both modes. The swaps changed
 # no wire, so the shift session's parasitics serve.

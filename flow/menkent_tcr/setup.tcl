@@ -18,8 +18,8 @@ set table_master fakeram7_256x32
 set macro_masters [list $bank_master $table_master]
 
 # synthesis
-set clock_period_ps 941
-set slow_units {kalman_filter 3764 offset_tracker 3764}  ;# clk_div4 units and their period
+set clock_period_ps 889
+set slow_units {kalman_filter 3556 offset_tracker 3556}  ;# clk_div4 units and their period
 set speed_modules {phase_accumulator carrier_phase slicer}
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set tie_high {TIEHIx1_ASAP7_75t_L H}

@@ -169,19 +169,30 @@ route, 54 min the buffer stage's route and 78 min the two sign-offs.
 ```
 scripts/rebuild_release a877020 release FOLDER THREADS=8 SIGNOFF_JOBS=12
 scripts/rebuild_release c38855e release-1.1 FOLDER THREADS=8 SIGNOFF_JOBS=12
+scripts/rebuild_release b8dbbcb release FOLDER THREADS=8 SIGNOFF_JOBS=12
 ```
 
-Releases 1.0 and 1.1 are rebuilt from their own commits. The script clones the repository
-into FOLDER/menkent, which must be new or empty, checks out the commit and runs the make
-target there with the arguments that follow it. HOME is set under FOLDER when it is empty,
-and `--no-make` as the first argument stops after the checkout. Both commits carry release
-1.0's testbench, not the locked testbench of release 1.1, so their sign-off compares only
-the specification's locked limits, which are unchanged since release 1.0. The script
-therefore places a lock folder beside the clone that holds only the limits file of the
-checkout it runs from.
+Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits. The script clones the
+repository into FOLDER/menkent, which must be new or empty, checks out the commit and runs
+the make target there with the arguments that follow it. HOME is set under FOLDER when it
+is empty, and `--no-make` as the first argument stops after the checkout.
 
-The lock check was run in scratch clones made with `--no-make`, and beside a full copy of
-the lock folder it fails on release 1.0's testbench at both commits. The make of either commit was not run for this text.
+The script places a lock folder beside the clone with the contents of the release, and
+it stops with an error on any other commit. The commits of releases 1.0 and 1.1 carry
+release 1.0's testbench, not the locked testbench of release 1.1, so their lock folder
+holds only the specification's limits, which are unchanged since release 1.0. Release
+1.2 was made beside the limits, the locked testbench and the pending list (run 23), and
+its lock folder holds those three. It leaves out the limits of the 1,125 MHz grade,
+because b8dbbcb has no such file and the lock check fails on a locked file that the
+checkout lacks. The limits and the testbench are copied from the checkout that the
+script runs from, whose tb/ holds the locked testbench, and the pending list is written
+as its locked content, a single `*`.
+
+The lock check (`signoff run signoff/menkent_tcr.toml --only lock`) was run in scratch
+clones made with `--no-make`. Beside a full copy of the lock folder it failed on release
+1.0's testbench at both earlier commits, and with the 1,125 MHz limits added to release
+1.2's lock folder it fails at b8dbbcb. The make was not run at any of the three commits
+for this text.
 
 | Folder | Commit | Lock folder | Configuration | Lock check |
 |---|---|---|---|---|
@@ -190,6 +201,8 @@ the lock folder it fails on release 1.0's testbench at both commits. The make of
 | release_1_1 | c38855e | limits only | signoff/menkent_tcr_eco.toml | PASS, 1 of 1 item |
 | release_1_0_full_lock | a877020 | full copy | signoff/menkent_tcr.toml | FAIL, 8 of 123 locked files missing or changed (the testbench and the seven reset_defaults vector files) |
 | release_1_1_full_lock | c38855e | full copy | signoff/menkent_tcr.toml | FAIL, the same 8 files |
+| release_1_2 | b8dbbcb | limits, testbench, pending list | signoff/menkent_tcr.toml | PASS, 3 of 3 items |
+| release_1_2_with_1125 | b8dbbcb | the same and the 1,125 MHz limits | signoff/menkent_tcr.toml | FAIL, 1 of 124 locked files missing or changed (signoff/menkent_tcr_1125mhz.limits.toml) |
 
 ## Layout of the repository
 
