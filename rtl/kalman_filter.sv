@@ -604,14 +604,38 @@ module kalman_filter (
     end
   end
 
-  assign update_p00 = (normalized00 > 28'd131071) ? 17'd131071 : normalized00[16:0];
-  assign update_p11 = (normalized11 > 28'd16777215) ? 24'd16777215 : normalized11[23:0];
+  // Saturation is decided on the sums before the shift, with one compare for each shift
+  // count, so that only the final select waits for the count. A left shift of up to seven
+  // never overflows here, since the count is zero unless the largest sum has 17 bits or fewer.
+  logic [7:0] over00;
+  logic [7:0] over01;
+  logic [7:0] under01;
+  logic [7:0] over11;
+  logic       saturate00;
+  logic       saturate01_high;
+  logic       saturate01_low;
+  logic       saturate11;
+
+  for (genvar amount = 0; amount < 8; amount++) begin : g_saturation
+    assign over00[amount] = n00 > (28'd131071 >> amount);
+    assign over01[amount] = n01 > $signed(28'd131071 >> amount);
+    assign under01[amount] = n01 < -$signed(28'd131071 >> amount);
+    assign over11[amount] = n11 > (28'd16777215 >> amount);
+  end
+
+  assign saturate00 = down ? n00 > 28'd262143 : over00[up];
+  assign saturate01_high = down ? n01 > 28'sd262143 : over01[up];
+  assign saturate01_low = down ? n01 < -28'sd262142 : under01[up];
+  assign saturate11 = down ? n11 > 28'd33554431 : over11[up];
+
+  assign update_p00 = saturate00 ? 17'd131071 : normalized00[16:0];
+  assign update_p11 = saturate11 ? 24'd16777215 : normalized11[23:0];
   assign update_exponent = normalized_exponent;
 
   always_comb begin
-    if (normalized01 > 28'sd131071) begin
+    if (saturate01_high) begin
       update_p01 = 18'sd131071;
-    end else if (normalized01 < -28'sd131071) begin
+    end else if (saturate01_low) begin
       update_p01 = -18'sd131071;
     end else begin
       update_p01 = normalized01[17:0];

@@ -1,6 +1,7 @@
 # usage: TRIAL_DB=final.odb TRIAL_SPEF=SS.spef TRIAL_CORNER=SS TRIAL_SDC=constraints/func_1125mhz.sdc
 #   TRIAL_OUT=folder openroad -exit -no_init scripts/grade_trial.tcl
-# optional: TRIAL_CHECK=hold
+# optional: TRIAL_CHECK=hold; TRIAL_SPEF=guides on a database that is not yet routed, whose
+# parasitics are then estimated from the global route as in the flow
 # Writes every endpoint with negative slack, one path each with both clock paths expanded, to
 # TRIAL_OUT/CHECK_CORNER.rpt, for scripts/grade_trial.py.
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -24,7 +25,14 @@ read_db $::env(TRIAL_DB)
 set ::clock_tree_built 1
 read_constraints $::env(TRIAL_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(TRIAL_SPEF)
+if {$::env(TRIAL_SPEF) eq "guides"} {
+  source [file join [file dirname $::env(FLOW_SETUP)] clock.tcl]
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -global_routing
+} else {
+  read_spef $::env(TRIAL_SPEF)
+}
 
 set report $::env(TRIAL_OUT)/${check}_$corner.rpt
 set side [expr {$check eq "hold" ? "min" : "max"}]
@@ -36,7 +44,7 @@ report_worst_slack -$side -digits 1 >> $report
 set bank_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram7_64x*"] -filter "direction == input"]
 set table_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram7_256x*"] -filter "direction == input"]
 set loop_registers [get_cells {interpolator.accumulator.tau* interpolator.accumulator.target* interpolator.accumulator.next_symbol*}]
-set advance_registers [get_cells {interpolator.accumulator.advance_active*}]
+set advance_registers [get_cells -quiet {interpolator.accumulator.advance_active*}]
 set carrier_registers [get_cells {derotator.carrier.phase*}]
 # The divided clocks' registers also answer to clk_core here, so they are taken out.
 set div2_registers [all_registers -clock clk_div2]
@@ -73,6 +81,9 @@ foreach {name query} $classes {
   set channel [open $classes_report a]
   puts $channel "Class: $name"
   close $channel
-  report_checks -path_delay $side {*}$query -group_path_count 1 -format full_clock_expanded -digits 1 >> $classes_report
+  # a class whose registers this netlist does not name has no path
+  if {[catch {report_checks -path_delay $side {*}$query -group_path_count 1 -format full_clock_expanded -digits 1 >> $classes_report} message]} {
+    puts "grade_trial: class $name not reported: $message"
+  }
 }
 puts "grade_trial: $check $corner written to $report and $classes_report"

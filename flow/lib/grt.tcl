@@ -12,6 +12,7 @@ read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use
+unset_dont_use [get_lib_cells $repair_flops]
 
 # The global router takes one layer range for every clock net, so the trunk is routed
 # first as the only clock net, on its own layers, and its guides are put back after the

@@ -23,6 +23,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
+unset_dont_use [get_lib_cells $repair_flops]
 estimate_parasitics -placement
 
 # slew, capacitance and fanout

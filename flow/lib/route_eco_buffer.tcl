@@ -99,6 +99,7 @@ dict for {name cell} $plan {
 # crashed in the same place. The kit's wire values serve only wires that are not yet routed.
 source $platform/setRC.tcl
 set_dont_use $dont_use
+unset_dont_use [get_lib_cells $repair_flops]
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_pin_swap \
     -skip_buffer_removal -skip_buffering

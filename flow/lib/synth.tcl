@@ -43,12 +43,17 @@ chformal -remove
 delete t:\$print
 
 # clock gates on the enables of register banks; the scan stage joins SE to scan_en
+foreach {module register} $ungated_registers {
+  select -assert-min 1 $module*/w:$register %ci1:+\[Q\] t:* %i
+  dffunmap -ce-only $module*/w:$register %ci1:+\[Q\]
+}
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE
 
-# registers keep their RTL names
+# Registers keep their RTL names. No enable is merged back into a flop here, which would
+# give the ungated registers new cells without their names.
 splitnets
 yosys rename -wire t:*DFF*
-opt -purge
+opt -purge -nodffe
 
 # flops
 set dont_use_args {}

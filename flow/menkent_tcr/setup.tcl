@@ -22,12 +22,20 @@ set clock_period_ps 889
 set slow_units {kalman_filter 3556 offset_tracker 3556}  ;# clk_div4 units and their period
 set speed_modules {phase_accumulator carrier_phase slicer}
 set clock_gate_cell ICGx1_ASAP7_75t_R
+# The one-cycle phase loop reads advance_active every cycle. Behind a clock gate its launch
+# came about 40 ps after tau's capture clock, so it keeps an enable at its D pins.
+set ungated_registers {phase_accumulator advance_active}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set buffer_cell {BUFx2_ASAP7_75t_L A Y}
 
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN for the scan swap
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
+
+# Timing repair may give a launching scan flop more drive: an SDFHx1 took 110 ps from clock to
+# QN into ten loads at the head of the phase loop's worst path at the 1,125 MHz grade.
+set repair_flops {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L
+  SDFHx2_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL SDFHx4_ASAP7_75t_SL}
 
 # floorplan
 # The outline is frozen at RTL freeze: the 5:1 die that gave the frozen netlist's cells
