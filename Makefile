@@ -42,10 +42,12 @@ $(GRADE_DESIGN): design.json scripts/grade_design.py
 	@mkdir -p $(@D)
 	python3 scripts/grade_design.py $< $@
 
-# the locked files and limits of both grades
+# The locked files and limits of both grades, with the design description that each
+# configuration reads. Without a lock folder beside the checkout the lock check has
+# nothing to compare, and the design check still judges.
 lock: $(GRADE_DESIGN)
-	signoff run $(CONFIG) --only lock --out $(BUILD)/signoff/lock
-	signoff run $(CONFIG_1125MHZ) --only lock --out $(BUILD)/signoff/lock_1125mhz
+	signoff run $(CONFIG) --only lock,design --out $(BUILD)/signoff/lock
+	signoff run $(CONFIG_1125MHZ) --only lock,design --out $(BUILD)/signoff/lock_1125mhz
 
 # function checks of the sign-off tool on the RTL and bench
 bench:

@@ -231,3 +231,69 @@ new tree against release 1.0's on the same database is run 16 (r16-centre-fed-tr
        holds only the locked limits file, unchanged since release 1.0.
      - The README's rebuild instructions, and the lock check of both commits beside a
        limits-only lock folder (pass) and beside the full one (fail)
+
+Release 1.3
+-----------
+
+The plan for release 1.3, which closes the layout at 1,125 MHz and signs the same database
+off at both speed grades, was read against the phase accumulator's RTL, the clock settings
+and clock stage, the synthesis script, the floorplan check, both sign-off configurations,
+the rebuild script and run 23's record. The trial of release 1.2's final database at the new
+grade is r23-1125mhz-trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case in the plan
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - Run 23 reached its recorded sign-off after 4 h 52 min and ended after 6 h 18 min.
+       A second grade's two sign-offs and its hand-off constraints add about 88 min in
+       series, so the release run would end after about 7 h 46 min.
+     - Both grades' sign-offs run side by side, each in its own output folder, and the
+       project's checks and views run beside the two recorded ones. A check after them
+       fails when either configuration has lost its rows of the record. The routed buffer
+       stage passes the database through when no hold or setup miss is left.
+     - The release run's stage times against the budget in its record. Not yet run
+   * - S2
+     - high
+     - advance_active is loaded once per clk_div4 period behind a clock gate and feeds tau,
+       which has no enable. The gate's deeper branch costs the path about 40 ps, and one
+       band for both registers recovers only 2.5 ps, so the path stays near -33 ps at
+       888.889 ps.
+     - advance_active keeps an enable at its D pins (``ungated_registers`` in the flow
+       settings). The trial looks for logic margin on this path and on every other gated
+       launch near the limit, and timing repair may give a launching scan flop more drive.
+     - The trial: clock part 40.0 ps of the -35.9 ps miss, and the loop itself (tau to tau)
+       at +2.7 ps. Runs 24 and 25 at global route
+   * - S3
+     - medium
+     - The specification's configuration holds release 1.2's power goal of 50.11 mW while
+       the plan allows 52.0 mW, and the same goal in the 1,125 MHz configuration fails at
+       about 51.9 mW with no design change.
+     - signoff/menkent_tcr.toml keeps the setup goal of 11.29 ps and raises the power goal
+       to 52.0 mW. The 1,125 MHz configuration has no goal of its own beyond the limits.
+     - The goals check of both configurations in the release run. Not yet run
+   * - S4
+     - medium
+     - Synthesis maps with ABC at the clock period, so 5.6% less period could grow the
+       cells past the floorplan check's bound of about 13,800 um2 (13,214 um2 at the
+       freeze).
+     - A trial synthesis at 889 ps before any layout, with the outline unchanged.
+     - The trial: the netlist at 889 ps equals run 23's byte for byte. With release 1.3's
+       changes, 13,303.3 um2 at the floorplan (run 25). The floorplan check in CI on the
+       placed database of the new grade
+   * - S5
+     - low
+     - The lock folder now holds the 1,125 MHz limits file, which commit b8dbbcb lacks, so
+       rebuilding release 1.2 beside a copy of it fails the lock check.
+     - ``scripts/rebuild_release`` builds the lock folder of each release: the limits alone
+       for releases 1.0 and 1.1, and the limits, the locked testbench and the pending
+       list for release 1.2.
+     - The README's rebuild instructions, and the lock check of b8dbbcb beside the script's
+       lock folder (pass) and beside one with the 1,125 MHz limits added (fail)
