@@ -270,7 +270,9 @@ grade is r23-1125mhz-trial.
        settings). The trial looks for logic margin on this path and on every other gated
        launch near the limit, and timing repair may give a launching scan flop more drive.
      - The trial: clock part 40.0 ps of the -35.9 ps miss, and the loop itself (tau to tau)
-       at +2.7 ps. Runs 24 and 25 at global route
+       at +2.7 ps. Run 24 routed: setup at SS +15.01 ps at 1,125 MHz on its final
+       database. The worst path of the 1,125 MHz sign-off with its clock paths waits for
+       the release run
    * - S3
      - medium
      - The specification's configuration holds release 1.2's power goal of 50.11 mW while

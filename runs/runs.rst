@@ -277,3 +277,47 @@ come the same way from ``make release-1.1`` (run 15).
      - 0 beyond stock
      - 106,926 placed
      - 382.6 x 74.8 um
+   * - r23 trial at 1,125 MHz (r23-1125mhz-trial), run 23's final database timed again
+     - b8dbbcb with the 1,125 MHz constraints
+     - timing, power and IR of the sign-off at 1,125 MHz
+     - -89.0 ps at 1,125 MHz (clk_div4 path; clk_core -35.9 ps)
+     - -89.0 ps
+     - -8,420 ps
+     - +10.0 ps (FF)
+     - 0
+     - not run
+     - 106,926 placed
+     - 382.6 x 74.8 um
+   * - r24 closure at 1,125 MHz (r24-1125mhz-closure), advance_active flops without names
+     - working build before 40b456a
+     - final database and GDS; timing, power and IR of both sign-offs pass, hold +8.66 ps at FF
+     - +15.01 ps at 1,125 MHz, +67.30 ps at 1,062.5 MHz (worst of every clock)
+     - met
+     - 0
+     - +8.66 ps (FF)
+     - 0
+     - not run (router 0)
+     - 109,208 at global route
+     - 382.6 x 74.8 um
+   * - r25 with the Kalman saturation change
+     - working build before 40b456a
+     - global route
+     - -0.42 ps (estimated)
+     - +0.05 ps
+     - -0.8 ps
+     - +24.4 ps
+     - 0
+     - not run
+     - 109,640 at global route
+     - 382.6 x 74.8 um
+   * - r26 with every flop name kept
+     - 40b456a
+     - global route
+     - -0.09 ps (estimated)
+     - +4.17 ps
+     - -0.1 ps
+     - +25.3 ps
+     - 0
+     - not run
+     - 109,299 at global route
+     - 382.6 x 74.8 um

@@ -13,6 +13,19 @@ The picture is release 1.2's final database (run 23): the spine and balanced tre
 the centre line feed eight band taps. Release 1.0's west-fed trunk is in
 runs/r12-overview.png and its full routed layout in runs/r12-final.png.
 
+**Release 1.3, the 1,125 MHz speed grade, is in work and not signed off.** It closes one
+layout at clk_core 1,125 MHz (888.889 ps) and signs the same final database off at both
+grades: the specification's 1,062.5 MHz with signoff/menkent_tcr.toml and 1,125 MHz with
+signoff/menkent_tcr_1125mhz.toml (plan section "Release 1.3: the 1,125 MHz speed grade";
+Speed grades in the specification). No port, pin, outline, register, memory or cycle of
+latency changes. The flow is constrained at the new grade from synthesis on. A trial of
+release 1.2's final database at 1,125 MHz missed setup by 89.0 ps at SS in four classes
+(runs/r23-1125mhz-trial.rst), and the head carries the fixes taken from it: advance_active
+held by an enable at its D pins instead of a clock gate, the Kalman update's saturation
+decided before its normalizing shift, and larger launching scan flops open to timing
+repair. No release run of release 1.3 has been made; what the runs so far show is in
+runs/r24-1125mhz-closure.rst, and what stays open is under Open.
+
 **Release 1.2 is commit b8dbbcb with run 23, signed off.** It feeds the clk_core tree
 from the centre of the strip (plan section "Release 1.2: the centre-fed clk_core tree")
 and carries release 1.1's reset values of TIMING_SCALE and TIMING_R in the RTL, model,
@@ -125,10 +138,12 @@ with numpy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 make ci
 ```
 
-This regenerates one vector set and compares it with the committed one, runs
+This regenerates one vector set and compares it with the committed one, runs the lock
+and design checks of both configurations, runs
 `signoff run signoff/menkent_tcr.toml --only lock,design,bench,mutants,coverage`, runs
 the flow through global placement and scan stitching with the constraint, macro and
-supply checks of both modes, runs `signoff run ... --early` on the placed database,
+supply checks of both modes (functional mode with the SDC of each grade), runs
+`signoff run ... --early` of both configurations on the placed database,
 holds the placed design to the floorplan with `scripts/check_floorplan.tcl` and the
 stitched chains with `scripts/check_scan.tcl`, and shows both checks failing on broken
 copies (a bank turned; a synchronizer stage at a chain end and a pclk flop in a clk_core
@@ -149,14 +164,19 @@ This rebuilds the block from a clean checkout to GDS (3 h 45 min in run 13 at
 eight threads, 3 h 48 min in run 23 on a machine with slower cores, with up to 31 GB
 during each detailed route, so one route at a time), runs the project's
 own checks and their bad-input runs, writes the hand-off views and runs the whole
-`signoff run signoff/menkent_tcr.toml`. The own checks cover what the sign-off tool does
+`signoff run` of both configurations, side by side, each with half of `SIGNOFF_JOBS` and
+an output folder of its own, while the own checks and views run beside them. Both write
+runs/signoff.csv at their ends, and make then checks that the file holds rows of both.
+The 1,125 MHz configuration reads build/design_1125mhz.json, which
+`scripts/grade_design.py` writes from design.json with clk_core at 0.888889 ns, so its
+bench runs and power workload are clocked at that grade. The own checks cover what the sign-off tool does
 not measure: a scan shift through every chain of the final netlist, a four-state reset
 simulation, clock insertion delay and skew with extracted parasitics at SS and FF, the
 SLVT share and the chains. The block is one flat level, so the sign-off's flat timing is
 also its flat timing. The sign-off runs with `--record`, which writes its figures to
 runs/signoff.csv, and `SIGNOFF_JOBS` sets its cores (runs 12, 13 and 23 used
-`THREADS=8 SIGNOFF_JOBS=12`). `make release` runs the same and then the sign-off again
-with `--release`, which compares the figures with the record and fails on any open item.
+`THREADS=8 SIGNOFF_JOBS=12`). `make release` runs the same and then both sign-offs again
+with `--release`, side by side, which compares the figures with the record and fails on any open item.
 A miss stands in signoff/pending with its figure and cause. The list was empty from run
 8 to release 1.1, held release 1.2's misses from run 19 until commit b8dbbcb, and is empty for
 release 1.2. Run 13, one `make release`, took 4 h 19 min from the clone to the end of
@@ -221,6 +241,22 @@ for this text.
 
 ## Open
 
+- Release 1.3 has no release run. Run 26 (commit 40b456a) reached global route with no
+  overflow and clk_core setup -0.09 ps at the 1,125 MHz grade, and was not routed. Run 24,
+  the same fixes with 94 flops that synthesis left without their RTL names, was routed:
+  setup at SS +11.13 ps at 1,125 MHz and +63.42 ps at 1,062.5 MHz before the buffer stage,
+  and on its final database +15.01 and +67.30 ps, hold +8.66 ps at FF, 49.84 mW at
+  1,062.5 MHz and 51.97 mW at 1,125 MHz, IR 2.44% and 2.56%, clk_core insertion 289.7 ps
+  and skew 31.4 ps at SS (timing, power and IR checks of both sign-offs only,
+  runs/r24-1125mhz-closure.rst). Neither is signed off.
+- Run 24's hold at FF is 8.66 ps in both modes, under the 10 ps that the hold repair aims
+  at: the routed buffer stage's extraction put those paths at 10 ps or more.
+- The release run's stage budget (plan review S1) is not confirmed by a timed run. At run
+  24's stage times the flow with both grades' sign-offs side by side comes to about 5 h
+  20 min, of which the routed buffer stage's whole-block route is 47 minutes for 22
+  cells. Routing only the changed nets is not done.
+- The clk_core insertion of run 24 is 289.7 ps at SS against release 1.2's target of
+  290 ps, with 0.3 ps to spare; the latest register of run 23 was 286.1 ps.
 - The routed buffer stage (`flow/lib/route_eco_buffer.tcl`) runs its detailed route over
   the whole block, about 30 minutes and 31 GB a try for any number of cells (54 minutes
   for 14 cells and 22 nets on the slower machine of run 23). Its first try in runs 12
