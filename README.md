@@ -149,10 +149,13 @@ stitched chains with `scripts/check_scan.tcl`, and shows both checks failing on 
 copies (a bank turned; a synchronizer stage at a chain end and a pclk flop in a clk_core
 chain). `.ci/run` calls it. It installs any missing tool from the distribution (apt
 packages, after `apt-get update`) and sets HOME when the runner gives none. On a clean
-clone of 75dc9b5 (release 1.2's flow; later commits change only records and documents),
-started with an empty HOME at the lowest priority beside the synthesis and placement of
-run 23, it passed in 2,144 s (35 min 44 s); every tool was present, so nothing was
-installed.
+clone of 3b6d43a, started with an empty HOME on an otherwise idle machine, it passed in
+2,339 s (39 min); every tool was present, so nothing was installed. Placement takes most
+of it (1,441 s), then the three constraint checks of the placed database, one after the
+other (func at each grade and shift, 361 s), synthesis (250 s), the two early checks
+side by side (about 4 min) and scan stitching with its check (125 s). The sign-off's
+lock, design, bench, coverage and mutant checks (about 4 min) run beside synthesis. The
+requirements aim at 20 minutes; placement alone is past that on this machine.
 
 ## Sign-off
 
