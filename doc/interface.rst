@@ -4,8 +4,8 @@ Menkent-TCR interface
 Menkent-TCR takes one 128-bit word of equalized samples per clk_core cycle and returns
 one 128-bit word of derotated symbols per clk_div2 cycle. It is configured and observed
 over an APB4 slave on pclk. Every setting is a register in clk_core, and each APB access
-reaches it through a request and acknowledge handshake, so pclk may run at any phase to
-clk_core and at any rate up to half of clk_core's. This document gives what can be seen at the ports. The
+reaches it through a request and acknowledge handshake, so pclk, which runs at 100 MHz,
+may have any phase to clk_core. This document gives what can be seen at the ports. The
 function behind the ports is in the specification.
 
 Ports
@@ -233,7 +233,7 @@ in the same way. If *S* is the first edge at which the first stage samples ``rst
 low, the registers see the reset from edge *S* + 3. From that edge the output register
 is reloaded at every clk_core edge, and ``symbol_valid`` is low after edge *S* + 4.
 
-``rst_n`` must be held low for at least 40 ns (four pclk periods), so that the APB side
+``rst_n`` must be held low for at least four pclk periods (40 ns), so that the APB side
 is certain to see the core reset before it ends (see below).
 
 APB reset
@@ -303,14 +303,13 @@ CONTROL.RUN starts and stops the datapath. The running state is a clk_core regis
 * IDLE rises 32 clk_core edges after the edge at which ``run`` falls and stays high
   while ``run`` is low. It is 1 after the core reset.
 
-The write that sets RUN takes effect at the fifth clk_core edge after the pclk edge that
-ends its setup phase, or at the sixth when the request meets the synchronizer close to a
-clk_core edge, so *t*\ :sub:`0` is not exactly predictable from the ports. When IDLE is
-1, *t*\ :sub:`0` lies 7 to 11 clk_core edges after that pclk edge, and always before the
-``apb_pready`` of the write, because the acknowledge takes at least two pclk cycles to
-return. Words presented before ``apb_pready`` may therefore be accepted. When RUN is
-written while IDLE is still 0, ``run`` rises at the first edge with d = 3 after the edge
-at which IDLE rises.
+The write that sets RUN takes effect at the fifth or sixth clk_core edge after its start
+edge (APB transfers), so *t*\ :sub:`0` is not exactly predictable from the ports. When
+IDLE is 1, *t*\ :sub:`0` lies 7 to 11 clk_core edges after that start edge, and always
+before the ``apb_pready`` of the write, because the acknowledge takes at least two pclk
+cycles to return. Words presented before ``apb_pready`` may therefore be accepted. When
+RUN is written while IDLE is still 0, ``run`` rises at the first edge with d = 3 after
+the edge at which IDLE rises.
 
 Setting RUN again after a stop starts from an empty window, a fresh block 0 and the
 start state of every unit. Settings, memories, STATUS.DROP and the telemetry snapshot
@@ -505,7 +504,7 @@ through both resets.
 The reset values of TIMING_SCALE and TIMING_R are derived for the reset slicer level and
 a raised-cosine pulse of roll-off 0.25. For another slicer level or pulse shape,
 software writes both registers with values derived in the same way before it sets
-CONTROL.RUN. Release 1.0 resets them to 0xF000 and 0x0400_0000.
+CONTROL.RUN.
 
 The Kalman constants and SLICER_SCALE may be written while the datapath runs. Q, R,
 TIMING_SCALE, CARRIER_SCALE and OFFSET_GAIN are taken at the first clk_div4 edge after
@@ -519,14 +518,26 @@ while IDLE is 1.
 APB transfers
 -------------
 
-The slave follows APB4. It latches a transfer at the first pclk edge at which
-``apb_psel`` is high, that is at the end of the setup phase, and completes it by raising
-``apb_pready`` for one cycle of the access phase. ``apb_prdata`` and ``apb_pslverr`` are
-valid in that cycle. Every transfer, read or write, crosses to clk_core and back, so it
-has wait states: three or four at the nominal clocks, one more when a transfer follows
-the previous one without an idle cycle, and more after ``presetn``. The master must wait
-for ``apb_pready`` and must not count on a number. A transfer refused because of the core
-reset has no wait state.
+The slave follows APB4. It completes a transfer by raising ``apb_pready`` for one cycle
+of the access phase, and ``apb_prdata`` and ``apb_pslverr`` are valid in that cycle.
+Every transfer, read or write, crosses to clk_core and back, so it has wait states: three
+or four at the nominal clocks, one more when a transfer follows the previous one without
+an idle cycle, and more after ``presetn``. The master must wait for ``apb_pready`` and
+must not count on a number. A transfer refused because of the core reset has no wait
+state.
+
+The slave starts a transfer at the pclk edge that ends its setup phase, or later while it
+has not yet seen the acknowledge of the previous transfer low. That acknowledge falls at
+the third clk_core edge after the pclk edge that raised the previous ``apb_pready`` and is
+seen low from the third pclk edge after it falls, each one edge later when its
+synchronizer resolves late. At 100 MHz this delays by one pclk cycle a transfer that
+follows the previous one without an idle cycle.
+
+A transfer is performed at the fifth clk_core edge after its start edge, or at the sixth
+when the request meets the synchronizer close to a clk_core edge. A register write takes
+effect at that edge, a read returns the register as it stood before it, and a read of
+TELEMETRY_THETA takes the snapshot at it. The admission check of a memory access sees
+IDLE and CONTROL.RUN as they stood one edge earlier.
 
 A transfer whose ``apb_psel`` is low at a pclk edge before its ``apb_pready`` is
 abandoned. It gets no ``apb_pready``, and it is performed completely or not at all. A
@@ -552,7 +563,7 @@ A refused transfer has no effect and returns ``apb_prdata`` = 0:
    * - write to 0x080 to 0x094
      - always (read-only)
    * - COEFFICIENT or TRIG, read or write
-     - IDLE = 0 or CONTROL.RUN = 1 when the request arrives in clk_core
+     - IDLE = 0 or CONTROL.RUN = 1 at the admission check
    * - COEFFICIENT or TRIG write
      - ``apb_pstrb`` is not 0xF
    * - any
@@ -562,13 +573,14 @@ Memory accesses
 ~~~~~~~~~~~~~~~
 
 The four coefficient banks and the four trig tables hold equal contents. A write to
-COEFFICIENT or TRIG goes to all four copies at the same clk_core edge, and a read
-returns the copy selected by CONTROL.READ_COPY (0 to 3, X S0, X S1, Y S0 and Y S1 for
-the trig tables, output position 0 to 3 for the coefficient banks). A coefficient write
+COEFFICIENT or TRIG goes to all four copies at the same clk_core edge, the one after
+the edge that performs the transfer, and a read returns the copy selected by
+CONTROL.READ_COPY (0 to 3, X S0, X S1, Y S0 and Y S1 for the trig tables, output
+position 0 to 3 for the coefficient banks). A coefficient write
 takes bits [7·TAPS − 1:0] of ``apb_pwdata`` and a read returns them with the upper bits
 zero.
 
-The admission check is made once, when the request arrives in clk_core, and an admitted
+The admission check is made once, before the transfer is performed, and an admitted
 access completes before RUN can be set by a later transfer. The check includes
 CONTROL.RUN because the datapath takes the memory ports as soon as ``run`` rises, which
 can be up to four clk_core cycles after RUN is set while IDLE is still 1.
@@ -577,11 +589,11 @@ Telemetry snapshot
 ~~~~~~~~~~~~~~~~~~
 
 A read of TELEMETRY_THETA copies θ, δ, φ, ω, ψ and the update count into the snapshot
-at one clk_core edge and returns the new θ. The filter and the offset tracker load all
-six at the same clk_div4 edge, so the snapshot always holds one update. Reads of 0x084
-to 0x094 return the snapshot and do not change it, so they stay consistent with each
-other and with the last TELEMETRY_THETA read however long after it they come. Before the
-first snapshot after a reset they read zero.
+at the edge that performs the read and returns the new θ. The filter and the offset
+tracker load all six at the same clk_div4 edge, so the snapshot always holds one update.
+Reads of 0x084 to 0x094 return the snapshot and do not change it, so they stay
+consistent with each other and with the last TELEMETRY_THETA read however long after it
+they come. Before the first snapshot after a reset they read zero.
 
 Concurrent requests
 -------------------

@@ -13,12 +13,6 @@ The ports and registers are specified in the Menkent-TCR interface document. Thi
 document specifies the function, the pipeline and the physical plan. The units' own
 sections follow at the end.
 
-The RTL is frozen at commit 06ff487, the last commit that changed it, after the first
-full pass to GDS and sign-off called for no change to it. From the freeze on, a change to
-the RTL needs a reason from a report, a review or a failing test, given in its commit
-message. Release 1.1 changes only the reset values of TIMING_SCALE and TIMING_R, by an
-engineering change on release 1.0's routed database.
-
 Function
 --------
 

@@ -387,10 +387,14 @@ Covariance and gain
 Each covariance is held in block floating point: three mantissas *P*\ :sub:`00`,
 *P*\ :sub:`01`, *P*\ :sub:`11` and one 5-bit exponent *E*, with the value
 *P*·2\ :sup:`E − 38` in the unit of the P registers. After every update the mantissas
-are normalized so that *P*\ :sub:`00` and \|\ *P*\ :sub:`01`\ \| fill 17 bits, because
-they carry the gain, while *P*\ :sub:`11` only needs room below 2\ :sup:`24`. A result
-that overflows is shifted right by one bit, and one with room is shifted left by at
-most seven bits, never below *E* = 0. The mantissas then saturate.
+are normalized. A result is shifted right by one bit when *P*\ :sub:`00` or
+*P*\ :sub:`01` lies outside −2\ :sup:`17` to 2\ :sup:`17` − 1 or *P*\ :sub:`11`
+reaches 2\ :sup:`24`, unless *E* is 31. Otherwise it is shifted left by the largest
+count up to seven, and not below *E* = 0, that keeps *P*\ :sub:`00` and *P*\ :sub:`01`
+within −2\ :sup:`17` to 2\ :sup:`17` − 1 and *P*\ :sub:`11` below 2\ :sup:`23`, and
+not at all when no count does. The mantissas then saturate, *P*\ :sub:`00` at
+2\ :sup:`17` − 1, *P*\ :sub:`01` at ±(2\ :sup:`17` − 1) and *P*\ :sub:`11` at
+2\ :sup:`24` − 1.
 
 The gain of a pair is per unit weight and is computed for the greatest weight a block
 can have, *W*\ :sub:`max` = 16 for timing and 144 for carrier:
@@ -595,10 +599,13 @@ the first valid block.
 The covariance path takes its start from the captured copy of ``run``, one clk_div4 edge
 later, because its start values pass through shifters. It is in its start state from the
 second clk_div4 edge after ``run`` falls up to and including edge *t*\ :sub:`0`, the first
-edge after ``run`` rises. At these edges each covariance loads its P0 and P1 registers
-with *P*\ :sub:`01` = 0, the gain register takes the gain of the covariance register,
-and the carrier's first-block registers take the terms of an empty block from the gain
-register, which opens a carrier pair. Three such edges give the gain of the start
+edge after ``run`` rises. At these edges each covariance loads
+*P*\ :sub:`00` = P0·2\ :sup:`8 − E` and *P*\ :sub:`11` = P1·2\ :sup:`8 − E` from its P0
+and P1 registers, truncated, and *P*\ :sub:`01` = 0, with the smallest *E* from 0 that
+keeps *P*\ :sub:`00` below 2\ :sup:`17` and *P*\ :sub:`11` below 2\ :sup:`24`. The
+gain register takes the gain of the covariance register, and the carrier's first-block
+registers take the terms of an empty block from the gain register, which opens a
+carrier pair. Three such edges give the gain of the start
 covariance and those terms. At the first clk_div4 edge after ``run`` falls the covariance
 path still takes the last block captured before, which the start that follows
 overwrites. The timing loop's first-block registers take the same terms during the start

@@ -80,8 +80,11 @@ releases 1.1 and 1.2, so release 1.0 is rebuilt from its own commit (Earlier rel
 
 **RTL freeze.** The RTL was frozen at commit 06ff487. The first full pass to GDS and
 sign-off (run 6) called for no change to it. From the freeze on, a change to the RTL needs
-a reason from a report, a review or a failing test, given in its commit message. The one
-change since is release 1.1's reset values of TIMING_SCALE and TIMING_R (commit 42a63f1).
+a reason from a report, a review or a failing test, given in its commit message. The RTL
+changes since the freeze are:
+
+- 42a63f1, release 1.1's reset values of TIMING_SCALE and TIMING_R
+- 40b456a, the Kalman update's saturation decided before its normalizing shift
 
 ## Targets
 
