@@ -23,24 +23,27 @@ def lane(bus, index):
     return signed(word, 10), signed(word >> 10, 10)
 
 
-def decide(component, scale):
-    if component >= 2 * scale:
-        return 3
-    if component >= 0:
-        return 1
-    if component >= -2 * scale:
-        return -1
-    return -3
+def observe(component_real, component_imaginary, scale):
+    """Ring weight and quadrant phase error of one symbol."""
+    magnitude_real = abs(component_real)
+    magnitude_imaginary = abs(component_imaginary)
+    radius = max(magnitude_real, magnitude_imaginary) + (min(magnitude_real, magnitude_imaginary) >> 1)
+    if radius < 2 * scale:
+        slope = 1
+    elif radius >= 4 * scale:
+        slope = 3
+    else:
+        slope = 0
+    difference = magnitude_imaginary - magnitude_real
+    if (component_real < 0) != (component_imaginary < 0):
+        difference = -difference
+    return slope, difference >> 1
 
 
 def observation(symbol_x, symbol_y, scale):
-    """Slope and decision error of X (imaginary part) and Y (real part)."""
-    real_x, imaginary_x = symbol_x
-    real_y, imaginary_y = symbol_y
-    slope_x = decide(real_x, scale)
-    error_x = imaginary_x - scale * decide(imaginary_x, scale)
-    slope_y = -decide(imaginary_y, scale)
-    error_y = real_y - scale * decide(real_y, scale)
+    """Slope and error of the carrier phase for X and Y."""
+    slope_x, error_x = observe(*symbol_x, scale)
+    slope_y, error_y = observe(*symbol_y, scale)
     assert -512 <= error_x <= 511 and -512 <= error_y <= 511
     return slope_x, error_x, slope_y, error_y
 

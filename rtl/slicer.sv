@@ -11,89 +11,112 @@ module slicer (
   output logic [1:0]         symbol_count
 );
 
-  logic [9:0]         scale_single;
-  logic [9:0]         scale_triple;
-  logic signed [10:0] scale_double;
+  logic [10:0]        inner_limit;
+  logic [11:0]        outer_limit;
   logic [1:0]         stage10_valid;
   logic [1:0][11:0]   term_x;
   logic [1:0][11:0]   term_y;
   logic [1:0][4:0]    weight;
 
-  // a decision is {negative, outer}: -3, -1, 1, 3 are 11, 10, 00, 01
-  function automatic logic [1:0] decide(input logic signed [9:0] component, input logic signed [10:0] threshold);
-    logic signed [10:0] extended;
+  // a slope is {middle, outer}: 1, 3 and 0 are 00, 01 and 10
+  function automatic logic [1:0] ring(input logic [9:0] real_part, input logic [9:0] imaginary_part, input logic [10:0] inner, input logic [11:0] outer);
+    logic [9:0] magnitude_real;
+    logic [9:0] magnitude_imaginary;
+    logic [9:0] larger;
+    logic [9:0] smaller;
+    logic [10:0] radius;
     begin
-      extended = {component[9], component};
-      if (component[9]) begin
-        decide = {1'b1, extended < -threshold};
+      magnitude_real = real_part[9] ? -real_part : real_part;
+      magnitude_imaginary = imaginary_part[9] ? -imaginary_part : imaginary_part;
+      if (magnitude_imaginary > magnitude_real) begin
+        larger = magnitude_imaginary;
+        smaller = magnitude_real;
       end else begin
-        decide = {1'b0, extended >= threshold};
+        larger = magnitude_real;
+        smaller = magnitude_imaginary;
+      end
+      radius = {1'b0, larger} + 11'(smaller >> 1);
+      if (radius < inner) begin
+        ring = 2'b00;
+      end else if ({1'b0, radius} >= outer) begin
+        ring = 2'b01;
+      end else begin
+        ring = 2'b10;
       end
     end
   endfunction
 
-  // The error always fits in ten bits, so it is formed modulo 1024.
-  function automatic logic [9:0] decision_error(input logic [9:0] component, input logic [1:0] decision, input logic [9:0] single, input logic [9:0] triple);
-    logic [9:0] level;
+  // error of the point from the nearest diagonal, (|Q| - |I|)/2 turned to the first quadrant
+  function automatic logic [9:0] quadrant_error(input logic [9:0] real_part, input logic [9:0] imaginary_part);
+    logic [10:0] magnitude_real;
+    logic [10:0] magnitude_imaginary;
+    logic signed [10:0] difference;
     begin
-      level = decision[0] ? triple : single;
-      if (decision[1]) begin
-        decision_error = component + level;
+      magnitude_real = real_part[9] ? -{real_part[9], real_part} : {1'b0, real_part};
+      magnitude_imaginary = imaginary_part[9] ? -{imaginary_part[9], imaginary_part} : {1'b0, imaginary_part};
+      if (real_part[9] ^ imaginary_part[9]) begin
+        difference = magnitude_real - magnitude_imaginary;
       end else begin
-        decision_error = component - level;
+        difference = magnitude_imaginary - magnitude_real;
       end
+      quadrant_error = 10'(difference >>> 1);
     end
   endfunction
 
   function automatic logic [11:0] weighted_error(input logic [1:0] slope, input logic [9:0] error);
     logic signed [11:0] extended;
-    logic signed [11:0] product;
     begin
       extended = {{2{error[9]}}, error};
-      product = slope[0] ? extended + (extended <<< 1) : extended;
-      weighted_error = slope[1] ? -product : product;
+      if (slope[1]) begin
+        weighted_error = '0;
+      end else if (slope[0]) begin
+        weighted_error = extended + (extended <<< 1);
+      end else begin
+        weighted_error = extended;
+      end
     end
   endfunction
 
-  // levels A, 2A and 3A
-  assign scale_single = {1'b0, slicer_scale};
-  assign scale_double = {1'b0, slicer_scale, 1'b0};
-  assign scale_triple = {slicer_scale, 1'b0} + scale_single;
+  function automatic logic [4:0] slope_weight(input logic [1:0] slope);
+    slope_weight = slope[1] ? 5'd0 : slope[0] ? 5'd9 : 5'd1;
+  endfunction
+
+  // ring limits 2A and 4A
+  assign inner_limit = {1'b0, slicer_scale, 1'b0};
+  assign outer_limit = {1'b0, slicer_scale, 2'b0};
 
   always_ff @(posedge clk_core) begin
     stage10_valid <= derotated_valid & {2{run}};
   end
 
   for (genvar index = 0; index < 2; index++) begin : lanes
-    logic signed [9:0] real_x;
-    logic signed [9:0] imaginary_x;
-    logic signed [9:0] real_y;
-    logic signed [9:0] imaginary_y;
-    logic [1:0]        imaginary_y_decision;
-    logic [1:0]        slope_x;
-    logic [1:0]        slope_y;
-    logic [9:0]        error_x;
-    logic [9:0]        error_y;
+    logic [9:0] real_x;
+    logic [9:0] imaginary_x;
+    logic [9:0] real_y;
+    logic [9:0] imaginary_y;
+    logic [1:0] slope_x;
+    logic [1:0] slope_y;
+    logic [9:0] error_x;
+    logic [9:0] error_y;
 
     assign real_x = derotated_x[20*index +: 10];
     assign imaginary_x = derotated_x[20*index + 10 +: 10];
     assign real_y = derotated_y[20*index +: 10];
     assign imaginary_y = derotated_y[20*index + 10 +: 10];
-    assign imaginary_y_decision = decide(imaginary_y, scale_double);
 
-    // E10 slopes and errors, X imaginary and Y real
+    // E10 ring slopes and quadrant errors
     always_ff @(posedge clk_core) begin
       if (derotated_valid[index]) begin
-        slope_x <= decide(real_x, scale_double);
-        error_x <= decision_error(imaginary_x, decide(imaginary_x, scale_double), scale_single, scale_triple);
-        slope_y <= {~imaginary_y_decision[1], imaginary_y_decision[0]};
-        error_y <= decision_error(real_y, decide(real_y, scale_double), scale_single, scale_triple);
+        slope_x <= ring(real_x, imaginary_x, inner_limit, outer_limit);
+        error_x <= quadrant_error(real_x, imaginary_x);
+        slope_y <= ring(real_y, imaginary_y, inner_limit, outer_limit);
+        error_y <= quadrant_error(real_y, imaginary_y);
       end
     end
 
     assign term_x[index] = stage10_valid[index] ? weighted_error(slope_x, error_x) : '0;
     assign term_y[index] = stage10_valid[index] ? weighted_error(slope_y, error_y) : '0;
-    assign weight[index] = stage10_valid[index] ? (slope_x[0] ? 5'd9 : 5'd1) + (slope_y[0] ? 5'd9 : 5'd1) : '0;
+    assign weight[index] = stage10_valid[index] ? slope_weight(slope_x) + slope_weight(slope_y) : '0;
   end
 
   // E11 word sums
