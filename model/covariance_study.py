@@ -6,6 +6,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model.kalman_filter import KalmanFilter, RESET_VALUES  # noqa: E402
+from model.slicer import observe  # noqa: E402
 
 AMPLITUDE = 64
 ROLLOFF = 0.25
@@ -136,10 +137,6 @@ def register_float(settings):
     }
 
 
-def decide(received):
-    return np.clip(2 * np.floor(received / (2 * AMPLITUDE)) + 1, -3, 3)
-
-
 class Scenario:
     def __init__(self, seed, detector, clock_ppm=200.0, frequency=1e-3, linewidth=1e-5, timing_walk=1e-8):
         self.rng = np.random.default_rng(seed)
@@ -179,15 +176,9 @@ class Scenario:
             symbols = AMPLITUDE * (levels[:, 0] + 1j * levels[:, 1])
             noise = self.noise * (self.rng.normal(size=count) + 1j * self.rng.normal(size=count))
             received = np.round(symbols * np.exp(2j * np.pi * errors) + noise)
-            decided = decide(received.real) + 1j * decide(received.imag)
-            if polarization == 0:
-                factor = decided.real
-                deviation = received.imag - AMPLITUDE * decided.imag
-            else:
-                factor = -decided.imag
-                deviation = received.real - AMPLITUDE * decided.real
-            sums.append(int(np.sum(factor * deviation)))
-            weight += int(np.sum(factor * factor))
+            terms = [observe(int(value.real), int(value.imag), AMPLITUDE) for value in received]
+            sums.append(sum(slope * error for slope, error in terms))
+            weight += sum(slope * slope for slope, _ in terms)
         return sums, weight, float(np.mean(errors))
 
 

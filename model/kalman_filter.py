@@ -8,14 +8,17 @@ RESET_VALUES = {
     "timing_q0": 0x00020000,
     "timing_q1": 0x00040000,
     "timing_r": 0x02000000,
-    "timing_p0": 0x10000000,
+    "timing_p0": 0x08000000,
     "timing_p1": 0x40000000,
     "carrier_q0": 0x00200000,
     "carrier_q1": 0x00008000,
-    "carrier_r": 0x00010000,
+    "carrier_r": 0x00002986,
     "carrier_p0": 0x00800000,
     "carrier_p1": 0x01000000,
 }
+
+# valid blocks from the start for which the timing covariance keeps its start value
+ACQUISITION_BLOCKS = 64
 
 # covariance mantissas, exponent and operand
 MANTISSA_BITS = 17
@@ -106,6 +109,16 @@ def remain(weight, k0, g):
     return clamp(REMAIN_ONE - (((weight * k0) << 16) >> g), 0, REMAIN_ONE - 1)
 
 
+def start_covariance(p0, p1):
+    exponent = max(0, p0.bit_length() - 9, p1.bit_length() - 16)
+    return {
+        "p00": (p0 << EXPONENT_OFFSET) >> exponent,
+        "p01": 0,
+        "p11": (p1 << EXPONENT_OFFSET) >> exponent,
+        "exponent": exponent,
+    }
+
+
 class CovarianceBlock:
     def __init__(self, block):
         self.block = block
@@ -151,20 +164,16 @@ class CovarianceBlock:
         nxt["cross_b"] = (self.k1 << 8) - ((taken * self.k1) >> 8)
         return nxt
 
-    def edge(self, start, first, second, weight, count, r, q0, q1, p0, p1):
+    def edge(self, start, first, second, weight, count, r, q0, q1, p0, p1, hold=False):
         block = self.block
         rate = block.rate_shift
         nxt = {}
         fresh = gain(self.p00, self.p01, self.exponent, r, block.weight_max)
 
         if start:
-            start_exponent = max(0, p0.bit_length() - 9, p1.bit_length() - 16)
             nxt["k0"], nxt["k1"], nxt["g"] = fresh
             nxt["update_pending"] = 0
-            nxt["p00"] = (p0 << EXPONENT_OFFSET) >> start_exponent
-            nxt["p01"] = 0
-            nxt["p11"] = (p1 << EXPONENT_OFFSET) >> start_exponent
-            nxt["exponent"] = start_exponent
+            nxt.update(start_covariance(p0, p1))
             nxt.update(self.first_block(0, 0))
             self.__dict__.update(nxt)
             return
@@ -257,6 +266,10 @@ class CovarianceBlock:
             nxt["p11"] = min(n11, RATE_MAX)
             nxt["exponent"] = exponent
 
+            # acquisition: the pair's update is replaced by the start covariance
+            if hold:
+                nxt.update(start_covariance(p0, p1))
+
         self.__dict__.update(nxt)
 
 
@@ -303,6 +316,7 @@ class KalmanFilter:
         self.timing_pending = 0
         self.carrier_pending = 0
         self.update_count = 0
+        self.hold_count = 0
         self.pair_open = 0
         self.outputs = {}
         self._publish()
@@ -338,7 +352,8 @@ class KalmanFilter:
         # the carrier pairs lag the timing pairs by one block, the start counting as an empty carrier block
         self.timing.edge(start, valid and not second, second, block["timing_weight"], 2 * count,
                          registers["timing_r"], registers["timing_q0"], registers["timing_q1"],
-                         registers["timing_p0"], registers["timing_p1"])
+                         registers["timing_p0"], registers["timing_p1"],
+                         hold=self.hold_count < ACQUISITION_BLOCKS)
         self.carrier.edge(start, second, valid and not second, block["carrier_weight"], count,
                           registers["carrier_r"], registers["carrier_q0"], registers["carrier_q1"],
                           registers["carrier_p0"], registers["carrier_p1"])
@@ -353,6 +368,7 @@ class KalmanFilter:
             self.timing_pending = 0
             self.carrier_pending = 0
             self.update_count = 0
+            self.hold_count = 0
             self.pair_open = 0
         else:
             timing_step = 0
@@ -380,6 +396,7 @@ class KalmanFilter:
                 self.drift_fine = saturate(self.drift_fine + drift_step, 28)
                 self.frequency_fine = wrap(self.frequency_fine + frequency_step, 32)
                 self.update_count = (self.update_count + 1) & 0xFFFF
+                self.hold_count = min(self.hold_count + 1, ACQUISITION_BLOCKS)
                 self.pair_open ^= 1
 
             self.timing_pending += timing_step - self.timing_history[-1]

@@ -23,14 +23,27 @@ def lane(bus, index):
     return signed(word, 10), signed(word >> 10, 10)
 
 
+def decide(component, scale):
+    if component >= 2 * scale:
+        return 3
+    if component >= 0:
+        return 1
+    if component >= -2 * scale:
+        return -1
+    return -3
+
+
 def observe(component_real, component_imaginary, scale):
     """Ring weight and quadrant phase error of one symbol."""
     magnitude_real = abs(component_real)
     magnitude_imaginary = abs(component_imaginary)
     radius = max(magnitude_real, magnitude_imaginary) + (min(magnitude_real, magnitude_imaginary) >> 1)
-    if radius < 2 * scale:
+    levels = (abs(decide(component_real, scale)), abs(decide(component_imaginary, scale)))
+
+    # a diagonal decision on the ring that the radius gives
+    if radius < 2 * scale and levels == (1, 1):
         slope = 1
-    elif radius >= 4 * scale:
+    elif radius >= 4 * scale and levels == (3, 3):
         slope = 3
     else:
         slope = 0

@@ -21,6 +21,7 @@ module kalman_block #(
   input  logic signed [19:0]     first_cross_b,
 
   input  logic                   update,
+  input  logic                   hold,
   input  logic [16:0]            update_p00,
   input  logic signed [17:0]     update_p01,
   input  logic [23:0]            update_p11,
@@ -125,9 +126,14 @@ module kalman_block #(
     end
   end
 
-  assign q0_input = start ? {start_p0, 8'd0} : {4'd0, noise_q0, 4'd0};
-  assign q1_input = start ? {start_p1, 8'd0} : {4'd0, noise_q1, 4'd0};
-  assign q_shift = start ? start_exponent : exponent;
+  // a held update reloads the start covariance through the same shifters, in a cycle
+  // without this block's stage 1
+  logic reload;
+
+  assign reload = start || (update && hold);
+  assign q0_input = reload ? {start_p0, 8'd0} : {4'd0, noise_q0, 4'd0};
+  assign q1_input = reload ? {start_p1, 8'd0} : {4'd0, noise_q1, 4'd0};
+  assign q_shift = reload ? start_exponent : exponent;
   assign q0_shifted = q0_input >> q_shift;
   assign q1_shifted = q1_input >> q_shift;
   assign q0_scaled = (q0_shifted[39:20] != 20'd0) ? 20'hFFFFF : q0_shifted[19:0];
@@ -159,7 +165,12 @@ module kalman_block #(
         k1 <= fresh_k1;
         g <= fresh_g;
       end
-      if (update) begin
+      if (update && hold) begin
+        p00 <= q0_shifted[16:0];
+        p01 <= 18'sd0;
+        p11 <= q1_shifted[23:0];
+        exponent <= start_exponent;
+      end else if (update) begin
         p00 <= update_p00;
         p01 <= update_p01;
         p11 <= update_p11;

@@ -98,6 +98,9 @@ module kalman_filter (
   logic signed [25:0] carrier_pending;
   logic               pair_open;
 
+  // valid blocks since the start, up to the end of the timing acquisition hold at 64
+  logic [6:0]         hold_count;
+
   logic               start;
   logic               valid;
   logic               second;
@@ -183,6 +186,7 @@ module kalman_filter (
     .first_cross_a(first_cross_a),
     .first_cross_b(first_cross_b),
     .update(update_pending && !update_carrier),
+    .hold(!hold_count[6]),
     .update_p00(update_p00),
     .update_p01(update_p01),
     .update_p11(update_p11),
@@ -227,6 +231,7 @@ module kalman_filter (
     .first_cross_a(first_cross_a),
     .first_cross_b(first_cross_b),
     .update(update_pending && update_carrier),
+    .hold(1'b0),
     .update_p00(update_p00),
     .update_p01(update_p01),
     .update_p11(update_p11),
@@ -743,6 +748,7 @@ module kalman_filter (
       timing_pending <= 31'sd0;
       carrier_pending <= 26'sd0;
       update_count <= 16'd0;
+      hold_count <= 7'd0;
       pair_open <= 1'b0;
     end else begin
       if (valid) begin
@@ -751,6 +757,9 @@ module kalman_filter (
         phase <= phase + phase_advance[23:0] + carrier_step;
         frequency_fine <= frequency_fine + frequency_step_full[31:0];
         update_count <= update_count + 16'd1;
+        if (!hold_count[6]) begin
+          hold_count <= hold_count + 7'd1;
+        end
         pair_open <= !pair_open;
       end
 

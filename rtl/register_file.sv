@@ -350,11 +350,11 @@ module register_file #(
       timing_q0 <= 32'h0002_0000;
       timing_q1 <= 32'h0004_0000;
       timing_r <= 32'h0200_0000;
-      timing_p0 <= 32'h1000_0000;
+      timing_p0 <= 32'h0800_0000;
       timing_p1 <= 32'h4000_0000;
       carrier_q0 <= 32'h0020_0000;
       carrier_q1 <= 32'h0000_8000;
-      carrier_r <= 32'h0001_0000;
+      carrier_r <= 32'h0000_2986;
       carrier_p0 <= 32'h0080_0000;
       carrier_p1 <= 32'h0100_0000;
     end else if (register_write) begin

@@ -18,13 +18,29 @@ module slicer (
   logic [1:0][11:0]   term_y;
   logic [1:0][4:0]    weight;
 
-  // a slope is {middle, outer}: 1, 3 and 0 are 00, 01 and 10
+  // a level is outer when the component lies beyond 2A, -2A itself being inner as in a decision
+  function automatic logic outer_level(input logic [9:0] component, input logic [10:0] threshold);
+    logic signed [10:0] extended;
+    begin
+      extended = {component[9], component};
+      if (component[9]) begin
+        outer_level = extended < -$signed(threshold);
+      end else begin
+        outer_level = extended >= $signed(threshold);
+      end
+    end
+  endfunction
+
+  // a slope is {middle, outer}: 1, 3 and 0 are 00, 01 and 10; a symbol counts only where its
+  // decision is a diagonal point of the ring that its radius gives
   function automatic logic [1:0] ring(input logic [9:0] real_part, input logic [9:0] imaginary_part, input logic [10:0] inner, input logic [11:0] outer);
     logic [9:0] magnitude_real;
     logic [9:0] magnitude_imaginary;
     logic [9:0] larger;
     logic [9:0] smaller;
     logic [10:0] radius;
+    logic        outer_real;
+    logic        outer_imaginary;
     begin
       magnitude_real = real_part[9] ? -real_part : real_part;
       magnitude_imaginary = imaginary_part[9] ? -imaginary_part : imaginary_part;
@@ -36,9 +52,11 @@ module slicer (
         smaller = magnitude_imaginary;
       end
       radius = {1'b0, larger} + 11'(smaller >> 1);
-      if (radius < inner) begin
+      outer_real = outer_level(real_part, inner);
+      outer_imaginary = outer_level(imaginary_part, inner);
+      if (radius < inner && !outer_real && !outer_imaginary) begin
         ring = 2'b00;
-      end else if ({1'b0, radius} >= outer) begin
+      end else if ({1'b0, radius} >= outer && outer_real && outer_imaginary) begin
         ring = 2'b01;
       end else begin
         ring = 2'b10;
