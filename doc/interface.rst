@@ -407,7 +407,7 @@ Bits not listed read as zero and ignore writes. Signed fields are two's compleme
      - TIMING_P0
      - [31:0]
      - rw
-     - 0x1000_0000
+     - 0x0800_0000
      - unsigned
    * - 0x034
      - TIMING_P1
@@ -431,7 +431,7 @@ Bits not listed read as zero and ignore writes. Signed fields are two's compleme
      - CARRIER_R
      - [31:0]
      - rw
-     - 0x0001_0000
+     - 0x0000_2986
      - unsigned
    * - 0x044
      - CARRIER_P0
@@ -511,7 +511,8 @@ TIMING_SCALE, CARRIER_SCALE and OFFSET_GAIN are taken at the first clk_div4 edge
 the write reaches its register, and the next state update uses them (clock boundary of
 the Kalman filter section in the specification). SLICER_SCALE acts at its next use. The
 P registers, INIT_FREQUENCY and INIT_DRIFT act
-only at the next start. A write of STEP while running acts at a block boundary within
+only at the next start, and TIMING_P0 and TIMING_P1 also during the first 64 valid blocks
+after it. A write of STEP while running acts at a block boundary within
 the next two blocks, and which one is not specified. For a defined result, write them
 while IDLE is 1.
 

@@ -32,9 +32,10 @@ carrier phase. The derotator multiplies each symbol by the conjugate phasor from
 cosine and sine table. The X tables are addressed by the carrier phase of the symbol
 and the Y tables by that phase plus the tracked X to Y offset, so one read and one
 complex multiply remove both. The slicer takes the 16QAM decision and forms the carrier
-observation from the imaginary part of X and the real part of Y, following the XY-EKF
-of "Dual-Polarization Carrier Phase Recovery Algorithm Based on Simplified Extended
-Kalman Filter" (section 2).
+observation of each polarization from its diagonal symbols, which have no false lock
+point within a quarter turn. As in the XY-EKF of "Dual-Polarization Carrier Phase
+Recovery Algorithm Based on Simplified Extended Kalman Filter" (section 2), the filter
+tracks the X phase and a separate loop the X to Y offset.
 
 The error accumulator sums the observation terms of one clk_div4 period (a block of
 four input words, eight symbols per polarization at the full rate). For each block the

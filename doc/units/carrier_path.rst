@@ -10,7 +10,7 @@ clk_div2.
   of four tables and multiplies each symbol by the conjugate phasor.
 * ``trig_table`` wraps one 256x32 SRAM macro. The derotator holds four of them.
 * ``slicer`` takes the 16QAM decision of each derotated symbol and forms the carrier
-  observation terms of each word.
+  observation terms of each word from its diagonal symbols.
 * ``error_accumulator`` sums the observation terms and the Gardner terms of one block.
 * ``symbol_packer`` rounds the derotated symbols to eight bits and collects two words
   into one clk_div2 output word.
@@ -161,11 +161,30 @@ The slicer decides each component of each derotated symbol against the levels ±
    * - z < -2A
      - -3
 
-The observation uses one real component of each polarization, following the XY-EKF of
-"Dual-Polarization Carrier Phase Recovery Algorithm Based on Simplified Extended Kalman
-Filter" (section 2). For X, h = Re(d) and e = Im(z) - A·Im(d). For Y, h = -Im(d) and
-e = Re(z) - A·Re(d). The decision error e always lies in [-512, 511], so it is kept in
-10 bits. The terms h and e of each symbol are registered at E10. At E11 the slicer
+The carrier observation is taken from the diagonal symbols, the inner ring (±A, ±A) and
+the outer ring (±3A, ±3A), whose phase error over a whole quarter turn follows from the
+magnitudes of their components, as in the QPSK partitioning of "Laser linewidth tolerance
+for 16-QAM coherent optical systems using QPSK partitioning". Both polarizations are
+treated alike. With the radius estimate r = max(\|I\|, \|Q\|) + (min(\|I\|, \|Q\|) ≫ 1),
+a symbol takes the slope h = 1 when r < 2A and both decisions are ±1, h = 3 when r ≥ 4A
+and both decisions are ±3, and h = 0 otherwise. The error is e = (\|Q\| − \|I\|) ≫ 1
+when I and Q have the same sign and e = (\|I\| − \|Q\|) ≫ 1 when they differ, a zero
+component counting as positive.
+
+A diagonal symbol turned by a phase error φ gives e = A·h·sin φ while its decisions
+hold, which is within ±17° on the outer ring and within ±45° on the inner ring. The mean
+of h·e therefore has the sign of φ over the whole quarter turn and one stable zero in
+it, and the loop locks to a multiple of 90° from any start phase. A decision-directed
+error, such as Im(z) − A·Im(d) with h = Re(d), has further stable zeros near ±28° on
+16QAM. The radius estimate puts the rings of a locked signal at 1.5A, 3.5A and 4.5A,
+each 0.5A from the nearest limit. The
+condition on the decisions keeps out middle-ring symbols that noise has carried across a
+limit, whose error would be far from the phase error. At 20 dB SNR about half of the
+symbols count, and the variance of the phase estimate per symbol is that of a
+decision-directed error on one component of every symbol.
+
+e lies in [-256, 256] and is kept in 10 bits. The terms h and e of each symbol are
+registered at E10. At E11 the slicer
 registers, for each word, the sums over its valid symbols:
 
 .. list-table::
@@ -183,7 +202,7 @@ registers, for each word, the sums over its valid symbols:
      - h·e of the Y symbols
    * - ``carrier_weight``
      - 6
-     - h\ :sup:`2` of the X and Y symbols (1 or 9 each, at most 36)
+     - h\ :sup:`2` of the X and Y symbols (0, 1 or 9 each, at most 36)
    * - ``symbol_count``
      - 2
      - valid symbols per polarization

@@ -245,8 +245,8 @@ format of the covariance word it loads.
    * - TIMING_P0
      - 32
      - start variance of θ, samples², LSB 2\ :sup:`-30`
-     - 0x1000_0000
-     - 0.25
+     - 0x0800_0000
+     - 0.125
    * - TIMING_P1
      - 32
      - start variance of the scaled drift, LSB 2\ :sup:`-30`
@@ -265,8 +265,8 @@ format of the covariance word it loads.
    * - CARRIER_R
      - 32
      - variance of one carrier term per unit weight, turns², LSB 2\ :sup:`-24`
-     - 0x0001_0000
-     - 3.91e-3
+     - 0x0000_2986
+     - 6.33e-4
    * - CARRIER_P0
      - 32
      - start variance of φ, turns², LSB 2\ :sup:`-30`
@@ -295,15 +295,40 @@ negative because a positive Gardner sum means the instants are late. A carrier t
 is *h*\ ·\ *e*, with *e* ≈ 2π\ *A*\ ·\ *h* times the phase error in turns, so
 CARRIER_SCALE is 1/(2π\ *A*), 2\ :sup:`22`/(2π·64) = 10430 at reset. Both scales
 should follow SLICER_SCALE and the pulse shape. A gain error of the timing scale changes
-the timing loop's bandwidth in proportion and does not bias it.
+the timing loop's bandwidth in proportion and does not bias it. The carrier error of a
+diagonal symbol averages the noise of both its components, so at a symbol SNR of 20 dB
+its variance is *A*\ :sup:`2`/40, and CARRIER_R is (1/40)/(2π)\ :sup:`2` =
+1/(160π\ :sup:`2`) turns\ :sup:`2`.
 
-With the reset values the timing loop takes a clock offset of 200 ppm from
-INIT_DRIFT = 0 within about 300 blocks, and the carrier loop takes a frequency offset of
-up to 5e-4 turns per symbol from INIT_FREQUENCY = 0, for 16QAM at 2.004 samples per
-symbol. At 1e-3 turns per symbol the carrier phase moves 0.04 turns
-during the loop delay alone, close to the pull-in range of the decision-directed
-detector, and the loop locks in 15 of 24 runs of the study. INIT_FREQUENCY should then
-be set to within 5e-4 turns per symbol of the offset. TIMING_P1 corresponds to a drift
+Both loops acquire from any timing phase and any carrier phase, with a clock offset of
+up to 200 ppm from INIT_DRIFT = 0 and a frequency offset of up to 5e-4 turns per symbol
+from INIT_FREQUENCY = 0, for 16QAM at 2.004 samples per symbol with the reset values of
+the Kalman registers. Every decision is right within 300 blocks of the start at a symbol
+SNR of 26 dB. A start near half a symbol of timing error sits near the unstable zero of
+the Gardner detector, and the timing loop keeps its start gain for the first 64 valid
+blocks (see Start) so that it leaves that point before its covariance shrinks. The
+acquisition study runs the reference model from 200 random starts, half of them within
+0.03 symbols of half a symbol of timing error, with valid words in 80% of the cycles at
+random::
+
+    python3 model/acquisition_study.py
+
+.. list-table:: Acquisition from random starts (26 dB SNR, 200 starts)
+   :header-rows: 1
+
+   * - Block from which every decision is right
+     - Blocks
+   * - median
+     - 39
+   * - 90th percentile
+     - 61
+   * - largest
+     - 109
+
+The command takes about a minute on 12 cores and fails when a start needs more than 300
+blocks. The covariance study below locks 24 of 24 runs at 1e-3 turns per symbol as well,
+which is outside the stated range because the carrier phase then moves 0.04 turns
+during the loop delay alone. TIMING_P1 corresponds to a drift
 deviation of 2\ :sup:`-12` samples per instant (244 ppm) and CARRIER_P1 to a frequency
 deviation of 1.95e-3 turns per symbol.
 
@@ -616,7 +641,7 @@ complete when ``run`` rises.
 
 Q, R, the scales and OFFSET_GAIN may change while the datapath runs, with the timing
 given under Clock boundary above. The P registers, INIT_DRIFT and INIT_FREQUENCY act
-only at the start. A value written to them is part of the start state when it reaches
+only at the start, and TIMING_P0 and TIMING_P1 also during the first 64 valid blocks. A value written to them is part of the start state when it reaches
 its clk_core register at edge *t*\ :sub:`0` − 9 or earlier. A P register passes the
 capture register, the start covariance and the gain register in turn, and the start
 values of δ\ :sup:`*` and ω\ :sup:`*` are last loaded at edge *t*\ :sub:`0` − 4 from
@@ -626,6 +651,14 @@ this.
 A start covariance with *P*\ :sub:`01` = 0 gives *k*\ :sub:`1` = 0, so the rate states
 first move with the third pair, whose gain comes from the covariance after the first
 pair.
+
+For the first 64 valid blocks after the start the timing covariance does not take the
+result of its stage 2. It loads its start covariance from TIMING_P0 and TIMING_P1
+instead, through the same shifters, so the timing gain stays the start gain and the
+drift does not move. A valid-block count that stops at 64 selects this, and it is cleared
+with the update count. From the 65th valid block on the covariance follows its update,
+starting from the start covariance. The carrier covariance is not held. TIMING_P0 and
+TIMING_P1 therefore act for the first 64 valid blocks as well as at the start.
 
 Telemetry
 ~~~~~~~~~
@@ -650,10 +683,10 @@ same edge as the filter's states:
 ψ holds after a block that is not valid and is zero while ``run`` is low. OFFSET_GAIN
 is captured like the filter's settings. The Y sum
 measures the error of φ + ψ and the X sum that of φ, so their difference is the error
-of ψ. With *A* = 64 and eight symbols per polarization, a block moves ψ by about
-2\ :sup:`2 − OFFSET_GAIN` of its error, so the reset value 9 gives a time constant of
-about 128 blocks (1,024 symbols). The loop gain is proportional to *A* and to
-the weight of the signal. The pending offset corrections are not
+of ψ. With *A* = 64 and eight symbols per polarization, of which the diagonal ones give a
+weight of 20 on average, a block moves ψ by about 2\ :sup:`1 − OFFSET_GAIN` of its
+error, so the reset value 9 gives a time constant of about 256 blocks (2,048 symbols).
+The loop gain is proportional to *A* and to the weight of the signal. The pending offset corrections are not
 subtracted, because the loop is much slower than its delay of five blocks.
 
 Pair pipeline error
@@ -672,7 +705,7 @@ carrier pairs with the same one-block offset as the hardware. ::
     python3 model/covariance_study.py
 
 
-The command takes about 30 seconds. In the tracking run the clock is offset by
+The command takes about four minutes. In the tracking run the clock is offset by
 200 ppm and the carrier by 5e-4 turns per symbol, the laser linewidth times the symbol
 period is 1e-5, the symbol SNR is 20 dB and every register has its reset value. Errors
 are taken over blocks 2,000 to 6,000 of four seeds, the carrier error modulo a quarter
@@ -689,24 +722,24 @@ turn.
      - Carrier peak (turns)
    * - pair path, bit-exact model
      - 0.0271
-     - 0.0769
-     - 0.00869
-     - 0.0335
+     - 0.0770
+     - 0.00916
+     - 0.0361
    * - pair path, floating point
      - 0.0274
      - 0.0797
-     - 0.00869
-     - 0.0336
+     - 0.00915
+     - 0.0363
    * - covariance in every block, floating point
      - 0.0274
      - 0.0795
-     - 0.00877
-     - 0.0339
+     - 0.00918
+     - 0.0363
 
 In steady state the pair path adds no measurable tracking error, and the fixed-point
 words add none against floating point. The timing loops settle below 0.1 samples by
-block 311. The pair path does cost pull-in range, because the gain follows the
-shrinking covariance one pair late during acquisition:
+block 311. Every run of the carrier acquisition locks, with the pair path as with a covariance
+update in every block:
 
 .. list-table:: Carrier runs locked from INIT_FREQUENCY = 0 (24 runs per offset, both signs)
    :header-rows: 1
@@ -717,12 +750,12 @@ shrinking covariance one pair late during acquisition:
      - 1e-3 turns per symbol
    * - pair path, bit-exact model
      - 24
-     - 23
-     - 15
+     - 24
+     - 24
    * - covariance in every block, floating point
-     - 22
-     - 23
-     - 23
+     - 24
+     - 24
+     - 24
 
 The same command starts the loop without noise from a timing error of 0.4 samples and
 a carrier error of 0.06 turns, with a light first pair (one symbol per polarization in
@@ -738,14 +771,18 @@ two rules above.
      - Timing overshoot
      - Carrier overshoot
    * - gain for the greatest weight, pending corrections removed (this design)
-     - 1.2 %
-     - 0.0 %
+     - 0.1 %
+     - 39.4 %
    * - gain for the weight of the last block
-     - 13.2 %
-     - 205 %
+     - 1.0 %
+     - 208 %
    * - pending corrections not removed
-     - 163 %
-     - 202 %
+     - 107 %
+     - 132 %
 
 A block moves θ or φ by at most the fraction *W*\ ·\ *k*\ :sub:`0` < 1 of its mean
-error, so the 1.2 % of the timing step comes from the drift state as it settles.
+error, so an overshoot comes from the rate state as it settles. The timing loop holds
+its rate for the first 64 blocks and barely overshoots. The carrier loop's frequency
+state takes up part of the initial phase error while only the diagonal symbols correct
+the phase. Steps of 0.01 to 0.04 turns overshoot by 31 to 34 % (run_closed_loop of the
+study called with those steps outside the committed command).

@@ -270,7 +270,7 @@ drift state must take up.
 
 The carrier loop starts from INIT_FREQUENCY = 0 in every test, and the frequency
 offsets stay within 5e-4 turns per symbol. The X to Y offset of xy_offset is within the
-range that the decision-directed observation of both polarizations pulls in together
+range that the carrier observation of both polarizations pulls in together
 with that frequency offset.
 
 reset_defaults has weaknesses that the other traffic tests do not share. At 32 LSBs

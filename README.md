@@ -85,6 +85,9 @@ changes since the freeze are:
 
 - 42a63f1, release 1.1's reset values of TIMING_SCALE and TIMING_R
 - 40b456a, the Kalman update's saturation decided before its normalizing shift
+- 9b93704 and 7e96d16, the slicer's carrier observation from the diagonal symbols, the timing
+  loop's start gain held for 64 blocks, and the reset values of TIMING_P0 and CARRIER_R
+  (issue 30, false carrier lock and slow timing pull-in)
 
 ## Targets
 
