@@ -740,11 +740,11 @@ module menkent_tcr_tb;
     define_register(9, "TIMING_Q0", 12'h024, 32'h0002_0000, 32'hffff_ffff);
     define_register(10, "TIMING_Q1", 12'h028, 32'h0004_0000, 32'hffff_ffff);
     define_register(11, "TIMING_R", 12'h02c, 32'h0200_0000, 32'hffff_ffff);
-    define_register(12, "TIMING_P0", 12'h030, 32'h1000_0000, 32'hffff_ffff);
+    define_register(12, "TIMING_P0", 12'h030, 32'h0800_0000, 32'hffff_ffff);
     define_register(13, "TIMING_P1", 12'h034, 32'h4000_0000, 32'hffff_ffff);
     define_register(14, "CARRIER_Q0", 12'h038, 32'h0020_0000, 32'hffff_ffff);
     define_register(15, "CARRIER_Q1", 12'h03c, 32'h0000_8000, 32'hffff_ffff);
-    define_register(16, "CARRIER_R", 12'h040, 32'h0001_0000, 32'hffff_ffff);
+    define_register(16, "CARRIER_R", 12'h040, 32'h0000_2986, 32'hffff_ffff);
     define_register(17, "CARRIER_P0", 12'h044, 32'h0080_0000, 32'hffff_ffff);
     define_register(18, "CARRIER_P1", 12'h048, 32'h0100_0000, 32'hffff_ffff);
   endfunction
