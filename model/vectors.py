@@ -23,6 +23,10 @@ LOOP_LATENCY = 24
 META_WORDS = 8
 NO_DEPARTURE = 0xFFFFFFFF
 
+# acquisition deadline of the Kalman filter section, in blocks of four accepted words
+ACQUISITION_BLOCKS = 300
+BLOCK_WORDS = 4
+
 
 @dataclass
 class Segment:
@@ -31,6 +35,7 @@ class Segment:
     settings: dict = field(default_factory=dict)
     drop: int = 0
     configured: bool = True
+    acquisition: bool = False
 
 
 def fixed(value, bits):
@@ -57,6 +62,20 @@ def signal(**values):
 
 def ppm(samples_per_symbol, offset):
     return samples_per_symbol * (1.0 + offset * 1e-6)
+
+
+def random_gaps(seed, words, valid_fraction, first=LOOP_LATENCY + 1):
+    # each cycle after a word is invalid with probability 1 - valid_fraction; the words up to the loop
+    # latency have no gap, so that block 0 still moves the word captured at LOOP_LATENCY
+    rng = np.random.default_rng(seed)
+    gaps = {}
+    for word in range(first, words - 1):
+        length = 0
+        while rng.random() > valid_fraction:
+            length += 1
+        if length:
+            gaps[word] = length
+    return gaps
 
 
 def block_gaps(seed, words, singles, threes, fours, long_gap_at, long_gap=1000):
@@ -116,6 +135,15 @@ TESTS = {
                        frequency_offset=-2e-4, seed=117),
                 settings={"TIMING_R": 0x10, "TIMING_Q0": 0x80, "TIMING_Q1": 0, "TIMING_P1": 0,
                           "INIT_DRIFT": fixed(ppm(2.004, -150) / 2 - 1.002, 20)}),
+        # carrier 28 degrees off from the first sample, 2.7 LSB of noise per component (issue 30)
+        Segment(signal(samples_per_symbol=2.004, words=3000, timing_offset=0.3,
+                       carrier_phase=float(np.radians(28.0)), phase_noise=0.0, snr_db=26.0, seed=121),
+                acquisition=True),
+        # timing half a symbol off at the start, 2 LSB of noise per component, 80% valid words (issue 30)
+        Segment(signal(samples_per_symbol=ppm(2.004, 29), words=3000, timing_offset=0.519,
+                       frequency_offset=1.3e-4, phase_noise=0.0, snr_db=10 * np.log10(5 * AMPLITUDE ** 2 / 2 ** 2),
+                       seed=122, gaps=random_gaps(123, 3000, 0.8)),
+                acquisition=True),
     ],
     "rate_2100": [
         Segment(signal(samples_per_symbol=ppm(2.1, 150), words=2500, timing_offset=0.25,
@@ -217,8 +245,21 @@ def write_segment(folder, test, segment, taps=3):
     write_hex(os.path.join(folder, "openloop.hex"), 8, opened.symbols, test)
     meta = [len(stimulus), len(closed.symbols), len(opened.symbols),
             NO_DEPARTURE if departure is None else departure, closed.drop]
+    if segment.acquisition:
+        truth = transmitted_words(stream.symbols)
+        write_hex(os.path.join(folder, "truth.hex"), 8, truth, test)
+        meta += [ACQUISITION_BLOCKS, len(truth)]
     write_hex(os.path.join(folder, "meta.hex"), 8, meta + [0] * (META_WORDS - len(meta)), test)
     return settings, stream, closed, opened
+
+
+def transmitted_words(symbols):
+    # transmitted symbols in the output slot format, levels -3 to 3 as signed bytes
+    words = []
+    for x, y in zip(symbols[0], symbols[1]):
+        parts = [int(x.real), int(x.imag), int(y.real), int(y.imag)]
+        words.append(sum((part & 0xFF) << (8 * index) for index, part in enumerate(parts)))
+    return words
 
 
 def write_apb_map(folder, test, taps=3):
@@ -368,6 +409,53 @@ def measure(segment, stream, closed, timing_limit=0.05, phase_limit=5.0):
     return report
 
 
+def acquisition(segment, stream, closed, span=8):
+    # the bench's rule: from the deadline block on, every decision equals the transmitted symbol
+    # at one symbol offset and one quarter-turn per polarization
+    values = slot_symbols(closed.symbols)
+    accepted = np.cumsum([0] + list(stream.valid))
+    blocks = accepted[np.array(closed.symbol_words)] // BLOCK_WORDS
+    start = int(np.searchsorted(blocks, ACQUISITION_BLOCKS))
+    report = {"deadline_symbol": start, "judged": len(values[0]) - start}
+    for polarization, name in enumerate("XY"):
+        decisions = decide(values[polarization], segment.signal.amplitude)
+        symbols = stream.symbols[polarization]
+        best = None
+        for offset in range(-span, span + 1):
+            index = np.arange(len(decisions)) + offset
+            if index[start] < 0 or index[-1] >= len(symbols):
+                continue
+            for rotation in range(4):
+                wrong = decisions != symbols[np.clip(index, 0, len(symbols) - 1)] * 1j ** rotation
+                wrong[index < 0] = True
+                errors = int(np.sum(wrong[start:]))
+                if best is None or errors < best[0]:
+                    best = (errors, offset, rotation, wrong)
+        errors, offset, rotation, wrong = best
+
+        # block of the word holding the first symbol after the last wrong decision
+        last = np.nonzero(wrong)[0]
+        if not len(last):
+            right_from = 0
+        elif last[-1] + 1 < len(blocks):
+            right_from = int(blocks[last[-1] + 1])
+        else:
+            right_from = None
+        report[name] = {"errors": errors, "offset": offset, "rotation": rotation, "right_from_block": right_from}
+    return report
+
+
+def format_acquisition(report):
+    parts = []
+    for name in "XY":
+        item = report[name]
+        parts.append(f"{name} {item['errors']} wrong, quarter-turns {item['rotation']}, offset {item['offset']}, "
+                     f"every decision right from block "
+                     f"{'-' if item['right_from_block'] is None else item['right_from_block']}")
+    return (f"   from block {ACQUISITION_BLOCKS} (symbol {report['deadline_symbol']}, {report['judged']} judged): "
+            + "; ".join(parts))
+
+
 def loop_latency(closed, opened):
     departure = first_departure(closed.symbols, opened.symbols)
     if departure is None:
@@ -439,6 +527,8 @@ def main(argv=None):
             if arguments.measure:
                 report = measure(segment, stream, closed)
                 print(format_report(report))
+                if segment.acquisition:
+                    print(format_acquisition(acquisition(segment, stream, closed)))
     return 1 if failed else 0
 
 

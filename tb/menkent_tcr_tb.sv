@@ -182,6 +182,18 @@ module menkent_tcr_tb;
   longint window_error [0:QUALITY_WINDOWS-1];
   longint window_edge [0:QUALITY_WINDOWS-1];
 
+  // decisions against the transmitted symbols from the acquisition deadline on
+  localparam int OFFSET_SPAN = 8;
+  localparam int BLOCK_WORDS = 4;
+  localparam int JUDGED_MINIMUM = 1000;
+  bit acquisition_on;
+  int deadline_blocks;
+  int truth_lines;
+  logic [31:0] truth_memory [0:SYMBOL_DEPTH-1];
+  logic [31:0] received_memory [0:SYMBOL_DEPTH-1];
+  int received_line [0:SYMBOL_DEPTH-1];
+  int accepted_before [0:STIM_DEPTH-1];
+
   // settings as written, for read-back
   logic [31:0] control_value;
   localparam int REGISTERS = 19;
@@ -384,6 +396,10 @@ module menkent_tcr_tb;
       if (symbol_index < expect_lines) begin
         if (quality_on) begin
           note_quality(symbol_index, got, source);
+        end
+        if (acquisition_on) begin
+          received_memory[symbol_index] = got;
+          received_line[symbol_index] = int'(source - stimulus_start);
         end
         if (got !== expect_memory[symbol_index]) begin
           mismatches++;
@@ -713,6 +729,23 @@ module menkent_tcr_tb;
       $readmemh(path, openloop_memory, 0, openloop_lines - 1);
     end else begin
       openloop_lines = 0;
+    end
+
+    // the segment's own truth.hex, never the run's
+    deadline_blocks = int'(meta_memory[5]);
+    truth_lines = int'(meta_memory[6]);
+    if (deadline_blocks != 0) begin
+      if (truth_lines == 0 || truth_lines > SYMBOL_DEPTH || !file_exists({segment, "/truth.hex"})) begin
+        fail($sformatf("%s: an acquisition deadline of %0d blocks, but no truth.hex of %0d lines", segment, deadline_blocks,
+                       truth_lines));
+        finish_bench();
+      end else begin
+        $readmemh({segment, "/truth.hex"}, truth_memory, 0, truth_lines - 1);
+      end
+      accepted_before[0] = 0;
+      for (int i = 1; i < stimulus_lines + loop_bound_offset; i++) begin
+        accepted_before[i] = accepted_before[i - 1] + int'(stimulus_memory[i - 1][128]);
+      end
     end
     $display("vectors %s: %0d stimulus lines, %0d symbols, %0d open-loop symbols, %0d settings",
              segment, stimulus_lines, expect_lines, openloop_lines, config_lines);
@@ -1071,11 +1104,150 @@ module menkent_tcr_tb;
     check_drop(1'b0, "gaps");
   endtask
 
-  task automatic test_segments(input int segments, input bit drop_expected);
+  // segments from acquisition_from on are also judged against the transmitted symbols
+  task automatic test_segments(input int segments, input bit drop_expected, input int acquisition_from);
     for (int segment = 0; segment < segments + loop_bound_offset; segment++) begin
       string path;
       path = $sformatf("%s/seg%0d", folder, segment);
-      run_segment(path, drop_expected, $sformatf("%s segment %0d", test, segment));
+      if (segment >= acquisition_from) begin
+        run_acquisition_segment(path, $sformatf("%s segment %0d", test, segment));
+      end else begin
+        run_segment(path, drop_expected, $sformatf("%s segment %0d", test, segment));
+      end
+    end
+  endtask
+
+  task automatic run_acquisition_segment(input string segment, input string what);
+    prepare(segment);
+    if (deadline_blocks == 0) begin
+      fail($sformatf("%s: meta.hex gives no acquisition deadline, so the decisions cannot be judged", what));
+    end
+    acquisition_on = 1'b1;
+    start_segment(1'b0, QUIET);
+    finish_segment(what);
+    acquisition_on = 1'b0;
+    check_drop(1'b0, what);
+    if (deadline_blocks != 0) begin
+      check_acquisition(what);
+    end
+    clear_run(what);
+  endtask
+
+  // 16QAM level of one output component, with the decision thresholds at 0 and +-SLICER_SCALE
+  function automatic int decision_level(logic [7:0] component, int scale);
+    int value;
+    value = int'($signed(component));
+    if (value >= scale) begin
+      return 3;
+    end else if (value >= 0) begin
+      return 1;
+    end else if (value >= -scale) begin
+      return -1;
+    end
+    return -3;
+  endfunction
+
+  // decision of one slot against a transmitted symbol turned by quarter-turns
+  function automatic bit decision_right(logic [15:0] slot, logic [15:0] sent, int quarter_turns, int scale);
+    int in_phase;
+    int quadrature;
+    int swap;
+    in_phase = int'($signed(sent[7:0]));
+    quadrature = int'($signed(sent[15:8]));
+    for (int turn = 0; turn < quarter_turns + loop_bound_offset; turn++) begin
+      swap = in_phase;
+      in_phase = -quadrature;
+      quadrature = swap;
+    end
+    return decision_level(slot[7:0], scale) == in_phase && decision_level(slot[15:8], scale) == quadrature;
+  endfunction
+
+  // From the deadline block on, every decision of a polarization must equal the transmitted symbol at one fixed symbol
+  // offset and one fixed quarter-turn. The offset and turn that leave the fewest wrong decisions are searched, so a
+  // loop held at a false phase fails at all of them.
+  task automatic check_acquisition(input string what);
+    int scale;
+    int received;
+    int first;
+    int judged;
+    int best_wrong [0:1];
+    int best_offset [0:1];
+    int best_turns [0:1];
+    int best_first [0:1];
+    scale = int'(register_value[3]);
+    received = symbol_index < expect_lines ? symbol_index : expect_lines;
+    first = received;
+    for (int k = 0; k < received + loop_bound_offset; k++) begin
+      if (accepted_before[received_line[k]] >= deadline_blocks * BLOCK_WORDS) begin
+        first = k;
+        break;
+      end
+    end
+    judged = received - first;
+    if (judged < JUDGED_MINIMUM) begin
+      fail($sformatf("%s: %0d decisions from block %0d on, fewer than the %0d needed to judge acquisition", what, judged,
+                     deadline_blocks, JUDGED_MINIMUM));
+      return;
+    end
+    for (int polarization = 0; polarization < 2 + loop_bound_offset; polarization++) begin
+      best_wrong[polarization] = -1;
+      for (int offset = -OFFSET_SPAN; offset <= OFFSET_SPAN + loop_bound_offset; offset++) begin
+        if (first + offset < 0 || received - 1 + offset >= truth_lines) begin
+          continue;
+        end
+        for (int turns = 0; turns < 4 + loop_bound_offset; turns++) begin
+          int wrong;
+          int first_wrong;
+          wrong = 0;
+          first_wrong = -1;
+          for (int k = first; k < received + loop_bound_offset; k++) begin
+            if (!decision_right(received_memory[k][16 * polarization +: 16], truth_memory[k + offset][16 * polarization +: 16],
+                                turns, scale)) begin
+              wrong++;
+              if (first_wrong < 0) begin
+                first_wrong = k;
+              end
+            end
+          end
+          if (best_wrong[polarization] < 0 || wrong < best_wrong[polarization]) begin
+            best_wrong[polarization] = wrong;
+            best_offset[polarization] = offset;
+            best_turns[polarization] = turns;
+            best_first[polarization] = first_wrong;
+          end
+        end
+      end
+    end
+    for (int polarization = 0; polarization < 2 + loop_bound_offset; polarization++) begin
+      string name;
+      name = polarization == 0 ? "X" : "Y";
+      if (best_wrong[polarization] < 0) begin
+        fail($sformatf("%s: %s: truth.hex has %0d symbols, too few for %0d decisions at any offset within %0d", what, name,
+                       truth_lines, received, OFFSET_SPAN));
+      end else if (best_wrong[polarization] > 0) begin
+        fail($sformatf("%s: %s: %0d of %0d decisions from block %0d (symbol %0d) on differ from the transmitted symbols at every quarter-turn and symbol offset within %0d; fewest at %0d quarter-turns and offset %0d, the first at symbol %0d, received %s for %s",
+                       what, name, best_wrong[polarization], judged, deadline_blocks, first, OFFSET_SPAN,
+                       best_turns[polarization], best_offset[polarization], best_first[polarization],
+                       slot_text(received_memory[best_first[polarization]][16 * polarization +: 16]),
+                       slot_text(truth_memory[best_first[polarization] + best_offset[polarization]][16 * polarization +: 16])));
+      end else begin
+        int right_from;
+        right_from = 0;
+        for (int k = 0; k < first + loop_bound_offset; k++) begin
+          if (k + best_offset[polarization] < 0 ||
+              !decision_right(received_memory[k][16 * polarization +: 16],
+                              truth_memory[k + best_offset[polarization]][16 * polarization +: 16], best_turns[polarization],
+                              scale)) begin
+            right_from = accepted_before[received_line[k + 1]] / BLOCK_WORDS;
+          end
+        end
+        $display("%s: %s: %0d decisions from block %0d (symbol %0d) on right at %0d quarter-turns and offset %0d, every decision right from block %0d",
+                 what, name, judged, deadline_blocks, first, best_turns[polarization], best_offset[polarization], right_from);
+      end
+    end
+    if (best_wrong[0] == 0 && best_wrong[1] == 0 && best_offset[0] != best_offset[1]) begin
+      fail($sformatf("%s: X decisions follow the transmitted symbols at offset %0d and Y at offset %0d, though both share the timing",
+                     what, best_offset[0], best_offset[1]));
     end
   endtask
 
@@ -2039,6 +2211,9 @@ module menkent_tcr_tb;
     mismatches = 0;
     quality_on = 1'b0;
     quality_scale = 64;
+    acquisition_on = 1'b0;
+    deadline_blocks = 0;
+    truth_lines = 0;
     control_value = 32'h0;
     calibrated = 1'b0;
     drain_offset = 0;
@@ -2130,7 +2305,7 @@ module menkent_tcr_tb;
   initial begin
     wait (dispatched);
     if (test == "acq_2001" || test == "acq_2004") begin
-      test_segments(test == "acq_2004" ? 3 : 2, 1'b0);
+      test_segments(test == "acq_2004" ? 5 : 2, 1'b0, test == "acq_2004" ? 3 : 2);
       wait_cycles(4);
       finish_bench();
     end
