@@ -7,7 +7,8 @@ specification and the interface document, without the RTL's internals. Each run 
 the reference model's vectors from tb/vectors/<run>/ (with seg0/, seg1/ and so on for
 runs of several segments), configures the block over APB, plays the model's input words
 from the first accepted edge on and compares every output symbol in order with the
-model's.
+model's. The decisions of the acquisition segments are also judged against the
+transmitted symbols (see Acquisition).
 
 The run is selected by ``+test=<run>`` and the clk_core period by ``+period_ns``.
 ``+vectors=<folder>`` reads the vectors from another folder and ``+seed=<n>`` changes
@@ -41,18 +42,22 @@ Starting the datapath
 ~~~~~~~~~~~~~~~~~~~~~
 
 Blocks and the filter's pairs of blocks count from the first accepted edge
-*t*\ :sub:`0`, so the model's line 0 must be captured exactly at *t*\ :sub:`0`. The
-edge follows the end of the setup phase of the RUN write by 7 to 11 clk_core edges,
-fixed by where the request meets the clk_core synchronizer, which depends only on the
-phase of pclk against clk_core. The testbench therefore stops pclk before each start
-and restarts it at a fixed delay after a clk_core edge with d = 0, chosen so that no
-pclk edge of the next 64 falls within 40 ps of a clk_core edge.
+*t*\ :sub:`0`, so the model's line 0 must be captured exactly at *t*\ :sub:`0`. With
+IDLE high, *t*\ :sub:`0` follows the start edge of the RUN write by 7 to 11 clk_core
+edges, fixed by where the request meets the clk_core synchronizer, which depends only
+on the phase of pclk against clk_core. The start edge is the pclk edge that ends the
+setup phase, or a later one while the slave has not yet seen the acknowledge of the
+previous transfer low (interface document, APB transfers). The RUN write follows an
+idle pclk cycle, so at 10 ns its start edge is the edge that ends its setup phase. The
+testbench stops pclk before each start and restarts it at a fixed delay after a
+clk_core edge with d = 0, chosen so that no pclk edge of the next 64 falls within 40 ps
+of a clk_core edge.
 
 After each release of ``rst_n`` the first start is made with random valid words at the
-input. Its first symbol must be in slot 2 at *t*\ :sub:`0` + 10, which gives the
-distance from the pclk restart to *t*\ :sub:`0`, and *t*\ :sub:`0` must lie 7 to 11
-edges after the setup phase of the write. RUN is then cleared and IDLE awaited, and
-every later start at the same phase plays the model's words from the predicted
+input. Its first symbol must be in slot 2 at *t*\ :sub:`0` + 10, which gives the distance
+from the pclk restart to *t*\ :sub:`0`, and *t*\ :sub:`0` must lie 7 to 11 edges after the
+pclk edge that ends the setup phase of the write. RUN is then cleared and IDLE awaited,
+and every later start at the same phase plays the model's words from the predicted
 *t*\ :sub:`0`. Random valid words are driven until then and must not be accepted, so a
 start earlier than predicted shows as symbols in the slots of those words, and a later
 one as a missing first symbol.
@@ -117,9 +122,10 @@ Runs
    * - acq_2001, acq_2004
      - two segments at 2.001 and 2.004 samples per symbol with initial timing errors of
        opposite sign, RUN cleared and set between them, and in acq_2004 a third segment
-       with a small timing covariance (see below)
-     - symbols of every segment, DROP clear after each
-     - R3
+       with a small timing covariance and two acquisition segments (see below)
+     - symbols of every segment, DROP clear after each, and in segments 3 and 4 of
+       acq_2004 every decision from block 300 on against the transmitted symbols
+     - R3, issue 30
    * - rate_2100
      - one segment at 2.1 samples per symbol
      - symbols, DROP clear
@@ -166,7 +172,8 @@ Runs
        cleared and set back to back while running, with pclk at 4 ns so that the second
        write lands in the 32-cycle drain, and segment 1 again
      - IDLE, a coefficient word read back while idle, symbols of every segment, the
-       start after the drain 40 to 44 edges after the setup phase of the clearing write
+       start after the drain 40 to 44 edges after the pclk edge that ends the setup
+       phase of the clearing write
      - R6
    * - xy_offset
      - a fixed X to Y phase offset with a carrier frequency offset
@@ -235,58 +242,61 @@ Figures
 APB clock rate
 ~~~~~~~~~~~~~~
 
-The interface document lets pclk run at any rate up to half of clk_core's. At 100 MHz
-the clk_core side of the handshake settles within one pclk cycle, so only a faster pclk
+In the interface document pclk runs at 100 MHz, at any phase to clk_core. At 100 MHz the
+clk_core side of the handshake settles within one pclk cycle, so only a faster pclk
 shows whether the slave waits for the acknowledge of an abandoned transfer to fall
 before it starts the next one. reset_alone therefore repeats its ``presetn`` sequences
-at pclk periods down to 1.24 ns, faster than the interface allows. These catch a slave
-that starts a request after a single low sample of the synchronized acknowledge and one
-whose request survives ``presetn``, which at 10 ns pass every run. The same wait after a
-request dropped by the core reset cannot be seen at the ports, because ``rst_n`` is held
-for at least 40 ns, far longer than the handshake takes to settle.
+at pclk periods down to 1.24 ns, far shorter than the interface's 10 ns. These catch a
+slave that starts a request after a single low sample of the synchronized acknowledge
+and one whose request survives ``presetn``, which at 10 ns pass every run. The same wait
+after a request dropped by the core reset cannot be seen at the ports, because ``rst_n``
+is held for at least 40 ns, far longer than the handshake takes to settle.
 
 With a pclk period of 1.04 ns or less, about one clk_core period, the slave answers the
 transfer presented in the first pclk cycle after ``presetn`` with the abandoned read's
 data, or completes a write without performing it. This was seen with a variant of
 reset_alone that ran the sweep at one pclk period of 0.2 to 1.04 ns, with ``presetn``
 from the setup phase to 14 or 30 edges into the access phase. At 1.1 ns the sweep
-passes. Such rates lie outside the interface, which allows pclk up to half of clk_core's
-rate (a period of 1.88 ns or more at the 1,062.5 MHz grade, 1.78 ns at the 1,125 MHz
-grade).
+passes. Such rates lie far outside the interface, whose pclk runs at 100 MHz.
 
 Results
 ~~~~~~~
 
-The figures below come from the runs named, on the revision that adds the third segment
-of acq_2004. That revision precedes reset_defaults, whose results are given under
-Settling at reset values.
+The figures below come from one run of ``signoff run signoff/menkent_tcr.toml --only
+lock,design,bench,coverage,mutants -j 8`` on the revision that adds the acquisition
+segments, with the RTL of issue 30.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 30 70
 
    * - Check
      - Result
-     - Command
+   * - lock, design
+     - pass, 3 of 3 and 14 of 14 items
    * - every run
-     - pass, figures 1.9961, 24 and 0
-     - ``signoff run signoff/menkent_tcr.toml --only lock,design,bench -j 4``
+     - pass, figures 1.9961, 24, 0, 192 and −18.2 dB, 2.7 s of simulation for the
+       twelve runs (38 s with the build)
    * - mutants, all
-     - 30 of 30 caught
-     - ``signoff run signoff/menkent_tcr.toml --only lock,design,bench,mutants -j 4``
+     - 29 of 30 caught, against a bar of 26
    * - mutants, control logic
-     - 20 of 20 caught
-     - same run
+     - 20 of 20 caught, against a bar of 14
    * - line coverage
-     - 97.8% (956 of 978)
-     - ``signoff run signoff/menkent_tcr.toml --only lock,design,bench,coverage -j 4``
+     - 97.7% (1,001 of 1,025)
    * - branch coverage
-     - 96.5% (493 of 511)
-     - same run
+     - 96.1% (515 of 536)
 
 Coverage misses saturation and clamp arms of the Kalman filter's gain and covariance
-path that no model case drives, the default arm of the register decoder and one arm of
-the timing detector's pairing of symbol and midpoint lanes.
+path that no model case drives, the default arm of the register decoder, one arm of the
+timing detector's pairing of symbol and midpoint lanes and the lead limit of the phase
+accumulator.
+
+The surviving mutant holds bit 19 of ``x00_sum`` at 0 in the saturation test of ``x00``
+in rtl/kalman_filter.sv, which turns any negative ``x00_sum`` into the negative limit.
+Before issue 30, ``x00_sum`` was negative at one update in each of five runs. With the
+timing covariance held at its start value for 64 blocks, a trace of the model puts its
+least value at 0 or above in every segment, and only a TIMING_R of 0x1000 or less, with
+which the timing loop runs away and sets DROP, takes it below 0.
 
 Small timing covariance
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,15 +307,16 @@ lies at bit 20 or above. The third segment of acq_2004 takes it lower. It plays 
 words at 2.004 samples per symbol and −150 ppm with TIMING_R = 0x10, TIMING_Q0 = 0x80,
 TIMING_Q1 = 0, TIMING_P1 = 0 and INIT_DRIFT = 0xFF626, the drift of that clock offset,
 so the timing loop has no drift to learn and its covariance falls to the smallest
-exponent. A trace of the model's denominator, made outside the committed scripts, puts
-the leading one at bit 20 for the first two pairs of blocks, at bits 11 and 12 for the
-next two and at bit 18 from then to the end of the segment, where *P*\ :sub:`00` settles
-at 2950 and *R*\ ′ at 2\ :sup:`18` (a denominator of 309,344). The loop still locks without
+exponent. A trace of the model's denominator on the issue 30 model, made outside the
+committed scripts, puts the leading one at bit 20 while the timing covariance holds its
+start value for the first 64 blocks, briefly at bits 6 and 13 as the covariance falls,
+and at bit 18 from then to the end of the segment, where *P*\ :sub:`00` settles at 2950
+and *R*\ ′ at 2\ :sup:`18` (a denominator of 309,344). The loop still locks without
 dropping an instant. ``python3 -m model.vectors --test acq_2004 --measure`` gives lock
-from edge 161, no error after lock and a timing error of 0.028 symbols rms for the
-segment. With bit 18 inverted in the search for the leading one, the reciprocal takes
-bit 15 as the leading one and the gain rises about six times, and acq_2004 fails at
-symbol 111 of the segment.
+from edge 289, no error after lock and a timing error of 0.027 symbols rms for the
+segment. On the revision that added the segment, bit 18 inverted in the search for the
+leading one made the reciprocal take bit 15 as the leading one, the gain rose about six
+times, and acq_2004 failed at symbol 111 of the segment.
 
 Settling at reset values
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -326,8 +337,9 @@ window is settled. The run fails unless the last window is settled and the word 
 ends the first window of the settled run is captured within the first half of the
 stimulus lines.
 
-The release 1.1 bench run, the bench stage of the sign-off on release 1.1's patched
-copy, printed the results below.
+The bench run of the revision that adds the acquisition segments printed the results
+below. Before issue 30 the first window of the settled run was 19 and
+``acquisition_cycles`` was 1282 (block 320).
 
 .. list-table::
    :header-rows: 1
@@ -338,9 +350,9 @@ copy, printed the results below.
    * - symbols compared with the model
      - 7982, no mismatch
    * - first window of the settled run
-     - 19 of 62
+     - 2 of 62
    * - ``acquisition_cycles``
-     - 1282 (block 320)
+     - 192 (block 48)
    * - worst window of the settled run
      - −16.3 dB
    * - ``settled_evm_db``
@@ -351,3 +363,102 @@ The −16 dB limit is looser than the lock measure of the reference model, which
 lock for the same segment much later (Reference model and test signals, Results). The
 segment's input clips more often than that of the other runs, and the reset
 TIMING_SCALE is not the ideal scale for it (Reference model and test signals, Tests).
+
+Acquisition
+~~~~~~~~~~~
+
+The model and the RTL share their loops, so a loop that settles at a false phase in
+both passes the comparison with the model. Segments 3 and 4 of acq_2004 are therefore
+also judged against the transmitted symbols. They use the settings of the other traffic
+segments (STEP 0x0100_8312, SLICER_SCALE 48, TIMING_SCALE 0xEF9E, CARRIER_SCALE 0x3653)
+with every Kalman register at its reset value, no phase noise and 3,000 words each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Segment
+     - Signal
+   * - 3
+     - carrier turned by 28 degrees from the first sample, 2.004 samples per symbol,
+       timing offset 0.3 symbols, no clock or frequency offset, 2.7 LSB of noise per
+       component (26 dB), a valid word in every cycle
+   * - 4
+     - carrier at 0 degrees, timing offset 0.519 symbols, +29 ppm, 1.3e-4 turns per
+       symbol, 2 LSB of noise per component (28.6 dB), each cycle after word 24
+       invalid with a probability of 0.2 (3,679 cycles, 82% valid)
+
+The generator writes truth.hex with the transmitted symbols of both polarizations, from
+the channel and not from the model's output, as levels ±1 and ±3 in the slot format.
+meta.hex gives the deadline of 300 blocks and the length of truth.hex. The deadline is
+the acquisition that the Kalman filter section states, every decision right within 300
+blocks of the start. A block is four accepted words, so block 300 starts at the
+1,200th accepted word.
+
+Each received component is decided with thresholds at 0 and ±SLICER_SCALE. From the
+first symbol of block 300 on, every decision of a polarization must equal the
+transmitted symbol at one symbol offset within ±8 and one quarter-turn. The offset and
+quarter-turn with the fewest wrong decisions are searched, so a loop held at a false
+phase fails at every one of them. X and Y must take the same offset, since they share
+the timing. At least 1,000 decisions must be judged, and a segment without a deadline or
+without its truth.hex fails. The run prints the block from which every decision is
+right.
+
+``python3 -m model.vectors --test acq_2004 --measure`` gives the figures below, and the
+bench prints the same blocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Segment 3
+     - Segment 4
+   * - decisions judged per polarization
+     - 3,593
+     - 3,593
+   * - wrong decisions from block 300 on
+     - 0
+     - 0
+   * - every decision right from block
+     - 45
+     - 54
+   * - lock by the model's measure, edge
+     - 289
+     - 391
+   * - phase error, degrees rms
+     - 0.28
+     - 0.27
+   * - EVM
+     - −23.5 dB
+     - −25.1 dB
+
+A scratch copy with rtl/slicer.sv, rtl/kalman_filter.sv, rtl/kalman_block.sv,
+rtl/register_file.sv, model/slicer.py and model/kalman_filter.py of 07fda88, from before
+issue 30, the old reset values of TIMING_P0 and CARRIER_R in the bench and its vectors
+regenerated from that model was run with ``--only design,bench``. acq_2004 failed with
+2,670 (X) and 2,684 (Y) of 3,593 decisions wrong in segment 3, the carrier about 29
+degrees off, and 523 and 521 wrong in segment 4 after the timing hang-up, while segments
+0 to 2 and the other eleven runs passed.
+
+``tests/cases/break_truth.py`` writes broken copies of acq_2004's vectors, which the
+run reads with ``+vectors=``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Result
+   * - X of symbol 3000 in segment 3 with I negated
+     - fail, 1 of 3,593 X decisions wrong
+   * - Y of segment 4 one symbol later
+     - fail, X at offset 0 and Y at offset 1
+   * - no deadline in meta.hex of segment 3
+     - fail, no acquisition deadline
+   * - no truth.hex in segment 4
+     - fail, no truth.hex of 6,014 lines
+   * - deadline at block 740 in segment 3
+     - fail, 80 decisions judged
+   * - every X symbol of segment 3 turned a quarter
+     - pass, at 3 quarter-turns
