@@ -2305,7 +2305,7 @@ module menkent_tcr_tb;
   initial begin
     wait (dispatched);
     if (test == "acq_2001" || test == "acq_2004") begin
-      test_segments(test == "acq_2004" ? 5 : 2, 1'b0, test == "acq_2004" ? 3 : 2);
+      test_segments(test == "acq_2004" ? 6 : 2, 1'b0, test == "acq_2004" ? 3 : 2);
       wait_cycles(4);
       finish_bench();
     end
