@@ -144,7 +144,8 @@ TESTS = {
                        frequency_offset=1.3e-4, phase_noise=0.0, snr_db=10 * np.log10(5 * AMPLITUDE ** 2 / 2 ** 2),
                        seed=122, gaps=random_gaps(123, 3000, 0.8)),
                 acquisition=True),
-        # the largest frequency covariance at the start; the carrier covariance overshoots and X00 turns negative
+        # the largest frequency covariance at the start; the carrier covariance overshoots and X00 turns negative,
+        # which depends on the weights of this seed and length
         Segment(signal(samples_per_symbol=ppm(2.004, -77), words=2000, timing_offset=0.19,
                        frequency_offset=-2.5e-4, seed=467),
                 settings={"CARRIER_P1": 0xFFFFFFFF}, acquisition=True),

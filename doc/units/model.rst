@@ -164,8 +164,8 @@ bandwidth of the timing loop, by 1%.
 Tests
 ~~~~~
 
-Every traffic test except reset_defaults uses an SNR of 26 dB and a phase noise of
-σ = 0.004 rad per square root of a symbol. reset_defaults takes the SNR of 20 dB and the
+Every traffic test except reset_defaults and acq_2004 seg3 and seg4 uses an SNR of
+26 dB and a phase noise of σ = 0.004 rad per square root of a symbol. reset_defaults takes the SNR of 20 dB and the
 linewidth times symbol period of 1e-5 (σ = 0.0079 rad) of the tracking run in the Kalman
 filter section. The rate is the nominal rate changed by the clock offset, which the
 drift state must take up.
@@ -211,6 +211,30 @@ drift state must take up.
      - −2e-4
      - acquisition at the nominal rate, both signs of timing error, then other noise
        settings and a timing covariance that settles at the smallest exponent
+   * - acq_2004 seg3
+     - 3000
+     - 2.004
+     - 1.002
+     - 0.3
+     - 0
+     - carrier turned by 28 degrees, no phase noise; decisions judged against the
+       transmitted symbols from block 300
+   * - acq_2004 seg4
+     - 3000
+     - 2.004, +29 ppm
+     - 1.002
+     - 0.519
+     - 1.3e-4
+     - timing near half a symbol, no phase noise, 28.6 dB, each cycle after word 24
+       invalid with a probability of 0.2; judged as seg3
+   * - acq_2004 seg5
+     - 2000
+     - 2.004, −77 ppm
+     - 1.002
+     - 0.19
+     - −2.5e-4
+     - CARRIER_P1 = 0xFFFF_FFFF, under which the carrier's *X*\ :sub:`00` sum is
+       negative at two updates; judged as seg3
    * - rate_2100
      - 2500
      - 2.1, +150 ppm

@@ -122,8 +122,8 @@ Runs
    * - acq_2001, acq_2004
      - two segments at 2.001 and 2.004 samples per symbol with initial timing errors of
        opposite sign, RUN cleared and set between them, and in acq_2004 a third segment
-       with a small timing covariance and two acquisition segments (see below)
-     - symbols of every segment, DROP clear after each, and in segments 3 and 4 of
+       with a small timing covariance and three acquisition segments (see below)
+     - symbols of every segment, DROP clear after each, and in segments 3 to 5 of
        acq_2004 every decision from block 300 on against the transmitted symbols
      - R3, issue 30
    * - rate_2100
@@ -263,8 +263,8 @@ Results
 ~~~~~~~
 
 The figures below come from one run of ``signoff run signoff/menkent_tcr.toml --only
-lock,design,bench,coverage,mutants -j 8`` on the revision that adds the acquisition
-segments, with the RTL of issue 30.
+lock,design,bench,coverage,mutants -j 8`` on the revision that adds segment 5 of
+acq_2004, with the RTL of issue 30.
 
 .. list-table::
    :header-rows: 1
@@ -275,10 +275,10 @@ segments, with the RTL of issue 30.
    * - lock, design
      - pass, 3 of 3 and 14 of 14 items
    * - every run
-     - pass, figures 1.9961, 24, 0, 192 and −18.2 dB, 2.7 s of simulation for the
-       twelve runs (38 s with the build)
+     - pass, figures 1.9961, 24, 0, 192 and −18.2 dB, 2.3 s of simulation for the
+       twelve runs (33 s with the build)
    * - mutants, all
-     - 29 of 30 caught, against a bar of 26
+     - 30 of 30 caught, against a bar of 26
    * - mutants, control logic
      - 20 of 20 caught, against a bar of 14
    * - line coverage
@@ -291,12 +291,20 @@ path that no model case drives, the default arm of the register decoder, one arm
 timing detector's pairing of symbol and midpoint lanes and the lead limit of the phase
 accumulator.
 
-The surviving mutant holds bit 19 of ``x00_sum`` at 0 in the saturation test of ``x00``
-in rtl/kalman_filter.sv, which turns any negative ``x00_sum`` into the negative limit.
-Before issue 30, ``x00_sum`` was negative at one update in each of five runs. With the
-timing covariance held at its start value for 64 blocks, a trace of the model puts its
-least value at 0 or above in every segment, and only a TIMING_R of 0x1000 or less, with
-which the timing loop runs away and sets DROP, takes it below 0.
+A mutant that holds bit 19 of ``x00_sum`` at 0 in the saturation test of ``x00`` in
+rtl/kalman_filter.sv turns any negative ``x00_sum`` into the negative limit. With the
+timing covariance held at its start value for 64 blocks, a timing update makes the sum
+negative only with a TIMING_R of 0x1000 or less, with which the timing loop runs away
+and sets DROP. Segment 5 of acq_2004 makes the carrier's sum negative instead. With
+CARRIER_P1 = 0xFFFF_FFFF the carrier covariance overshoots during acquisition and
+*P*\ :sub:`01` turns negative. A trace of the model, made outside the committed scripts,
+gives sums of −7,795 and −3,862 at carrier updates 10 and 14 of the segment's 251, and
+the least timing sum after the 64 blocks is 11,795. A scratch copy of the model with
+the mutant's saturation departs from the committed symbols at symbol 207 of the
+segment, and acq_2004 catches the mutant. The overshoot depends on the carrier weights
+of the first blocks. A trace of the first 400 words of seeds 124 to 523 of this signal
+at 2,000 words, with CARRIER_P1 at eight values from 0x2000_0000 to 0xFFFF_FFFF, shows
+it only at seed 467, so a change of the segment's seed or length can lose it.
 
 Small timing covariance
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -368,10 +376,13 @@ Acquisition
 ~~~~~~~~~~~
 
 The model and the RTL share their loops, so a loop that settles at a false phase in
-both passes the comparison with the model. Segments 3 and 4 of acq_2004 are therefore
+both passes the comparison with the model. Segments 3 to 5 of acq_2004 are therefore
 also judged against the transmitted symbols. They use the settings of the other traffic
-segments (STEP 0x0100_8312, SLICER_SCALE 48, TIMING_SCALE 0xEF9E, CARRIER_SCALE 0x3653)
-with every Kalman register at its reset value, no phase noise and 3,000 words each.
+segments (STEP 0x0100_8312, SLICER_SCALE 48, TIMING_SCALE 0xEF9E, CARRIER_SCALE 0x3653).
+Segments 3 and 4 keep every Kalman register at its reset value and play 3,000 words
+without phase noise. Segment 5 writes CARRIER_P1 = 0xFFFF_FFFF, the largest start
+covariance of the frequency, and plays 2,000 words with the phase noise of the other
+traffic segments.
 
 .. list-table::
    :header-rows: 1
@@ -387,6 +398,10 @@ with every Kalman register at its reset value, no phase noise and 3,000 words ea
      - carrier at 0 degrees, timing offset 0.519 symbols, +29 ppm, 1.3e-4 turns per
        symbol, 2 LSB of noise per component (28.6 dB), each cycle after word 24
        invalid with a probability of 0.2 (3,679 cycles, 82% valid)
+   * - 5
+     - CARRIER_P1 = 0xFFFF_FFFF, timing offset 0.19 symbols, −77 ppm, −2.5e-4 turns
+       per symbol, 26 dB, a valid word in every cycle; the carrier's *X*\ :sub:`00`
+       sum before saturation is negative at two updates
 
 The generator writes truth.hex with the transmitted symbols of both polarizations, from
 the channel and not from the model's output, as levels ±1 and ±3 in the slot format.
@@ -409,29 +424,36 @@ bench prints the same blocks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Figure
      - Segment 3
      - Segment 4
+     - Segment 5
    * - decisions judged per polarization
      - 3,593
      - 3,593
+     - 1,597
    * - wrong decisions from block 300 on
+     - 0
      - 0
      - 0
    * - every decision right from block
      - 45
      - 54
+     - 5 (X), 6 (Y)
    * - lock by the model's measure, edge
      - 289
      - 391
+     - 289
    * - phase error, degrees rms
      - 0.28
      - 0.27
+     - 1.31
    * - EVM
      - −23.5 dB
      - −25.1 dB
+     - −22.6 dB
 
 A scratch copy with rtl/slicer.sv, rtl/kalman_filter.sv, rtl/kalman_block.sv,
 rtl/register_file.sv, model/slicer.py and model/kalman_filter.py of 07fda88, from before
