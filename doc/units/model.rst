@@ -392,8 +392,7 @@ of both polarizations has a timing error below 0.05 symbols and a phase error be
 5 degrees. The lock edge is the capture edge of the word of that window's last symbol.
 The rms errors are over the second half of the segment. Symbols per cycle count the
 symbols of the words captured from t\ :sub:`0` + 64 to 16 cycles before the last word,
-as the testbench does. The table is printed by ``python3 -m model.vectors --measure``,
-and its reset_defaults row by the same command on release 1.1's patched copy.
+as the testbench does. The table is printed by ``python3 -m model.vectors --measure``.
 
 .. list-table::
    :header-rows: 1
@@ -411,21 +410,21 @@ and its reset_defaults row by the same command on release 1.1's patched copy.
      - Loop latency
    * - workload
      - 1.9961
-     - 2566
+     - 3047
      - 44
      - 0
-     - 0.0426
-     - 1.12
-     - −21.6
+     - 0.0422
+     - 1.21
+     - −21.7
      - 0
      - 24
    * - gaps
      - 1.4130
-     - 105
-     - 55
+     - 210
+     - 127
      - 0
-     - 0.0278
-     - 0.92
+     - 0.0274
+     - 0.99
      - −23.3
      - 0
      - 24
@@ -434,148 +433,178 @@ and its reset_defaults row by the same command on release 1.1's patched copy.
      - 161
      - 47
      - 0
-     - 0.0305
-     - 0.99
-     - −22.9
+     - 0.0320
+     - 1.10
+     - −22.8
      - 0
      - 24
    * - acq_2001 seg1
      - 1.9990
-     - 545
-     - 81
-     - 0
-     - 0.0294
-     - 0.93
-     - −23.1
+     - 129
+     - 254
+     - 1
+     - 0.0235
+     - 1.01
+     - −23.5
      - 0
      - 24
    * - acq_2004 seg0
      - 1.9969
-     - 257
-     - 186
+     - 513
+     - 146
      - 0
-     - 0.0116
-     - 1.06
-     - −24.2
+     - 0.0224
+     - 1.20
+     - −23.6
      - 0
      - 24
    * - acq_2004 seg1
      - 1.9964
-     - 482
-     - 57
+     - 578
+     - 279
      - 0
-     - 0.0283
-     - 1.25
-     - −23.1
+     - 0.0300
+     - 1.36
+     - −22.9
      - 0
      - 24
    * - acq_2004 seg2
      - 1.9967
-     - 161
-     - 51
+     - 289
+     - 282
      - 0
-     - 0.0279
-     - 0.55
-     - −23.3
+     - 0.0274
+     - 0.67
+     - −23.2
+     - 0
+     - 24
+   * - acq_2004 seg3
+     - 1.9962
+     - 289
+     - 183
+     - 0
+     - 0.0317
+     - 0.28
+     - −23.5
+     - 0
+     - 24
+   * - acq_2004 seg4
+     - 1.6280
+     - 391
+     - 262
+     - 0
+     - 0.0283
+     - 0.27
+     - −25.1
+     - 0
+     - 24
+   * - acq_2004 seg5
+     - 1.9964
+     - 289
+     - 24
+     - 0
+     - 0.0333
+     - 1.31
+     - −22.6
      - 0
      - 24
    * - rate_2100
      - 1.9045
-     - 168
-     - 96
+     - 135
+     - 28
      - 0
-     - 0.0253
-     - 0.90
+     - 0.0238
+     - 1.02
      - −23.8
      - 0
      - 24
    * - rate_1995
      - 2.0000
-     - —
+     - –
      - 1499
-     - —
-     - 9.2897
-     - 80.90
+     - –
+     - 9.7255
+     - 80.96
      - 1.6
      - 1
      - 24
    * - resets
      - 2.0000
-     - 225
-     - 134
+     - 129
+     - 66
      - 0
-     - 0.0275
-     - 1.85
-     - −22.9
+     - 0.0280
+     - 0.73
+     - −20.9
      - 0
      - 24
    * - reset_alone seg0
      - 1.9972
-     - 161
+     - 225
      - 30
      - 0
-     - 0.0358
-     - 1.01
-     - −22.5
+     - 0.0301
+     - 1.15
+     - −22.9
      - 0
      - 24
    * - reset_alone seg1
      - 1.9958
      - 129
-     - 47
+     - 49
      - 0
-     - 0.0364
-     - 1.76
-     - −21.6
+     - 0.0262
+     - 1.88
+     - −22.3
      - 0
      - 24
    * - run_restart seg0
      - 1.9957
      - 97
-     - 34
+     - 62
      - 0
-     - 0.0193
-     - 0.89
-     - −24.0
+     - 0.0266
+     - 0.99
+     - −23.4
      - 0
      - 24
    * - run_restart seg1
      - 1.9967
-     - 193
-     - 83
+     - 129
+     - 63
      - 0
-     - 0.0246
-     - 1.04
-     - −23.3
+     - 0.0304
+     - 1.12
+     - −22.8
      - 0
      - 24
    * - xy_offset
      - 1.9962
-     - 738
-     - 295
+     - 1636
+     - 623
      - 0
-     - 0.0297
-     - 1.11
-     - −23.0
+     - 0.0298
+     - 2.00
+     - −22.3
      - 0
      - 24
    * - reset_defaults
      - 1.9957
      - 3496
-     - 3989
-     - 6
-     - 0.0341
-     - 2.21
-     - −18.2
+     - 3998
+     - 8
+     - 0.0344
+     - 2.45
+     - −18.1
      - 0
      - 24
 
 The workload delivers 1.996 symbols per polarization per clk_core cycle at 2.004
 samples per symbol, against the specification's 1.99. Every acquisition and rate test
-decides every symbol correctly from edge 186 on, locks its timing and carrier by edge
-545 and leaves DROP clear. The workload decides every symbol correctly from edge 44, but
-its drifting clock keeps some windows above 0.05 symbols of timing error until edge 2566.
-xy_offset locks once the offset tracker has taken up the X to Y offset, after 738
+decides every symbol correctly from edge 282 on, locks its timing and carrier by edge
+578 and leaves DROP clear. The workload decides every symbol correctly from edge 44, but
+its drifting clock keeps some windows above 0.05 symbols of timing error until edge 3047.
+xy_offset locks once the offset tracker has taken up the X to Y offset, after 1636
 cycles. In rate_1995 the instants outrun the window from
 the first words, DROP sets, and the symbols carry no meaning. The gaps test counts its
 gap cycles in the throughput, and its rate per valid word is the workload's. At 20 dB
