@@ -7,8 +7,9 @@ placement and ideal clocks, and later ones the built tree with estimated parasit
 Hold and overflow come from the stage that reports them, and from run 6 on the figures
 are the sign-off's, with extracted parasitics. runs/signoff.csv is written by
 ``signoff run signoff/menkent_tcr.toml --record`` and holds the figures of the last
-full sign-off that ``make signoff`` ran from a clean checkout. Its menkent_tcr_eco rows
-come the same way from ``make release-1.1`` (run 15).
+full sign-off that ``make signoff`` ran. Its menkent_tcr_eco rows
+come the same way from ``make release-1.1`` (run 15), and its menkent_tcr_1125mhz rows
+from the 1,125 MHz configuration in the same make as the menkent_tcr rows (run 27).
 
 .. list-table::
    :header-rows: 1
@@ -320,4 +321,15 @@ come the same way from ``make release-1.1`` (run 15).
      - 0
      - not run
      - 109,299 at global route
+     - 382.6 x 74.8 um
+   * - r27 release 1.3 (r27-release-1-3), issue 30's RTL
+     - 48db356 (flow stages from the tree of 7e96d16)
+     - SIGNOFF PASS at 1,062.5 and 1,125 MHz, recorded and under the release bars
+     - +15.43 ps at 1,125 MHz, +67.72 ps at 1,062.5 MHz
+     - met
+     - 0
+     - +9.96 ps (FF)
+     - 0
+     - pass
+     - 107,584 at synthesis, 110,442 placed
      - 382.6 x 74.8 um
