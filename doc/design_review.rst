@@ -259,7 +259,9 @@ grade is r23-1125mhz-trial.
        project's checks and views run beside the two recorded ones. A check after them
        fails when either configuration has lost its rows of the record. The routed buffer
        stage passes the database through when no hold or setup miss is left.
-     - The release run's stage times against the budget in its record. Not yet run
+     - Run 27: 3 h 20 min for the flow and both grades' recorded and release sign-offs
+       at 14 threads (12 for the detailed routes), the buffer stage's route in two tries
+       (r27-release-1-3)
    * - S2
      - high
      - advance_active is loaded once per clk_div4 period behind a clock gate and feeds tau,
@@ -270,9 +272,8 @@ grade is r23-1125mhz-trial.
        settings). The trial looks for logic margin on this path and on every other gated
        launch near the limit, and timing repair may give a launching scan flop more drive.
      - The trial: clock part 40.0 ps of the -35.9 ps miss, and the loop itself (tau to tau)
-       at +2.7 ps. Run 24 routed: setup at SS +15.01 ps at 1,125 MHz on its final
-       database. The worst path of the 1,125 MHz sign-off with its clock paths waits for
-       the release run
+       at +2.7 ps. Run 27's sign-off at 1,125 MHz: setup at SS +15.43 ps, worst on the
+       interpolator's tau loop (tau[11] to tau[4]), no longer on advance_active
    * - S3
      - medium
      - The specification's configuration holds release 1.2's power goal of 50.11 mW while
@@ -280,7 +281,9 @@ grade is r23-1125mhz-trial.
        about 51.9 mW with no design change.
      - signoff/menkent_tcr.toml keeps the setup goal of 11.29 ps and raises the power goal
        to 52.0 mW. The 1,125 MHz configuration has no goal of its own beyond the limits.
-     - The goals check of both configurations in the release run. Not yet run
+     - Run 27: goals pass in both configurations' recorded and release sign-offs,
+       50.38 mW at 1,062.5 MHz against the goal of 52.0 mW, 52.53 mW at 1,125 MHz with no
+       goal
    * - S4
      - medium
      - Synthesis maps with ABC at the clock period, so 5.6% less period could grow the
@@ -288,8 +291,9 @@ grade is r23-1125mhz-trial.
        freeze).
      - A trial synthesis at 889 ps before any layout, with the outline unchanged.
      - The trial: the netlist at 889 ps equals run 23's byte for byte. With release 1.3's
-       changes, 13,303.3 um2 at the floorplan (run 25). The floorplan check in CI on the
-       placed database of the new grade
+       changes, 13,303.3 um2 at the floorplan (run 25), and 13,428.0 um2 with issue 30's
+       RTL (run 27). The floorplan check passes in CI and in run 27 on the placed
+       database of the new grade
    * - S5
      - low
      - The lock folder now holds the 1,125 MHz limits file, which commit b8dbbcb lacks, so

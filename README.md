@@ -7,24 +7,29 @@ table lookups, slices 16QAM decisions, and closes both loops with one four-state
 extended Kalman filter. It is written in SystemVerilog and implemented flat in ASAP7 at
 1.0625 GHz, with eight SRAM macros, and the chip tiles it 16 times.
 
-![Clock trees of the centre-fed clk_core tree and SRAM macros of the routed block, west pins at the left (run 23, release 1.2)](runs/r23-overview.png)
+![Clock trees of the centre-fed clk_core tree and SRAM macros of the routed block, west pins at the left (run 27, release 1.3)](runs/r27-overview.png)
 
-The picture is release 1.2's final database (run 23): the spine and balanced tree along
+The picture is release 1.3's final database (run 27): the spine and balanced tree along
 the centre line feed eight band taps. Release 1.0's west-fed trunk is in
 runs/r12-overview.png and its full routed layout in runs/r12-final.png.
 
-**Release 1.3, the 1,125 MHz speed grade, is in work and not signed off.** It closes one
-layout at clk_core 1,125 MHz (888.889 ps) and signs the same final database off at both
-grades: the specification's 1,062.5 MHz with signoff/menkent_tcr.toml and 1,125 MHz with
-signoff/menkent_tcr_1125mhz.toml (plan section "Release 1.3: the 1,125 MHz speed grade";
-Speed grades in the specification). No port, pin, outline, register, memory or cycle of
-latency changes. The flow is constrained at the new grade from synthesis on. A trial of
-release 1.2's final database at 1,125 MHz missed setup by 89.0 ps at SS in four classes
-(runs/r23-1125mhz-trial.rst), and the head carries the fixes taken from it: advance_active
-held by an enable at its D pins instead of a clock gate, the Kalman update's saturation
-decided before its normalizing shift, and larger launching scan flops open to timing
-repair. No release run of release 1.3 has been made; what the runs so far show is in
-runs/r24-1125mhz-closure.rst, and what stays open is under Open.
+**Release 1.3 is commit 48db356 with run 27, signed off at 1,062.5 MHz and at 1,125 MHz.**
+It closes one layout at clk_core 1,125 MHz (888.889 ps) and signs the same final database
+off at both grades: the specification's 1,062.5 MHz with signoff/menkent_tcr.toml and
+1,125 MHz with signoff/menkent_tcr_1125mhz.toml (Speed grades in the specification). No
+port, pin, outline, memory or cycle of latency changes. It also carries the repair of
+issue 30: the slicer observes the carrier phase from the diagonal symbols, which has no
+false lock point within a quarter turn, the timing loop keeps its start gain for the first
+64 valid blocks so that a start near half a symbol of timing error pulls in, and
+TIMING_P0 and CARRIER_R reset to 0x0800_0000 and 0x0000_2986. Both loops acquire from any
+carrier and timing phase within 300 blocks at the stated offsets (Kalman filter section).
+`make gds THREADS=14 ROUTE_THREADS=12` and then `make release THREADS=14 ROUTE_THREADS=12
+SIGNOFF_JOBS=12` in the checkout, with the specification's lock folder beside it, gave
+SIGNOFF PASS in both recorded sign-offs (28 checks each) and again in both under the
+release bars with the record compared (29 checks each; run 27, runs/r27-release-1-3.rst).
+Setup at SS is met by 15.43 ps at 1,125 MHz and 67.72 ps at 1,062.5 MHz, hold by 9.96 ps
+at FF, power is 52.53 and 50.38 mW, IR drop 2.56 and 2.45%, and DRC and LVS pass on the
+frozen 384.75 x 76.95 um die. What stays open is under Open.
 
 **Release 1.2 is commit b8dbbcb with run 23, signed off.** It feeds the clk_core tree
 from the centre of the strip (plan section "Release 1.2: the centre-fed clk_core tree")
@@ -91,45 +96,46 @@ changes since the freeze are:
 
 ## Targets
 
-The figures are release 1.2's, from run 23 (`make release` of b8dbbcb): the sign-off's
-report of its recorded run, the project's own checks and the clock report on the final
-database. Release 1.0's figures (run 12) are in runs/r12-release.rst and, beside run
-23's, in runs/r23-release-1-2.rst.
+The figures are release 1.3's, from run 27 (`make release` of 48db356): the sign-off's
+reports of its recorded runs at both grades, the project's own checks and the clock
+report on the final database. Release 1.2's figures are in runs/r23-release-1-2.rst and,
+beside run 27's, in runs/r27-release-1-3.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| symbols out per polarization per clk_core cycle, 2.004 samples per symbol | at least 1.99 | 1.9961 | bench `workload`, sign-off of run 23 |
-| recovery loop latency | at most 28 cycles | 24 | bench `gaps`, same run |
-| input-to-output latency spread over 20 reset releases | 0 | 0 | bench `resets`, same run |
-| mutants caught, all / control | 85% / 70% | 100% / 100% | sign-off of run 23 |
-| line / branch coverage | 90% / 90% | 97.8% / 96.5% | sign-off of run 23; both are part of CI |
-| die area, frozen outline | 29,606 to 29,607 um2 | 29,606.5 um2 (384.75 x 76.95 um) | same run |
-| cells | about 50,000 planned, 150,000 in the netlist | 105,566 at synthesis, 106,926 placed | same run |
-| SLVT share | at most 25% | 10.99% | `scripts/vt_share.tcl`, run 23 |
-| setup at SS, FF, TT in func and shift | no violation | +16.3 ps (func, SS) | sign-off of run 23 |
-| hold at SS, TT, FF in func and shift | no violation | +10.0 ps (func and shift, FF) | same run |
-| clk_core insertion delay, SS / FF | at most 350 ps | 286.1 / 201.4 ps | `scripts/clock_report.tcl`, run 23 |
-| clk_div2, clk_div4 insertion delay, SS | at most 420 ps | 261.7, 287.7 ps | same run |
-| skew within a domain, SS / FF | at most 80 ps | clk_core 29.1 / 24.1, clk_div2 3.7 / 4.1, clk_div4 29.7 / 18.0 ps | same run |
-| skew between clk_core and divided-clock registers that exchange data, SS / FF | at most 80 ps | 17.4 / 12.0 (clk_div2), 27.1 / 15.8 ps (clk_div4) | same run |
-| clock pin slew at TT | at most 60 ps | 40.0 ps | sign-off of run 23 |
-| static IR drop, fed over the M9 block pins | at most 3% per rail | 2.45% (17.16 mV) | same run |
-| power, workload run at 1.0625 GHz, TT | no limit | 49.5 mW: SRAM macros 31.1, clock tree 6.4, registers 7.1, other logic 4.9, with 1.3 of leakage among them | same run |
-| DRC, LVS | no error beyond a stock block's | pass | same run |
-| scan shift through every chain of the final netlist | every bit | 16 chains, 541 shift cycles, no error | `scripts/scan_shift_sim`, run 23 |
+| symbols out per polarization per clk_core cycle, 2.004 samples per symbol | at least 1.99 | 1.9961 | bench `workload`, sign-offs of run 27 |
+| recovery loop latency | at most 28 cycles | 24 | bench `gaps`, same runs |
+| input-to-output latency spread over 20 reset releases | 0 | 0 | bench `resets`, same runs |
+| acquisition from any carrier and timing phase, 200 ppm, 5e-4 turns per symbol | within 300 blocks | every decision right by block 109 of 200 starts (model); acq_2004 segments 3 and 4 right from block 45 and 54 | model/acquisition_study.py on 7e96d16; bench `acq_2004`, run 27 |
+| mutants caught, all / control | 85% / 70% | 100% / 100% | sign-offs of run 27 |
+| line / branch coverage | 90% / 90% | 97.7% / 96.1% (1,062.5 MHz), 97.9% / 96.6% (1,125 MHz) | sign-offs of run 27; both are part of CI |
+| die area, frozen outline | 29,606 to 29,607 um2 | 29,606.5 um2 (384.75 x 76.95 um) | same runs |
+| cells | about 50,000 planned, 150,000 in the netlist | 107,584 at synthesis, 110,442 placed | same runs |
+| SLVT share | at most 25% | 12.08% | `scripts/vt_share.tcl`, run 27 |
+| setup at SS, FF, TT in func and shift | no violation | +15.43 ps at 1,125 MHz, +67.72 ps at 1,062.5 MHz (func, SS) | sign-offs of run 27 |
+| hold at SS, TT, FF in func and shift | no violation | +9.96 ps (func and shift, FF) | same runs |
+| clk_core insertion delay, SS / FF | at most 350 ps | 288.0 / 201.4 ps | `scripts/clock_report.tcl`, run 27 |
+| clk_div2, clk_div4 insertion delay, SS | at most 420 ps | 260.6, 287.1 ps | same run |
+| skew within a domain, SS / FF | at most 80 ps | clk_core 38.0 / 26.4, clk_div2 3.4 / 2.7, clk_div4 31.3 / 22.6 ps | same run |
+| skew between clk_core and divided-clock registers that exchange data, SS / FF | at most 80 ps | 13.2 / 7.5 (clk_div2), 26.2 / 19.6 ps (clk_div4) | same run |
+| clock pin slew at TT | at most 60 ps | 39.1 ps | sign-offs of run 27 |
+| static IR drop, fed over the M9 block pins | at most 3% per rail | 2.45% at 1,062.5 MHz, 2.56% at 1,125 MHz | same runs |
+| power, workload run, TT | no limit | 50.38 mW at 1,062.5 MHz (SRAM macros 31.1, clock tree 6.7, registers 7.3, other logic 5.3, leakage 1.4 among them); 52.53 mW at 1,125 MHz (clock tree 7.1) | same runs |
+| DRC, LVS | no error beyond a stock block's | pass | same runs |
+| scan shift through every chain of the final netlist | every bit | 16 chains, 542 shift cycles, no error | `scripts/scan_shift_sim`, run 27 |
 
-Release 1.2 adds targets of its own. The two that the sign-off measures are goals in
+Releases 1.2 and 1.3 add targets of their own. The sign-off goals are in
 signoff/menkent_tcr.toml; the others are read from the clock report and the sign-off's
 power figures.
 
-| Target | Limit | Release 1.0 (run 12) | Release 1.2 (run 23) |
+| Target | Limit | Release 1.2 (run 23) | Release 1.3 (run 27) |
 |---|---|---|---|
-| clk_core insertion delay at SS | at most 290 ps | 321.8 ps | 286.1 ps |
-| clk_core skew at SS | at most 50 ps | 57.3 ps | 29.1 ps |
-| clock tree power at the workload, TT | under 6.98 mW | 6.98 mW | 6.35 mW |
-| balancing delay buffers, clk_core tree | fewer than release 1.0 | 374 on run 16's scan database | 42 |
-| setup at SS, sign-off goal | at least 11.29 ps | 11.29 ps | 16.35 ps |
-| power at the workload, sign-off goal | under 50.11 mW | 50.11 mW | 49.50 mW |
+| clk_core insertion delay at SS | at most 290 ps | 286.1 ps | 288.0 ps |
+| clk_core skew at SS | at most 50 ps | 29.1 ps | 38.0 ps |
+| clock tree power at the workload, TT, 1,062.5 MHz | under 6.98 mW | 6.35 mW | 6.74 mW |
+| setup at SS, sign-off goal, 1,062.5 MHz | at least 11.29 ps | 16.35 ps | 67.72 ps |
+| power at the workload, sign-off goal, 1,062.5 MHz | at most 52.0 mW (release 1.2: under 50.11) | 49.50 mW | 50.38 mW |
+| setup at SS at 1,125 MHz | no violation | -89.0 ps (trial of run 23's database) | +15.43 ps |
 
 ## Tools
 
@@ -155,11 +161,11 @@ stitched chains with `scripts/check_scan.tcl`, and shows both checks failing on 
 copies (a bank turned; a synchronizer stage at a chain end and a pclk flop in a clk_core
 chain). `.ci/run` calls it. It installs any missing tool from the distribution (apt
 packages, after `apt-get update`) and sets HOME when the runner gives none. On a clean
-clone of 3b6d43a, started with an empty HOME on an otherwise idle machine, it passed in
-2,339 s (39 min); every tool was present, so nothing was installed. Placement takes most
-of it (1,441 s), then the three constraint checks of the placed database, one after the
-other (func at each grade and shift, 361 s), synthesis (250 s), the two early checks
-side by side (about 4 min) and scan stitching with its check (125 s). The sign-off's
+clone of 48db356, started with HOME set to an empty path while run 27's detailed route
+ran beside it, it passed in 1,836 s (31 min); every tool was present, so nothing was
+installed. Placement takes most of it (1,253 s), then the three constraint checks of the
+placed database (func at each grade and shift, 249 s), synthesis (157 s), the two early
+checks side by side and scan stitching with its check (77 s). The sign-off's
 lock, design, bench, coverage and mutant checks (about 4 min) run beside synthesis. The
 requirements aim at 20 minutes; placement alone is past that on this machine.
 
@@ -170,8 +176,9 @@ make signoff
 ```
 
 This rebuilds the block from a clean checkout to GDS (3 h 45 min in run 13 at
-eight threads, 3 h 48 min in run 23 on a machine with slower cores, with up to 31 GB
-during each detailed route, so one route at a time), runs the project's
+eight threads, 3 h 48 min in run 23 on a machine with slower cores, 2 h 12 min in run 27
+with `THREADS=14 ROUTE_THREADS=12`, with up to 33 GB during each detailed route, so one
+route at a time), runs the project's
 own checks and their bad-input runs, writes the hand-off views and runs the whole
 `signoff run` of both configurations, side by side, each with half of `SIGNOFF_JOBS` and
 an output folder of its own, while the own checks and views run beside them. Both write
@@ -184,14 +191,17 @@ simulation, clock insertion delay and skew with extracted parasitics at SS and F
 SLVT share and the chains. The block is one flat level, so the sign-off's flat timing is
 also its flat timing. The sign-off runs with `--record`, which writes its figures to
 runs/signoff.csv, and `SIGNOFF_JOBS` sets its cores (runs 12, 13 and 23 used
-`THREADS=8 SIGNOFF_JOBS=12`). `make release` runs the same and then both sign-offs again
+`THREADS=8 SIGNOFF_JOBS=12`, run 27 `THREADS=14 ROUTE_THREADS=12 SIGNOFF_JOBS=12`). `make release` runs the same and then both sign-offs again
 with `--release`, side by side, which compares the figures with the record and fails on any open item.
 A miss stands in signoff/pending with its figure and cause. The list was empty from run
 8 to release 1.1, held release 1.2's misses from run 19 until commit b8dbbcb, and is empty for
-release 1.2. Run 13, one `make release`, took 4 h 19 min from the clone to the end of
+releases 1.2 and 1.3. Run 13, one `make release`, took 4 h 19 min from the clone to the end of
 the release sign-off, of which 55 min were the routed buffer stage's two detailed routes
 and 67 min the two sign-offs. Run 23 took 6 h 18 min, of which 96 min were the detailed
-route, 54 min the buffer stage's route and 78 min the two sign-offs.
+route, 54 min the buffer stage's route and 78 min the two sign-offs. Run 27 took 3 h 20
+min for both grades, of which 35 min were the detailed route, 35 min the buffer stage's
+two route tries, 23 min the two recorded sign-offs side by side and 26 min the two
+release sign-offs.
 
 ## Earlier releases
 
@@ -239,7 +249,7 @@ for this text.
 |---|---|
 | rtl/ | the RTL, one module per file |
 | model/ | the Python reference model and the vector generator (`make model`) |
-| tb/ | the self-checking testbench, its vectors (generated by `make model`) and macro models, locked for release 1.2 |
+| tb/ | the self-checking testbench, its vectors (generated by `make model`) and macro models; only the macro models are locked |
 | constraints/ | one SDC per mode, func and shift |
 | flow/ | the Tcl flow library (flow/lib), the block's settings (flow/menkent_tcr) and the make fragments |
 | scripts/ | the project's own checks: floorplan, scan chains, scan shift, reset X check, clock report, clock layers, SLVT share; the rebuild of earlier releases |
@@ -250,28 +260,20 @@ for this text.
 
 ## Open
 
-- Release 1.3 has no release run. Run 26 (commit 40b456a) reached global route with no
-  overflow and clk_core setup -0.09 ps at the 1,125 MHz grade, and was not routed. Run 24,
-  the same fixes with 94 flops that synthesis left without their RTL names, was routed:
-  setup at SS +11.13 ps at 1,125 MHz and +63.42 ps at 1,062.5 MHz before the buffer stage,
-  and on its final database +15.01 and +67.30 ps, hold +8.66 ps at FF, 49.84 mW at
-  1,062.5 MHz and 51.97 mW at 1,125 MHz, IR 2.44% and 2.56%, clk_core insertion 289.7 ps
-  and skew 31.4 ps at SS (timing, power and IR checks of both sign-offs only,
-  runs/r24-1125mhz-closure.rst). Neither is signed off.
-- Run 24's hold at FF is 8.66 ps in both modes, under the 10 ps that the hold repair aims
+- Hold at FF is 9.96 ps in both modes (run 27), under the 10 ps that the hold repair aims
   at: the routed buffer stage's extraction put those paths at 10 ps or more.
-- The release run's stage budget (plan review S1) is not confirmed by a timed run. At run
-  24's stage times the flow with both grades' sign-offs side by side comes to about 5 h
-  20 min, of which the routed buffer stage's whole-block route is 47 minutes for 22
-  cells. Routing only the changed nets is not done.
-- The clk_core insertion of run 24 is 289.7 ps at SS against release 1.2's target of
-  290 ps, with 0.3 ps to spare; the latest register of run 23 was 286.1 ps.
+- Run 27 ran in the working checkout, its flow stages from the tree of 7e96d16 and its
+  checks at 48db356, whose flow inputs are the same. A `make release` from a clean clone of
+  the release commit was not run for release 1.3. It took 3 h 20 min at 14 threads for the
+  flow and 12 for the detailed routes, against 6 h 18 min for run 23 at eight.
 - The routed buffer stage (`flow/lib/route_eco_buffer.tcl`) runs its detailed route over
   the whole block, about 30 minutes and 31 GB a try for any number of cells (54 minutes
   for 14 cells and 22 nets on the slower machine of run 23). Its first try in runs 12
   and 13 stopped with DRT-1231 on an untouched scan enable pin; the cause is a wire of
   that pin's own net split on a gcell line over the pin (run 14). In run 23 it ended
-  clean in its first try.
+  clean in its first try. In run 27 (19 cells, 43 nets) the first try stopped after
+  1,067 s with DRT-1231 on control.slave.apb_pready/SE, and the second, with that net's
+  wires removed, ended clean after 1,008 s.
 - The trial of the buffer stage with a 10.5 ps target at FF (57 delay cells on run 13's
   build, runs/r13-release-confirmation.rst) lifted FF hold from 9.908 to only 10.094 ps
   and left the binding SS and TT hold at 8.73 ps, for 49 um of wire and 224 vias. Hold
@@ -289,10 +291,24 @@ for this text.
   a gcell line over its own pin).
 - Release 1.1's ECO route held every other net as fixed wiring, and with fixed nets the
   router visits every worker of the die: 26 minutes and 35 GB for ten nets (run 15).
-- Seven pins of release 1.2's final database are in the DRT-1231 state (a wire end of the
+- Five pins of release 1.3's final database are in the DRT-1231 state (a wire end of the
   pin's own net on a gcell line over the pin), all with another connection to their net
-  (`scripts/split_pins.py`, run 23). A later routed ECO that touches them may stop as
+  (`scripts/split_pins.py`, run 27). A later routed ECO that touches them may stop as
   release 1.0's did.
+- The carrier loop's step response from the start overshoots by 31 to 39% without noise
+  (0.01 to 0.06 turns, Kalman filter section, Pair pipeline error): the frequency state
+  takes up part of the initial phase error while only the diagonal symbols correct the
+  phase. Carrier tracking at 20 dB SNR is 0.00916 turns rms in the covariance study, and
+  xy_offset locks after 1,636 cycles, because the offset loop's gain follows the weight of
+  the diagonal symbols, about half of the earlier decision-directed weight.
+- The bench catches the mutant that holds bit 19 of the stage-2 sum X00 at 0 only through
+  acq_2004 segment 5 (CARRIER_P1 = 0xFFFF_FFFF, seed 467), where the carrier's X00 sum goes
+  negative at two updates. Another seed or length of that segment probably loses the
+  catch, and no timing segment drives that sum negative since the 64-block hold.
+- The acquisition figures of the Kalman filter section (every decision right by block 109
+  of 200 random starts at 26 dB) come from the reference model; the RTL equals the model
+  bit for bit on the bench's segments, of which acq_2004 segments 3 and 4 judge the
+  decisions against the transmitted symbols from block 300 on.
 - The hand-off models give the symbol outputs their clock-to-output from clk_core, so the
   chip times them with a multicycle of two (integration notes, Hand-off views).
 - The block is about twice its planned size, most of the excess in the Kalman filter.
