@@ -209,9 +209,10 @@ release sign-offs.
 scripts/rebuild_release a877020 release FOLDER THREADS=8 SIGNOFF_JOBS=12
 scripts/rebuild_release c38855e release-1.1 FOLDER THREADS=8 SIGNOFF_JOBS=12
 scripts/rebuild_release b8dbbcb release FOLDER THREADS=8 SIGNOFF_JOBS=12
+scripts/rebuild_release 48db356 release FOLDER THREADS=14 ROUTE_THREADS=12 SIGNOFF_JOBS=12
 ```
 
-Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits. The script clones the
+Releases 1.0 to 1.3 are rebuilt from their own commits. The script clones the
 repository into FOLDER/menkent, which must be new or empty, checks out the commit and runs
 the make target there with the arguments that follow it. HOME is set under FOLDER when it
 is empty, and `--no-make` as the first argument stops after the checkout.
@@ -223,15 +224,19 @@ holds only the specification's limits, which are unchanged since release 1.0. Re
 1.2 was made beside the limits, the locked testbench and the pending list (run 23), and
 its lock folder holds those three. It leaves out the limits of the 1,125 MHz grade,
 because b8dbbcb has no such file and the lock check fails on a locked file that the
-checkout lacks. The limits and the testbench are copied from the checkout that the
-script runs from, whose tb/ holds the locked testbench, and the pending list is written
-as its locked content, a single `*`.
+checkout lacks. Release 1.3's lock folder holds the limits of both grades, the macro
+models and the pending list, because its testbench and vectors were opened for issue 30.
+The limits are copied from the checkout that the script runs from, the testbench and
+macro models from the release commit itself, and the pending list is written as its
+locked content, a single `*`.
 
 The lock check (`signoff run signoff/menkent_tcr.toml --only lock`) was run in scratch
 clones made with `--no-make`. Beside a full copy of the lock folder it failed on release
 1.0's testbench at both earlier commits, and with the 1,125 MHz limits added to release
-1.2's lock folder it fails at b8dbbcb. The make was not run at any of the three commits
-for this text.
+1.2's lock folder it fails at b8dbbcb. Release 1.2's lock folder made with the head's
+testbench, as the script did before it took the testbench from the release commit, fails
+as well. The make was not run at any of these commits for this text; release 1.3's make
+is run 27.
 
 | Folder | Commit | Lock folder | Configuration | Lock check |
 |---|---|---|---|---|
@@ -242,6 +247,8 @@ for this text.
 | release_1_1_full_lock | c38855e | full copy | signoff/menkent_tcr.toml | FAIL, the same 8 files |
 | release_1_2 | b8dbbcb | limits, testbench, pending list | signoff/menkent_tcr.toml | PASS, 3 of 3 items |
 | release_1_2_with_1125 | b8dbbcb | the same and the 1,125 MHz limits | signoff/menkent_tcr.toml | FAIL, 1 of 124 locked files missing or changed (signoff/menkent_tcr_1125mhz.limits.toml) |
+| release_1_2_head_testbench | b8dbbcb | limits, the head's testbench (the script before this fix), pending list | signoff/menkent_tcr.toml | FAIL, 80 of 147 locked files missing or changed |
+| release_1_3 | 48db356 | limits of both grades, macro models, pending list (equal to the specification's lock folder) | signoff/menkent_tcr.toml and menkent_tcr_1125mhz.toml | PASS, 3 of 3 items each |
 
 ## Layout of the repository
 
