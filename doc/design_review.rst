@@ -291,8 +291,8 @@ grade is r23-1125mhz-trial.
        freeze).
      - A trial synthesis at 889 ps before any layout, with the outline unchanged.
      - The trial: the netlist at 889 ps equals run 23's byte for byte. With release 1.3's
-       changes, 13,303.3 um2 at the floorplan (run 25), and 13,428.0 um2 with issue 30's
-       RTL (run 27). The floorplan check passes in CI and in run 27 on the placed
+       changes, 13,303.3 um2 at the floorplan (run 25), and 13,428.0 um2 with the acquisition
+       repair (run 27). The floorplan check passes in CI and in run 27 on the placed
        database of the new grade
    * - S5
      - low

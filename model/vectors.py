@@ -135,11 +135,11 @@ TESTS = {
                        frequency_offset=-2e-4, seed=117),
                 settings={"TIMING_R": 0x10, "TIMING_Q0": 0x80, "TIMING_Q1": 0, "TIMING_P1": 0,
                           "INIT_DRIFT": fixed(ppm(2.004, -150) / 2 - 1.002, 20)}),
-        # carrier 28 degrees off from the first sample, 2.7 LSB of noise per component (issue 30)
+        # carrier 28 degrees off from the first sample, 2.7 LSB of noise per component
         Segment(signal(samples_per_symbol=2.004, words=3000, timing_offset=0.3,
                        carrier_phase=float(np.radians(28.0)), phase_noise=0.0, snr_db=26.0, seed=121),
                 acquisition=True),
-        # timing half a symbol off at the start, 2 LSB of noise per component, 80% valid words (issue 30)
+        # timing half a symbol off at the start, 2 LSB of noise per component, 80% valid words
         Segment(signal(samples_per_symbol=ppm(2.004, 29), words=3000, timing_offset=0.519,
                        frequency_offset=1.3e-4, phase_noise=0.0, snr_db=10 * np.log10(5 * AMPLITUDE ** 2 / 2 ** 2),
                        seed=122, gaps=random_gaps(123, 3000, 0.8)),

@@ -1,18 +1,19 @@
 Run 27: release 1.3, the repaired carrier and timing acquisition at both grades
 ===============================================================================
 
-Run 27 laid out the RTL of issue 30 (commits 9b93704 and 7e96d16: the slicer's carrier
-observation from the diagonal symbols, the timing covariance held at its start value for
-64 blocks, new reset values of TIMING_P0 and CARRIER_R) with the flow of commit 40b456a,
-constrained at 1,125 MHz from synthesis on, and signed the final database off at both
-grades. It ran in the working checkout with build/ linked to a fresh folder: ``make gds
-THREADS=14 ROUTE_THREADS=12`` from 11:04 to 13:16 UTC on the tree of 7e96d16, then ``make
-release THREADS=14 ROUTE_THREADS=12 SIGNOFF_JOBS=12`` at commit 48db356 from 13:16 to
-14:24 (3 h 20 min from the start of synthesis). Between the two commits only the
-testbench, its vectors, the model's test list and documents changed, so no flow stage ran
-again: the stage input hashes matched and the make went straight to the checks. The lock
-folder of the specification stood beside the checkout. No file of the checkout was changed
-during the make but runs/signoff.csv, which the recorded sign-off writes.
+Run 27 laid out the RTL of the carrier and timing acquisition repair (commits 9b93704 and
+7e96d16: the slicer's carrier observation from the diagonal symbols, the timing covariance
+held at its start value for 64 blocks, new reset values of TIMING_P0 and CARRIER_R) with
+the flow of commit 40b456a, constrained at 1,125 MHz from synthesis on, and signed the
+final database off at both grades. It ran in the working checkout with build/ linked to a
+fresh folder: ``make gds THREADS=14 ROUTE_THREADS=12`` from 11:04 to 13:16 UTC on the tree
+of 7e96d16, then ``make release THREADS=14 ROUTE_THREADS=12 SIGNOFF_JOBS=12`` at commit
+48db356 from 13:16 to 14:24 (3 h 20 min from the start of synthesis). Between the two
+commits only the testbench, its vectors, the model's test list and documents changed, so
+no flow stage ran again: the stage input hashes matched and the make went straight to the
+checks. The lock folder of the specification stood beside the checkout. No file of the
+checkout was changed during the make but runs/signoff.csv, which the recorded sign-off
+writes.
 
 Sign-off
 --------

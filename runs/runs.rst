@@ -322,7 +322,7 @@ from the 1,125 MHz configuration in the same make as the menkent_tcr rows (run 2
      - not run
      - 109,299 at global route
      - 382.6 x 74.8 um
-   * - r27 release 1.3 (r27-release-1-3), issue 30's RTL
+   * - r27 release 1.3 (r27-release-1-3), acquisition repair
      - 48db356 (flow stages from the tree of 7e96d16)
      - SIGNOFF PASS at 1,062.5 and 1,125 MHz, recorded and under the release bars
      - +15.43 ps at 1,125 MHz, +67.72 ps at 1,062.5 MHz

@@ -125,7 +125,7 @@ Runs
        with a small timing covariance and three acquisition segments (see below)
      - symbols of every segment, DROP clear after each, and in segments 3 to 5 of
        acq_2004 every decision from block 300 on against the transmitted symbols
-     - R3, issue 30
+     - R3, Kalman filter section (acquisition)
    * - rate_2100
      - one segment at 2.1 samples per symbol
      - symbols, DROP clear
@@ -264,7 +264,7 @@ Results
 
 The figures below come from one run of ``signoff run signoff/menkent_tcr.toml --only
 lock,design,bench,coverage,mutants -j 8`` on the revision that adds segment 5 of
-acq_2004, with the RTL of issue 30.
+acq_2004, with the RTL of 7e96d16.
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +315,7 @@ lies at bit 20 or above. The third segment of acq_2004 takes it lower. It plays 
 words at 2.004 samples per symbol and −150 ppm with TIMING_R = 0x10, TIMING_Q0 = 0x80,
 TIMING_Q1 = 0, TIMING_P1 = 0 and INIT_DRIFT = 0xFF626, the drift of that clock offset,
 so the timing loop has no drift to learn and its covariance falls to the smallest
-exponent. A trace of the model's denominator on the issue 30 model, made outside the
+exponent. A trace of the model's denominator on the model of 7e96d16, made outside the
 committed scripts, puts the leading one at bit 20 while the timing covariance holds its
 start value for the first 64 blocks, briefly at bits 6 and 13 as the covariance falls,
 and at bit 18 from then to the end of the segment, where *P*\ :sub:`00` settles at 2950
@@ -346,8 +346,7 @@ ends the first window of the settled run is captured within the first half of th
 stimulus lines.
 
 The bench run of the revision that adds the acquisition segments printed the results
-below. Before issue 30 the first window of the settled run was 19 and
-``acquisition_cycles`` was 1282 (block 320).
+below.
 
 .. list-table::
    :header-rows: 1
@@ -456,8 +455,8 @@ bench prints the same blocks.
      - −22.6 dB
 
 A scratch copy with rtl/slicer.sv, rtl/kalman_filter.sv, rtl/kalman_block.sv,
-rtl/register_file.sv, model/slicer.py and model/kalman_filter.py of 07fda88, from before
-issue 30, the old reset values of TIMING_P0 and CARRIER_R in the bench and its vectors
+rtl/register_file.sv, model/slicer.py and model/kalman_filter.py of 07fda88, before the
+acquisition repair, the old reset values of TIMING_P0 and CARRIER_R in the bench and its vectors
 regenerated from that model was run with ``--only design,bench``. acq_2004 failed with
 2,670 (X) and 2,684 (Y) of 3,593 decisions wrong in segment 3, the carrier about 29
 degrees off, and 523 and 521 wrong in segment 4 after the timing hang-up, while segments

@@ -5,7 +5,8 @@ a 200G coherent DSP. It resamples equalized dual-polarization samples at the rec
 symbol timing with a 64-phase polyphase interpolator, removes the carrier phase with
 table lookups, slices 16QAM decisions, and closes both loops with one four-state
 extended Kalman filter. It is written in SystemVerilog and implemented flat in ASAP7 at
-1.0625 GHz, with eight SRAM macros, and the chip tiles it 16 times.
+1.0625 GHz and at a second speed grade of 1.125 GHz, with eight SRAM macros, and the chip
+tiles it 16 times.
 
 ![Clock trees of the centre-fed clk_core tree and SRAM macros of the routed block, west pins at the left (run 27, release 1.3)](runs/r27-overview.png)
 
@@ -17,13 +18,13 @@ runs/r12-overview.png and its full routed layout in runs/r12-final.png.
 It closes one layout at clk_core 1,125 MHz (888.889 ps) and signs the same final database
 off at both grades: the specification's 1,062.5 MHz with signoff/menkent_tcr.toml and
 1,125 MHz with signoff/menkent_tcr_1125mhz.toml (Speed grades in the specification). No
-port, pin, outline, memory or cycle of latency changes. It also carries the repair of
-issue 30: the slicer observes the carrier phase from the diagonal symbols, which has no
+port, pin, outline, memory or cycle of latency changes. It also repairs the acquisition of
+both loops: the slicer observes the carrier phase from the diagonal symbols, which has no
 false lock point within a quarter turn, the timing loop keeps its start gain for the first
-64 valid blocks so that a start near half a symbol of timing error pulls in, and
-TIMING_P0 and CARRIER_R reset to 0x0800_0000 and 0x0000_2986. Both loops acquire from any
-carrier and timing phase within 300 blocks at the stated offsets (Kalman filter section).
-`make gds THREADS=14 ROUTE_THREADS=12` and then `make release THREADS=14 ROUTE_THREADS=12
+64 valid blocks so that a start near half a symbol of timing error pulls in, and TIMING_P0
+and CARRIER_R reset to 0x0800_0000 and 0x0000_2986. Both loops acquire from any carrier
+and timing phase within 300 blocks at the stated offsets (Kalman filter section). `make
+gds THREADS=14 ROUTE_THREADS=12` and then `make release THREADS=14 ROUTE_THREADS=12
 SIGNOFF_JOBS=12` in the checkout, with the specification's lock folder beside it, gave
 SIGNOFF PASS in both recorded sign-offs (28 checks each) and again in both under the
 release bars with the record compared (29 checks each; run 27, runs/r27-release-1-3.rst).
@@ -92,7 +93,7 @@ changes since the freeze are:
 - 40b456a, the Kalman update's saturation decided before its normalizing shift
 - 9b93704 and 7e96d16, the slicer's carrier observation from the diagonal symbols, the timing
   loop's start gain held for 64 blocks, and the reset values of TIMING_P0 and CARRIER_R
-  (issue 30, false carrier lock and slow timing pull-in)
+  (false carrier lock and slow timing pull-in)
 
 ## Targets
 
@@ -217,18 +218,18 @@ repository into FOLDER/menkent, which must be new or empty, checks out the commi
 the make target there with the arguments that follow it. HOME is set under FOLDER when it
 is empty, and `--no-make` as the first argument stops after the checkout.
 
-The script places a lock folder beside the clone with the contents of the release, and
-it stops with an error on any other commit. The commits of releases 1.0 and 1.1 carry
-release 1.0's testbench, not the locked testbench of release 1.1, so their lock folder
-holds only the specification's limits, which are unchanged since release 1.0. Release
-1.2 was made beside the limits, the locked testbench and the pending list (run 23), and
-its lock folder holds those three. It leaves out the limits of the 1,125 MHz grade,
-because b8dbbcb has no such file and the lock check fails on a locked file that the
-checkout lacks. Release 1.3's lock folder holds the limits of both grades, the macro
-models and the pending list, because its testbench and vectors were opened for issue 30.
-The limits are copied from the checkout that the script runs from, the testbench and
-macro models from the release commit itself, and the pending list is written as its
-locked content, a single `*`.
+The script places a lock folder beside the clone with the contents of the release, and it
+stops with an error on any other commit. The commits of releases 1.0 and 1.1 carry release
+1.0's testbench, not the locked testbench of release 1.1, so their lock folder holds only
+the specification's limits, which are unchanged since release 1.0. Release 1.2 was made
+beside the limits, the locked testbench and the pending list (run 23), and its lock folder
+holds those three. It leaves out the limits of the 1,125 MHz grade, because b8dbbcb has no
+such file and the lock check fails on a locked file that the checkout lacks. Release 1.3's
+lock folder holds the limits of both grades, the macro models and the pending list,
+because its testbench and vectors were opened for the acquisition repair. The limits are
+copied from the checkout that the script runs from, the testbench and macro models from
+the release commit itself, and the pending list is written as its locked content, a single
+`*`.
 
 The lock check (`signoff run signoff/menkent_tcr.toml --only lock`) was run in scratch
 clones made with `--no-make`. Beside a full copy of the lock folder it failed on release
