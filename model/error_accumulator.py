@@ -16,6 +16,7 @@ SUMS = (
     ("symbol_count", "block_symbol_count", 4, False),
     ("timing_error_sum", "block_timing_sum", 26, True),
     ("timing_error_count", "block_timing_weight", 5, False),
+    ("strobe_margin", "block_strobe_margin", 16, True),
 )
 
 INPUT_BITS = {
@@ -25,6 +26,7 @@ INPUT_BITS = {
     "symbol_count": 2,
     "timing_error_sum": 24,
     "timing_error_count": 3,
+    "strobe_margin": 14,
 }
 
 BLOCKS_BEFORE_FIRST = 3

@@ -19,6 +19,8 @@ RESET_VALUES = {
 
 # valid blocks from the start for which the timing covariance keeps its start value
 ACQUISITION_BLOCKS = 64
+MARGIN_SHIFT = 3
+MARGIN_AVERAGE_BITS = 20
 
 # covariance mantissas, exponent and operand
 MANTISSA_BITS = 17
@@ -303,6 +305,7 @@ class KalmanFilter:
             "sum_y": 0,
             "carrier_weight": 0,
             "symbol_count": 0,
+            "strobe_margin": 0,
         }
         # settings and run as the clk_div4 capture registers hold them
         self.captured_run = 0
@@ -317,6 +320,7 @@ class KalmanFilter:
         self.carrier_pending = 0
         self.update_count = 0
         self.hold_count = 0
+        self.margin_average = 0
         self.pair_open = 0
         self.outputs = {}
         self._publish()
@@ -353,7 +357,7 @@ class KalmanFilter:
         self.timing.edge(start, valid and not second, second, block["timing_weight"], 2 * count,
                          registers["timing_r"], registers["timing_q0"], registers["timing_q1"],
                          registers["timing_p0"], registers["timing_p1"],
-                         hold=self.hold_count < ACQUISITION_BLOCKS)
+                         hold=self.hold_count < ACQUISITION_BLOCKS and self.margin_average < 0)
         self.carrier.edge(start, second, valid and not second, block["carrier_weight"], count,
                           registers["carrier_r"], registers["carrier_q0"], registers["carrier_q1"],
                           registers["carrier_p0"], registers["carrier_p1"])
@@ -369,6 +373,7 @@ class KalmanFilter:
             self.carrier_pending = 0
             self.update_count = 0
             self.hold_count = 0
+            self.margin_average = 0
             self.pair_open = 0
         else:
             timing_step = 0
@@ -397,6 +402,8 @@ class KalmanFilter:
                 self.frequency_fine = wrap(self.frequency_fine + frequency_step, 32)
                 self.update_count = (self.update_count + 1) & 0xFFFF
                 self.hold_count = min(self.hold_count + 1, ACQUISITION_BLOCKS)
+                self.margin_average = wrap(self.margin_average + block["strobe_margin"]
+                                           - (self.margin_average >> MARGIN_SHIFT), MARGIN_AVERAGE_BITS)
                 self.pair_open ^= 1
 
             self.timing_pending += timing_step - self.timing_history[-1]
@@ -412,6 +419,7 @@ class KalmanFilter:
             "sum_y": wrap(inputs["block_carrier_sum_y"], 18),
             "carrier_weight": inputs["block_carrier_weight"] & 0xFF,
             "symbol_count": inputs["block_symbol_count"] & 0xF,
+            "strobe_margin": wrap(inputs.get("block_strobe_margin", 0), 16),
         }
         self.captured_run = run
         self.settings = {name: wrap(inputs[name], bits, is_signed) for name, (bits, is_signed) in SETTINGS.items()}

@@ -151,6 +151,7 @@ class MenkentTcr:
             common,
             timing_error_sum=timing["timing_sum"],
             timing_error_count=timing["timing_count"],
+            strobe_margin=timing["strobe_margin"],
             **slicer,
         )
         wires["kalman_filter"] = dict(common, **blocks)

@@ -20,7 +20,7 @@ class OffsetTracker:
         if not run:
             self.offset = 0
         elif self.valid:
-            step = ((self.sum_y - self.sum_x) << 12) >> self.gain
+            step = ((self.sum_y - self.sum_x) << 13) >> self.gain
             self.offset = wrap(self.offset + step, 24, False)
 
         self.valid = inputs["block_valid"] & run

@@ -34,11 +34,12 @@ def decide(component, scale):
 
 
 def observe(component_real, component_imaginary, scale):
-    """Ring weight and quadrant phase error of one symbol."""
+    """Ring slope of one symbol and its decisions."""
     magnitude_real = abs(component_real)
     magnitude_imaginary = abs(component_imaginary)
     radius = max(magnitude_real, magnitude_imaginary) + (min(magnitude_real, magnitude_imaginary) >> 1)
-    levels = (abs(decide(component_real, scale)), abs(decide(component_imaginary, scale)))
+    decision = (decide(component_real, scale), decide(component_imaginary, scale))
+    levels = (abs(decision[0]), abs(decision[1]))
 
     # a diagonal decision on the ring that the radius gives
     if radius < 2 * scale and levels == (1, 1):
@@ -47,18 +48,30 @@ def observe(component_real, component_imaginary, scale):
         slope = 3
     else:
         slope = 0
-    difference = magnitude_imaginary - magnitude_real
-    if (component_real < 0) != (component_imaginary < 0):
-        difference = -difference
-    return slope, difference >> 1
+    return slope, decision
 
 
 def observation(symbol_x, symbol_y, scale):
-    """Slope and error of the carrier phase for X and Y."""
-    slope_x, error_x = observe(*symbol_x, scale)
-    slope_y, error_y = observe(*symbol_y, scale)
-    assert -512 <= error_x <= 511 and -512 <= error_y <= 511
-    return slope_x, error_x, slope_y, error_y
+    """Slope and error of the carrier phase for X and Y.
+
+    X observes its imaginary component, h = Re(d), e = Im(z) - A Im(d); Y its real component,
+    h = -Im(d), e = Re(z) - A Re(d). The error kept is e turned by the sign of h, so that
+    h e = slope * error; it is wrapped to ten bits as the RTL register holds it, which only
+    changes symbols of slope 0.
+    """
+    slope_x, decision_x = observe(*symbol_x, scale)
+    slope_y, decision_y = observe(*symbol_y, scale)
+    error_x = symbol_x[1] - scale * decision_x[1]
+    if decision_x[0] < 0:
+        error_x = -error_x
+    error_y = symbol_y[0] - scale * decision_y[0]
+    if decision_y[1] > 0:
+        error_y = -error_y
+    if slope_x:
+        assert -512 <= error_x <= 511
+    if slope_y:
+        assert -512 <= error_y <= 511
+    return slope_x, signed(error_x, 10), slope_y, signed(error_y, 10)
 
 
 class Slicer:

@@ -10,6 +10,7 @@ from model.interpolator import LANES, signed
 
 LANE_BITS = 40
 SUM_BITS = 24
+MARGIN_BITS = 14
 
 
 def lane_values(word, lane):
@@ -36,10 +37,17 @@ class TimingDetector:
         self.count10 = 0
         self.timing_sum = 0
         self.timing_count = 0
+        # strobe margin: sum of |symbol| - |midpoint| over the components of each term
+        self.margin7 = [0, 0]
+        self.margin8 = 0
+        self.margin9 = 0
+        self.margin10 = 0
+        self.strobe_margin = 0
 
     @property
     def outputs(self):
-        return {"timing_sum": self.timing_sum, "timing_count": self.timing_count}
+        return {"timing_sum": self.timing_sum, "timing_count": self.timing_count,
+                "strobe_margin": self.strobe_margin}
 
     def edge(self, inputs):
         run = 1 if inputs.get("run", 0) else 0
@@ -48,9 +56,16 @@ class TimingDetector:
         if run:
             self.timing_sum = signed(self.pair[0] + self.pair[1], SUM_BITS)
             self.timing_count = self.count10
+            self.strobe_margin = self.margin10
         else:
             self.timing_sum = 0
             self.timing_count = 0
+            self.strobe_margin = 0
+
+        # E8 to E10 strobe margin of the word
+        self.margin10 = self.margin9
+        self.margin9 = self.margin8
+        self.margin8 = signed(self.margin7[0] + self.margin7[1], MARGIN_BITS)
 
         # E10 sum over both polarizations
         self.pair = [self.term[t][0] + self.term[t][1] for t in range(2)]
@@ -95,6 +110,7 @@ class TimingDetector:
         for t, (valid, current, previous, middle) in enumerate(terms):
             self.difference[t] = [current[f] - previous[f] if valid else 0 for f in range(LANES)]
             self.midpoint[t] = [middle[f] if valid else 0 for f in range(LANES)]
+            self.margin7[t] = sum(abs(current[f]) - abs(middle[f]) for f in range(LANES)) if valid else 0
         self.count7 = 2 * (bool(terms[0][0]) + bool(terms[1][0]))
 
         symbol_count = s0 + s1
