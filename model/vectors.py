@@ -7,7 +7,7 @@ import numpy as np
 
 from model.coefficients import coefficient_words, trig_words
 from model.menkent_tcr import ADDRESSES, RESET_SETTINGS, WIDTHS, MenkentTcr
-from model.signal import SignalSettings, generate, raised_cosine
+from model.signal import LANES, Signal, SignalSettings, generate, pack_word, raised_cosine
 
 ONE = 1 << 24
 AMPLITUDE = 24.0
@@ -23,6 +23,10 @@ LOOP_LATENCY = 24
 META_WORDS = 8
 NO_DEPARTURE = 0xFFFFFFFF
 
+# a Kalman update moves the state of one block of four valid words, so the first 4k words of a segment give
+# the state after update k, and telemetry.hex holds it for every k that the segment's words complete
+UPDATE_WORDS = 4
+
 # acquisition deadline of the Kalman filter section, in blocks of four accepted words
 ACQUISITION_BLOCKS = 300
 BLOCK_WORDS = 4
@@ -36,6 +40,9 @@ class Segment:
     drop: int = 0
     configured: bool = True
     acquisition: bool = False
+    telemetry: bool = False
+    # every lane of X and of Y holds one sample, (I, Q), in every word
+    constant: tuple = None
 
 
 def fixed(value, bits):
@@ -105,6 +112,40 @@ def block_gaps(seed, words, singles, threes, fours, long_gap_at, long_gap=1000):
     return gaps
 
 
+# updates of the telemetry segments
+OBSERVATION_UPDATES = 10
+OFFSET_UPDATES = 160
+TIMING_UPDATES = 100
+
+
+def offset_segment(turns, carrier_degrees, seed):
+    # X to Y offset time constant: one level of 32 LSBs, no noise, carrier near a lock point. Every setting is
+    # written with its reset value, so that the segment keeps none of the run's earlier settings.
+    return Segment(signal(amplitude=32.0, samples_per_symbol=2.004, words=OFFSET_UPDATES * UPDATE_WORDS,
+                          carrier_phase=float(np.radians(carrier_degrees)),
+                          polarization_offset=float(2 * np.pi * turns), phase_noise=0.0, snr_db=np.inf, seed=seed),
+                   settings=dict(RESET_SETTINGS), configured=False, telemetry=True)
+
+
+def observation_segment(x, y):
+    # the words of the first ten updates, then none, so that the telemetry holds the state of update 10
+    return Segment(signal(words=OBSERVATION_UPDATES * UPDATE_WORDS), constant=(x, y), telemetry=True)
+
+
+def timing_starts(count, seed):
+    # timing offset within 0 to 0.4 symbols, carrier within 10 degrees of a random lock point, 26 dB
+    rng = np.random.default_rng(seed)
+    segments = []
+    for index in range(count):
+        timing = float(rng.uniform(0.0, 0.4))
+        degrees = float(rng.uniform(-10.0, 10.0) + 90.0 * rng.integers(0, 4))
+        segments.append(Segment(signal(samples_per_symbol=2.004, words=TIMING_UPDATES * UPDATE_WORDS,
+                                       timing_offset=timing, carrier_phase=float(np.radians(degrees)),
+                                       phase_noise=0.0, snr_db=26.0, seed=seed + 1 + index),
+                                telemetry=True))
+    return segments
+
+
 TESTS = {
     "workload": [
         Segment(signal(samples_per_symbol=ppm(2.004, 40), words=5000, timing_offset=0.3,
@@ -149,6 +190,8 @@ TESTS = {
         Segment(signal(samples_per_symbol=ppm(2.004, -77), words=2000, timing_offset=0.19,
                        frequency_offset=-2.5e-4, seed=467),
                 settings={"CARRIER_P1": 0xFFFFFFFF}, acquisition=True),
+        # ten timing acquisitions from a fresh start
+        *timing_starts(10, 140),
     ],
     "rate_2100": [
         Segment(signal(samples_per_symbol=ppm(2.1, 150), words=2500, timing_offset=0.25,
@@ -172,6 +215,20 @@ TESTS = {
     "xy_offset": [
         Segment(signal(samples_per_symbol=ppm(2.004, -20), words=3500, timing_offset=0.2,
                        frequency_offset=5e-4, polarization_offset=0.3, seed=114)),
+        # carrier observation: one component of X, then of Y, moved off the inner ring's diagonal
+        observation_segment((25, 24), (24, 24)),
+        observation_segment((28, 24), (24, 24)),
+        observation_segment((24, 25), (24, 24)),
+        observation_segment((24, 28), (24, 24)),
+        observation_segment((24, 24), (25, 24)),
+        observation_segment((24, 24), (28, 24)),
+        observation_segment((24, 24), (24, 25)),
+        observation_segment((24, 24), (24, 28)),
+        # offset time constant, Y turned against X
+        offset_segment(0.03, 3.0, 151),
+        offset_segment(-0.03, 92.0, 152),
+        offset_segment(0.02, 178.5, 153),
+        offset_segment(-0.02, -3.5, 155),
     ],
     "apb_map": [],
     # The reset TIMING_SCALE and TIMING_R are derived for this signal: one level of 32 input LSBs, which is the
@@ -225,9 +282,21 @@ def written_settings(segment, settings):
     return {name: settings[name] for name in segment.settings}
 
 
+def constant_stream(segment):
+    (x_real, x_imaginary), (y_real, y_imaginary) = segment.constant
+    word = pack_word([complex(x_real, x_imaginary)] * LANES, [complex(y_real, y_imaginary)] * LANES)
+    words = segment.signal.words
+    return Signal(segment.signal, np.zeros((2, 0), dtype=complex), np.zeros(0), np.zeros((2, 0), dtype=complex),
+                  [word] * words, [1] * words)
+
+
+def segment_stream(segment):
+    return constant_stream(segment) if segment.constant else generate(segment.signal)
+
+
 def simulate(segment, taps=3):
     settings = segment_settings(segment)
-    stream = generate(segment.signal)
+    stream = segment_stream(segment)
     coefficients = coefficient_words(taps)
     trig = trig_words()
     closed = MenkentTcr(settings, coefficients, trig, taps).process(stream.valid, stream.words, TAIL)
@@ -254,8 +323,33 @@ def write_segment(folder, test, segment, taps=3):
         truth = transmitted_words(stream.symbols)
         write_hex(os.path.join(folder, "truth.hex"), 8, truth, test)
         meta += [ACQUISITION_BLOCKS, len(truth)]
+    if segment.telemetry:
+        states = telemetry(closed, sum(stream.valid) // UPDATE_WORDS)
+        write_hex(os.path.join(folder, "telemetry.hex"), 20, states, test)
+        meta += [0] * (7 - len(meta)) + [len(states)]
+        if segment.signal.polarization_offset:
+            turn = round(segment.signal.polarization_offset / (2 * np.pi) * (1 << 24))
+            meta.append(turn & 0xFFFFFFFF)
     write_hex(os.path.join(folder, "meta.hex"), 8, meta + [0] * (META_WORDS - len(meta)), test)
     return settings, stream, closed, opened
+
+
+def update_states(closed):
+    # theta, phase and X to Y offset after each update, by update count
+    states = {}
+    for _, kalman, offset in closed.updates:
+        states.setdefault(kalman["update_count"], (kalman["theta"], kalman["phase"], offset))
+    return states
+
+
+def telemetry(closed, updates):
+    # {TELEMETRY_THETA, TELEMETRY_PHASE, TELEMETRY_OFFSET} after updates 1 to updates, one line each
+    states = update_states(closed)
+    lines = []
+    for count in range(1, updates + 1):
+        theta, phase, offset = states[count]
+        lines.append((theta & 0xFFFFFFFF) << 48 | (phase & 0xFFFFFF) << 24 | (offset & 0xFFFFFF))
+    return lines
 
 
 def transmitted_words(symbols):
@@ -461,6 +555,42 @@ def format_acquisition(report):
             + "; ".join(parts))
 
 
+# the bench's rules on the telemetry of each update
+SETTLED_BAND = 0.1
+SETTLED_FROM = TIMING_UPDATES // 2 + 1
+
+
+def telemetry_figure(segment, closed):
+    states = update_states(closed)
+    if segment.constant:
+        # phase after update 10
+        return states[OBSERVATION_UPDATES][1] & 0xFFFFFF
+    if segment.signal.polarization_offset:
+        # first update at which the offset has gone 1 - 1/e of the way to Y's turn
+        turn = segment.signal.polarization_offset / (2 * np.pi)
+        for count in range(1, OFFSET_UPDATES + 1):
+            offset = ((states[count][2] + (1 << 23)) % (1 << 24) - (1 << 23)) / (1 << 24)
+            if offset / turn >= 1.0 - np.exp(-1.0):
+                return count
+        return None
+
+    # first update from which theta stays within 0.1 samples of its mean over the second half of the segment
+    theta = np.array([((states[count][0] + (1 << 31)) % (1 << 32) - (1 << 31)) / ONE
+                      for count in range(1, TIMING_UPDATES + 1)])
+    settled = np.mean(theta[SETTLED_FROM - 1:])
+    outside = np.nonzero(np.abs(theta - settled) > SETTLED_BAND)[0]
+    return int(outside[-1]) + 2 if len(outside) else 1
+
+
+def format_telemetry(segment, figure):
+    if segment.constant:
+        return f"   TELEMETRY_PHASE after update {OBSERVATION_UPDATES}: 0x{figure:06X}"
+    if segment.signal.polarization_offset:
+        reached = "-" if figure is None else figure
+        return f"   TELEMETRY_OFFSET at 1 - 1/e of the offset from update {reached}"
+    return f"   TELEMETRY_THETA within {SETTLED_BAND} samples of its settled value from update {figure}"
+
+
 def loop_latency(closed, opened):
     departure = first_departure(closed.symbols, opened.symbols)
     if departure is None:
@@ -524,16 +654,23 @@ def main(argv=None):
                 failed = True
                 line += " (DROP not as expected)"
 
-            # the bench maps the first departure to block 0, so block 0 must move the outputs of word 24
-            if latency != LOOP_LATENCY:
+            # The bench maps the first departure to block 0, so block 0 must move the outputs of word 24. A constant
+            # input whose carrier error is zero never departs, and the rule is not applied to it.
+            if latency != LOOP_LATENCY and not segment.constant:
                 failed = True
                 line += f" (departure not at the word captured at {LOOP_LATENCY})"
             print(line)
-            if arguments.measure:
+            if arguments.measure and segment.telemetry:
+                print(format_telemetry(segment, telemetry_figure(segment, closed)))
+            elif arguments.measure:
                 report = measure(segment, stream, closed)
                 print(format_report(report))
                 if segment.acquisition:
                     print(format_acquisition(acquisition(segment, stream, closed)))
+        settled = [telemetry_figure(segment, closed) for segment, _, _, closed, _ in results
+                   if segment.telemetry and not segment.constant and not segment.signal.polarization_offset]
+        if arguments.measure and settled:
+            print(f"   median over {len(settled)} starts: theta settled from update {np.median(settled):.1f}")
     return 1 if failed else 0
 
 

@@ -194,6 +194,26 @@ module menkent_tcr_tb;
   int received_line [0:SYMBOL_DEPTH-1];
   int accepted_before [0:STIM_DEPTH-1];
 
+  // telemetry after each update: the model's from telemetry.hex, {theta, phase, offset}, and the snapshots'
+  localparam int TELEMETRY_DEPTH = 256;
+  localparam int FIRST_UPDATE_EDGE = 20;
+  localparam int UPDATE_EDGES = 4;
+  localparam int SAMPLING_STARTS = 24;
+  int telemetry_lines;
+  logic [79:0] telemetry_memory [0:TELEMETRY_DEPTH-1];
+  bit update_seen [0:TELEMETRY_DEPTH-1];
+  logic [31:0] seen_theta [0:TELEMETRY_DEPTH-1];
+  logic [23:0] seen_offset [0:TELEMETRY_DEPTH-1];
+
+  // limits of the acquisition tests
+  localparam int OBSERVATION_SEGMENTS = 8;
+  localparam int OFFSET_SEGMENTS = 4;
+  localparam int OFFSET_FIRST_UPDATE = 96;
+  localparam int OFFSET_LAST_UPDATE = 160;
+  localparam int TIMING_STARTS = 10;
+  localparam real SETTLED_BAND_SAMPLES = 0.1;
+  localparam real SETTLED_MEDIAN_UPDATES = 40.0;
+
   // settings as written, for read-back
   logic [31:0] control_value;
   localparam int REGISTERS = 19;
@@ -731,6 +751,15 @@ module menkent_tcr_tb;
       openloop_lines = 0;
     end
 
+    telemetry_lines = int'(meta_memory[7]);
+    if (telemetry_lines != 0) begin
+      if (telemetry_lines > TELEMETRY_DEPTH || !file_exists({segment, "/telemetry.hex"})) begin
+        fail($sformatf("%s: telemetry of %0d updates, but no telemetry.hex of that length", segment, telemetry_lines));
+        finish_bench();
+      end
+      $readmemh({segment, "/telemetry.hex"}, telemetry_memory, 0, telemetry_lines - 1);
+    end
+
     // the segment's own truth.hex, never the run's
     deadline_blocks = int'(meta_memory[5]);
     truth_lines = int'(meta_memory[6]);
@@ -1249,6 +1278,304 @@ module menkent_tcr_tb;
       fail($sformatf("%s: X decisions follow the transmitted symbols at offset %0d and Y at offset %0d, though both share the timing",
                      what, best_offset[0], best_offset[1]));
     end
+  endtask
+
+  // settings written only where the register holds another value, for runs of many segments on one configuration
+  task automatic prepare_changed(input string segment);
+    int index;
+    load_vectors(segment);
+    control_value = 32'h0;
+    for (int i = 0; i < config_lines; i++) begin
+      index = register_index(config_memory[i][43:32]);
+      if (index < 2 || register_value[index] !== (config_memory[i][31:0] & register_mask[index])) begin
+        write_register(config_memory[i][43:32], config_memory[i][31:0]);
+      end
+    end
+    write_memories();
+  endtask
+
+  // The snapshots run at a pclk of 1.5 clk_core periods, so that one takes fewer updates. Its edges then keep clear of
+  // the clk_core edges at the start, and the run start is measured at that rate apart from the one at 10 ns.
+  longint nominal_offset;
+  bit nominal_calibrated;
+  longint sampling_offset;
+  bit sampling_calibrated;
+
+  task automatic sampling_pclk(input bit on);
+    if (on) begin
+      nominal_offset = run_offset;
+      nominal_calibrated = calibrated;
+      set_pclk(0.75 * period_ns);
+      run_offset = sampling_offset;
+      calibrated = sampling_calibrated;
+    end else begin
+      sampling_offset = run_offset;
+      sampling_calibrated = calibrated;
+      set_pclk(5.0);
+      run_offset = nominal_offset;
+      calibrated = nominal_calibrated;
+    end
+  endtask
+
+  function automatic longint update_edge(int count);
+    return stimulus_start + longint'(FIRST_UPDATE_EDGE + UPDATE_EDGES * (count - 1));
+  endfunction
+
+  function automatic int signed_offset(logic [23:0] offset);
+    return int'($signed(offset));
+  endfunction
+
+  // TELEMETRY_THETA takes the snapshot; the offset and the update count are read from the same snapshot
+  task automatic take_snapshot(input bit with_offset, output logic [31:0] theta, output logic [23:0] offset,
+                               output int count);
+    logic [31:0] data;
+    read_register(TELEMETRY_THETA, theta);
+    offset = 24'h0;
+    if (with_offset) begin
+      read_register(TELEMETRY_OFFSET, data);
+      offset = data[23:0];
+    end
+    read_register(TELEMETRY_COUNT, data);
+    count = int'(data[15:0]);
+  endtask
+
+  function automatic void note_snapshot(string what, int count, logic [31:0] theta, bit with_offset, logic [23:0] offset);
+    logic [79:0] model;
+    model = telemetry_memory[count - 1];
+    if (theta !== model[79:48] || (with_offset && offset !== model[23:0])) begin
+      fail($sformatf("%s: snapshot of update %0d reads theta %h offset %h, the model gives %h and %h", what, count, theta,
+                     with_offset ? offset : 24'h0, model[79:48], with_offset ? model[23:0] : 24'h0));
+    end
+    update_seen[count - 1] = 1'b1;
+    seen_theta[count - 1] = theta;
+    seen_offset[count - 1] = offset;
+  endfunction
+
+  function automatic int first_unseen();
+    for (int i = 0; i < telemetry_lines + loop_bound_offset; i++) begin
+      if (!update_seen[i]) begin
+        return i + 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Telemetry of every update of the segment, each a fresh start with the first snapshot aimed at the first update
+  // not yet seen. The aim moves by the updates that the last start's first snapshot missed it by.
+  task automatic sample_updates(input string what, input bit with_offset, output bit complete);
+    int target;
+    int first_count;
+    int count;
+    int starts;
+    longint lead;
+    logic [31:0] theta;
+    logic [23:0] offset;
+    complete = 1'b0;
+    if (telemetry_lines == 0) begin
+      fail($sformatf("%s: meta.hex gives no telemetry, so the updates cannot be judged", what));
+      return;
+    end
+    for (int i = 0; i < telemetry_lines + loop_bound_offset; i++) begin
+      update_seen[i] = 1'b0;
+    end
+    lead = 8;
+    starts = 0;
+    target = 1;
+    while (target != 0 && starts < SAMPLING_STARTS) begin
+      start_segment(1'b0, QUIET);
+      wait_edge(update_edge(target) - lead);
+      first_count = -1;
+      while (cycle < update_edge(telemetry_lines + 1)) begin
+        take_snapshot(with_offset, theta, offset, count);
+        if (first_count < 0) begin
+          first_count = count;
+        end
+        if (count >= 1 && count <= telemetry_lines) begin
+          note_snapshot(what, count, theta, with_offset, offset);
+        end
+      end
+      finish_segment(what);
+      check_drop(1'b0, what);
+      clear_run(what);
+      lead += longint'(UPDATE_EDGES * (first_count - target));
+      starts++;
+      target = first_unseen();
+    end
+    complete = target == 0;
+    if (!complete) begin
+      fail($sformatf("%s: update %0d of %0d not seen in a snapshot after %0d starts", what, target, telemetry_lines, starts));
+    end else begin
+      $display("%s: every update from 1 to %0d seen in %0d starts", what, telemetry_lines, starts);
+    end
+  endtask
+
+  // A constant input plays the words of the first updates and then none, so the state holds after its last update.
+  task automatic run_observation_segment(input string segment, input string what, output logic [23:0] phase);
+    logic [31:0] theta;
+    logic [31:0] data;
+    logic [79:0] model;
+    prepare_changed(segment);
+    phase = 24'h0;
+    if (telemetry_lines == 0) begin
+      fail($sformatf("%s: meta.hex gives no telemetry, so the carrier phase cannot be judged", what));
+    end
+    start_segment(1'b0, QUIET);
+    finish_segment(what);
+    wait_edge(update_edge(telemetry_lines + 1));
+    read_register(TELEMETRY_THETA, theta);
+    read_register(TELEMETRY_PHASE, data);
+    phase = data[23:0];
+    read_register(TELEMETRY_COUNT, data);
+    if (telemetry_lines != 0) begin
+      model = telemetry_memory[telemetry_lines - 1];
+      if (int'(data[15:0]) < telemetry_lines) begin
+        fail($sformatf("%s: snapshot after update %0d, before the last of the segment's %0d", what, data[15:0], telemetry_lines));
+      end
+      if (theta !== model[79:48] || phase !== model[47:24]) begin
+        fail($sformatf("%s: after update %0d theta reads %h and TELEMETRY_PHASE %h, the model gives %h and %h", what,
+                       telemetry_lines, theta, phase, model[79:48], model[47:24]));
+      end
+    end
+    check_drop(1'b0, what);
+    clear_run(what);
+  endtask
+
+  // X observes the carrier in its imaginary component and Y in its real one, so a change of the other component
+  // leaves the phase where it was and a change of the observed one moves it
+  task automatic judge_observation(input logic [23:0] phases [0:OBSERVATION_SEGMENTS-1]);
+    string names [0:3];
+    bit observed [0:3];
+    names[0] = "X real";
+    names[1] = "X imaginary";
+    names[2] = "Y real";
+    names[3] = "Y imaginary";
+    observed[0] = 1'b0;
+    observed[1] = 1'b1;
+    observed[2] = 1'b1;
+    observed[3] = 1'b0;
+    for (int pair = 0; pair < 4 + loop_bound_offset; pair++) begin
+      bit equal;
+      string rule;
+      equal = phases[2 * pair] === phases[2 * pair + 1];
+      rule = observed[pair] ? "differ" : "be equal";
+      $display("%s observation: %s moved, TELEMETRY_PHASE after update 10 %h and %h", test, names[pair], phases[2 * pair],
+               phases[2 * pair + 1]);
+      if (equal == observed[pair]) begin
+        fail($sformatf("%s observation: with the %s component moved the carrier phase after update 10 is %h and %h, which must %s",
+                       test, names[pair], phases[2 * pair], phases[2 * pair + 1], rule));
+      end
+    end
+  endtask
+
+  // first update at which the offset has gone 1 - 1/e of the way to Y's turn against X, given in meta.hex
+  task automatic run_offset_segment(input string segment, input string what);
+    int turn;
+    real reached;
+    int first;
+    bit complete;
+    prepare_changed(segment);
+    turn = int'(meta_memory[8]);
+    if (turn == 0) begin
+      fail($sformatf("%s: meta.hex gives no X to Y turn", what));
+      return;
+    end
+    sample_updates(what, 1'b1, complete);
+    if (!complete) begin
+      return;
+    end
+    first = 0;
+    reached = 0.0;
+    for (int count = 1; count <= telemetry_lines + loop_bound_offset && first == 0; count++) begin
+      if (update_seen[count - 1]) begin
+        reached = real'(signed_offset(seen_offset[count - 1])) / real'(turn);
+        if (reached >= 1.0 - $exp(-1.0)) begin
+          first = count;
+        end
+      end
+    end
+    if (first == 0) begin
+      fail($sformatf("%s: TELEMETRY_OFFSET has gone %0.3f of the way to a turn of %0.4f by update %0d, short of 1 - 1/e",
+                     what, reached, real'(turn) / 16777216.0, telemetry_lines));
+    end else begin
+      $display("%s: TELEMETRY_OFFSET reaches 1 - 1/e of a turn of %0.4f at update %0d", what, real'(turn) / 16777216.0, first);
+      if (first < OFFSET_FIRST_UPDATE || first > OFFSET_LAST_UPDATE) begin
+        fail($sformatf("%s: TELEMETRY_OFFSET reaches 1 - 1/e of the turn at update %0d, outside %0d to %0d", what, first,
+                       OFFSET_FIRST_UPDATE, OFFSET_LAST_UPDATE));
+      end
+    end
+  endtask
+
+  // first update from which theta stays within SETTLED_BAND_SAMPLES of its mean over the second half of the updates
+  function automatic int settled_update();
+    real mean;
+    real theta;
+    int last_outside;
+    mean = 0.0;
+    for (int count = telemetry_lines / 2 + 1; count <= telemetry_lines + loop_bound_offset; count++) begin
+      mean += real'($signed(seen_theta[count - 1])) / 16777216.0;
+    end
+    mean /= real'(telemetry_lines - telemetry_lines / 2);
+    last_outside = 0;
+    for (int count = 1; count <= telemetry_lines + loop_bound_offset; count++) begin
+      theta = real'($signed(seen_theta[count - 1])) / 16777216.0;
+      if (theta - mean > SETTLED_BAND_SAMPLES || mean - theta > SETTLED_BAND_SAMPLES) begin
+        last_outside = count;
+      end
+    end
+    return last_outside + 1;
+  endfunction
+
+  // ten fresh starts of the timing loop, judged by the median of the update from which each has settled
+  task automatic test_timing_starts(input int first_segment);
+    int settled [0:TIMING_STARTS-1];
+    int swap;
+    real median;
+    bit complete;
+    sampling_pclk(1'b1);
+    for (int start = 0; start < TIMING_STARTS + loop_bound_offset; start++) begin
+      string what;
+      what = $sformatf("%s segment %0d", test, first_segment + start);
+      prepare_changed($sformatf("%s/seg%0d", folder, first_segment + start));
+      sample_updates(what, 1'b0, complete);
+
+      // a start not seen at every update counts as never settled
+      settled[start] = complete ? settled_update() : TELEMETRY_DEPTH + 1;
+      if (complete) begin
+        $display("%s: theta within %0.2f samples of its settled value from update %0d", what, SETTLED_BAND_SAMPLES,
+                 settled[start]);
+      end
+    end
+    sampling_pclk(1'b0);
+
+    for (int i = 1; i < TIMING_STARTS + loop_bound_offset; i++) begin
+      for (int j = i; j > 0 && settled[j - 1] > settled[j]; j--) begin
+        swap = settled[j];
+        settled[j] = settled[j - 1];
+        settled[j - 1] = swap;
+      end
+    end
+    median = real'(settled[TIMING_STARTS / 2 - 1] + settled[TIMING_STARTS / 2]) / 2.0;
+    $display("%s timing starts: settled from update %0d to %0d, median %0.1f", test, settled[0], settled[TIMING_STARTS - 1],
+             median);
+    if (median > SETTLED_MEDIAN_UPDATES) begin
+      fail($sformatf("%s timing starts: theta settles from update %0.1f in the median of %0d starts, later than %0.0f", test,
+                     median, TIMING_STARTS, SETTLED_MEDIAN_UPDATES));
+    end
+  endtask
+
+  task automatic test_xy_offset();
+    logic [23:0] phases [0:OBSERVATION_SEGMENTS-1];
+    run_segment({folder, "/seg0"}, 1'b0, "xy_offset segment 0");
+    for (int i = 0; i < OBSERVATION_SEGMENTS + loop_bound_offset; i++) begin
+      run_observation_segment($sformatf("%s/seg%0d", folder, 1 + i), $sformatf("%s segment %0d", test, 1 + i), phases[i]);
+    end
+    judge_observation(phases);
+    sampling_pclk(1'b1);
+    for (int i = 0; i < OFFSET_SEGMENTS + loop_bound_offset; i++) begin
+      run_offset_segment($sformatf("%s/seg%0d", folder, 1 + OBSERVATION_SEGMENTS + i),
+                         $sformatf("%s segment %0d", test, 1 + OBSERVATION_SEGMENTS + i));
+    end
+    sampling_pclk(1'b0);
   endtask
 
   task automatic test_resets();
@@ -2214,8 +2541,13 @@ module menkent_tcr_tb;
     acquisition_on = 1'b0;
     deadline_blocks = 0;
     truth_lines = 0;
+    telemetry_lines = 0;
     control_value = 32'h0;
     calibrated = 1'b0;
+    nominal_offset = 0;
+    nominal_calibrated = 1'b0;
+    sampling_offset = 0;
+    sampling_calibrated = 1'b0;
     drain_offset = 0;
     memories_written = 1'b0;
     run_offset = 0;
@@ -2306,6 +2638,9 @@ module menkent_tcr_tb;
     wait (dispatched);
     if (test == "acq_2001" || test == "acq_2004") begin
       test_segments(test == "acq_2004" ? 6 : 2, 1'b0, test == "acq_2004" ? 3 : 2);
+      if (test == "acq_2004") begin
+        test_timing_starts(6);
+      end
       wait_cycles(4);
       finish_bench();
     end
@@ -2313,8 +2648,17 @@ module menkent_tcr_tb;
 
   initial begin
     wait (dispatched);
-    if (test == "rate_2100" || test == "xy_offset") begin
+    if (test == "rate_2100") begin
       test_single(1'b0);
+      wait_cycles(4);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (dispatched);
+    if (test == "xy_offset") begin
+      test_xy_offset();
       wait_cycles(4);
       finish_bench();
     end
