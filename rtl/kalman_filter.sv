@@ -9,6 +9,7 @@ module kalman_filter (
   input  logic signed [17:0] block_carrier_sum_y,
   input  logic [7:0]         block_carrier_weight,
   input  logic [3:0]         block_symbol_count,
+  input  logic signed [15:0] block_strobe_margin,
 
   input  logic signed [15:0] timing_scale,
   input  logic signed [15:0] carrier_scale,
@@ -42,6 +43,7 @@ module kalman_filter (
   logic signed [17:0] captured_sum_y;
   logic [7:0]         captured_carrier_weight;
   logic [3:0]         captured_symbol_count;
+  logic signed [15:0] captured_strobe_margin;
 
   always_ff @(posedge clock) begin
     captured_valid <= block_valid && run;
@@ -51,6 +53,7 @@ module kalman_filter (
     captured_sum_y <= block_carrier_sum_y;
     captured_carrier_weight <= block_carrier_weight;
     captured_symbol_count <= block_symbol_count;
+    captured_strobe_margin <= block_strobe_margin;
   end
 
   // settings and run, captured at every edge because paths from clk_core are timed at one clk_core
@@ -100,6 +103,10 @@ module kalman_filter (
 
   // valid blocks since the start, up to the end of the timing acquisition hold at 64
   logic [6:0]         hold_count;
+
+  // strobe margin averaged over about eight blocks, times eight; it is negative while the
+  // strobes sit more than a quarter symbol from the symbol centers
+  logic signed [19:0] margin_average;
 
   logic               start;
   logic               valid;
@@ -186,7 +193,7 @@ module kalman_filter (
     .first_cross_a(first_cross_a),
     .first_cross_b(first_cross_b),
     .update(update_pending && !update_carrier),
-    .hold(!hold_count[6]),
+    .hold(!hold_count[6] && margin_average[19]),
     .update_p00(update_p00),
     .update_p01(update_p01),
     .update_p11(update_p11),
@@ -749,6 +756,7 @@ module kalman_filter (
       carrier_pending <= 26'sd0;
       update_count <= 16'd0;
       hold_count <= 7'd0;
+      margin_average <= 20'sd0;
       pair_open <= 1'b0;
     end else begin
       if (valid) begin
@@ -760,6 +768,7 @@ module kalman_filter (
         if (!hold_count[6]) begin
           hold_count <= hold_count + 7'd1;
         end
+        margin_average <= margin_average + 20'(captured_strobe_margin) - (margin_average >>> 3);
         pair_open <= !pair_open;
       end
 

@@ -96,6 +96,7 @@ module menkent_tcr #(
   logic [39:0]         symbol_lane_y;
   logic [23:0]         timing_sum;
   logic [2:0]          timing_count;
+  logic signed [13:0]  strobe_margin;
   logic [1:0]          derotated_valid;
   logic [39:0]         derotated_x;
   logic [39:0]         derotated_y;
@@ -112,6 +113,7 @@ module menkent_tcr #(
   logic signed [17:0]  block_carrier_sum_y;
   logic [7:0]          block_carrier_weight;
   logic [3:0]          block_symbol_count;
+  logic signed [15:0]  block_strobe_margin;
   logic [27:0]         timing_correction;
   logic [19:0]         drift;
   logic [23:0]         phase_correction;
@@ -250,7 +252,8 @@ module menkent_tcr #(
     .midpoint_lane_data(midpoint_lane_data),
     .midpoint_first(midpoint_first),
     .timing_sum(timing_sum),
-    .timing_count(timing_count)
+    .timing_count(timing_count),
+    .strobe_margin(strobe_margin)
   );
 
   kalman_filter kalman_filter (
@@ -263,6 +266,7 @@ module menkent_tcr #(
     .block_carrier_sum_y(block_carrier_sum_y),
     .block_carrier_weight(block_carrier_weight),
     .block_symbol_count(block_symbol_count),
+    .block_strobe_margin(block_strobe_margin),
     .timing_scale(timing_scale),
     .carrier_scale(carrier_scale),
     .init_drift(init_drift),
@@ -348,13 +352,15 @@ module menkent_tcr #(
     .symbol_count(symbol_count),
     .timing_error_sum(timing_sum),
     .timing_error_count(timing_count),
+    .strobe_margin(strobe_margin),
     .block_valid(block_valid),
     .block_timing_sum(block_timing_sum),
     .block_timing_weight(block_timing_weight),
     .block_carrier_sum_x(block_carrier_sum_x),
     .block_carrier_sum_y(block_carrier_sum_y),
     .block_carrier_weight(block_carrier_weight),
-    .block_symbol_count(block_symbol_count)
+    .block_symbol_count(block_symbol_count),
+    .block_strobe_margin(block_strobe_margin)
   );
 
   symbol_packer symbol_packer (

@@ -21,11 +21,11 @@ module offset_tracker (
   end
 
   logic signed [18:0] difference;
-  logic signed [30:0] scaled;
-  logic signed [30:0] step;
+  logic signed [31:0] scaled;
+  logic signed [31:0] step;
 
   assign difference = 19'(captured_sum_y) - 19'(captured_sum_x);
-  assign scaled = {difference, 12'd0};
+  assign scaled = {difference, 13'd0};
   assign step = scaled >>> captured_gain;
 
   always_ff @(posedge clock) begin

@@ -64,20 +64,19 @@ module slicer (
     end
   endfunction
 
-  // error of the point from the nearest diagonal, (|Q| - |I|)/2 turned to the first quadrant
-  function automatic logic [9:0] quadrant_error(input logic [9:0] real_part, input logic [9:0] imaginary_part);
-    logic [10:0] magnitude_real;
-    logic [10:0] magnitude_imaginary;
-    logic signed [10:0] difference;
+  // decision error of the observed component, turned by the sign of the other decision
+  function automatic logic [9:0] decision_error(input logic [9:0] observed, input logic turn, input logic [8:0] scale, input logic [10:0] threshold);
+    logic signed [12:0] extended;
+    logic signed [12:0] level;
     begin
-      magnitude_real = real_part[9] ? -{real_part[9], real_part} : {1'b0, real_part};
-      magnitude_imaginary = imaginary_part[9] ? -{imaginary_part[9], imaginary_part} : {1'b0, imaginary_part};
-      if (real_part[9] ^ imaginary_part[9]) begin
-        difference = magnitude_real - magnitude_imaginary;
-      end else begin
-        difference = magnitude_imaginary - magnitude_real;
-      end
-      quadrant_error = 10'(difference >>> 1);
+      extended = 13'($signed(observed));
+      level = outer_level(observed, threshold) ? 13'(scale) + 13'({scale, 1'b0}) : 13'(scale);
+      case ({observed[9], turn})
+        2'b00: decision_error = 10'(extended - level);
+        2'b01: decision_error = 10'(level - extended);
+        2'b10: decision_error = 10'(extended + level);
+        default: decision_error = 10'(-extended - level);
+      endcase
     end
   endfunction
 
@@ -122,13 +121,13 @@ module slicer (
     assign real_y = derotated_y[20*index +: 10];
     assign imaginary_y = derotated_y[20*index + 10 +: 10];
 
-    // E10 ring slopes and quadrant errors
+    // E10 ring slopes and decision errors, X from its imaginary and Y from its real component
     always_ff @(posedge clk_core) begin
       if (derotated_valid[index]) begin
         slope_x <= ring(real_x, imaginary_x, inner_limit, outer_limit);
-        error_x <= quadrant_error(real_x, imaginary_x);
+        error_x <= decision_error(imaginary_x, real_x[9], slicer_scale, inner_limit);
         slope_y <= ring(real_y, imaginary_y, inner_limit, outer_limit);
-        error_y <= quadrant_error(real_y, imaginary_y);
+        error_y <= decision_error(real_y, !imaginary_y[9], slicer_scale, inner_limit);
       end
     end
 

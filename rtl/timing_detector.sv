@@ -7,7 +7,8 @@ module timing_detector (
   input  logic [79:0] midpoint_lane_data,
   input  logic        midpoint_first,
   output logic [23:0] timing_sum,
-  output logic [2:0]  timing_count
+  output logic [2:0]  timing_count,
+  output logic [13:0] strobe_margin
 );
 
   // last symbol and midpoint of earlier words
@@ -31,10 +32,15 @@ module timing_detector (
   assign term_valid[0] = run & symbol_lane_valid[0] & have_symbol & (midpoint_first ? midpoint_lane_valid[0] : midpoint_fresh);
   assign term_valid[1] = run & symbol_lane_valid[1] & (midpoint_first ? midpoint_lane_valid[1] : midpoint_lane_valid[0]);
 
+  function automatic logic [10:0] magnitude(input logic [9:0] sample);
+    magnitude = sample[9] ? -{1'b1, sample} : {1'b0, sample};
+  endfunction
+
   // E7 operands, zero for a missing term
   logic [1:0][3:0][10:0] difference;
   logic [1:0][3:0][9:0]  midpoint;
   logic [2:0]            count_operand;
+  logic [1:0][3:0][11:0] excess;
 
   always_ff @(posedge clock) begin
     for (int t = 0; t < 2; t++) begin
@@ -42,9 +48,11 @@ module timing_detector (
         if (term_valid[t]) begin
           difference[t][field] <= $signed(current[t][10*field +: 10]) - $signed(previous[t][10*field +: 10]);
           midpoint[t][field] <= middle[t][10*field +: 10];
+          excess[t][field] <= 12'(magnitude(current[t][10*field +: 10])) - 12'(magnitude(middle[t][10*field +: 10]));
         end else begin
           difference[t][field] <= '0;
           midpoint[t][field] <= '0;
+          excess[t][field] <= '0;
         end
       end
     end
@@ -121,14 +129,34 @@ module timing_detector (
     count_pair <= run ? count_term : 3'd0;
   end
 
+  // E8 to E10 strobe margin of the word, the sum of |symbol| - |midpoint| over its terms
+  logic [13:0] margin_word;
+  logic [13:0] margin_delay;
+  logic [13:0] margin_pair;
+
+  always_ff @(posedge clock) begin
+    logic signed [13:0] total;
+    total = '0;
+    for (int t = 0; t < 2; t++) begin
+      for (int field = 0; field < 4; field++) begin
+        total = total + 14'($signed(excess[t][field]));
+      end
+    end
+    margin_word <= total;
+    margin_delay <= margin_word;
+    margin_pair <= margin_delay;
+  end
+
   // E11 word sum
   always_ff @(posedge clock) begin
     if (!run) begin
       timing_sum <= '0;
       timing_count <= '0;
+      strobe_margin <= '0;
     end else begin
       timing_sum <= $signed(pair[0]) + $signed(pair[1]);
       timing_count <= count_pair;
+      strobe_margin <= margin_pair;
     end
   end
 
