@@ -6,7 +6,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model.kalman_filter import KalmanFilter, RESET_VALUES  # noqa: E402
-from model.slicer import observe  # noqa: E402
+from model.slicer import observation  # noqa: E402
 
 AMPLITUDE = 64
 ROLLOFF = 0.25
@@ -176,7 +176,10 @@ class Scenario:
             symbols = AMPLITUDE * (levels[:, 0] + 1j * levels[:, 1])
             noise = self.noise * (self.rng.normal(size=count) + 1j * self.rng.normal(size=count))
             received = np.round(symbols * np.exp(2j * np.pi * errors) + noise)
-            terms = [observe(int(value.real), int(value.imag), AMPLITUDE) for value in received]
+            # X observes through its imaginary component and Y through its real one
+            components = [(int(value.real), int(value.imag)) for value in received]
+            terms = [observation(symbol, symbol, AMPLITUDE)[2 * polarization:2 * polarization + 2]
+                     for symbol in components]
             sums.append(sum(slope * error for slope, error in terms))
             weight += sum(slope * slope for slope, _ in terms)
         return sums, weight, float(np.mean(errors))
