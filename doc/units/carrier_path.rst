@@ -11,7 +11,8 @@ clk_div2.
 * ``trig_table`` wraps one 256x32 SRAM macro. The derotator holds four of them.
 * ``slicer`` takes the 16QAM decision of each derotated symbol and forms the carrier
   observation terms of each word from its diagonal symbols.
-* ``error_accumulator`` sums the observation terms and the Gardner terms of one block.
+* ``error_accumulator`` sums the observation terms, the Gardner terms and the strobe
+  margins of one block.
 * ``symbol_packer`` rounds the derotated symbols to eight bits and collects two words
   into one clk_div2 output word.
 
@@ -53,7 +54,8 @@ Formats
      - 9
      - unsigned, in derotated symbol units
 
-Multi-lane buses place lane s at bits [20s + 19 : 20s].
+Multi-lane buses place lane s at bits [20s + 19 : 20s]. Every right shift (≫) in this
+section is arithmetic, so a shift of a negative value rounds toward minus infinity.
 
 Carrier phase
 ~~~~~~~~~~~~~
@@ -114,10 +116,10 @@ phase plus ψ, so one rotation removes both the carrier phase and the X to Y off
    * - 3, Y S1
      - φ + ω + ψ
 
-The address is the phase rounded to its top eight bits, ((phase >> 15) + 1) >> 1 modulo
-256, which equals bits [23:16] of phase + 2\ :sup:`15` modulo 2\ :sup:`24`. The macros
-latch the addresses at E6 and are read in every cycle while ``run`` is high. Their
-outputs are registered at E7.
+The address is the unsigned phase rounded to its top eight bits, ((phase ≫ 15) + 1) ≫ 1
+modulo 256, which equals bits [23:16] of phase + 2\ :sup:`15` modulo 2\ :sup:`24`. The
+macros latch the addresses at E6 and are read in every cycle while ``run`` is high.
+Their outputs are registered at E7.
 
 The tables are written and read over APB only while the block is idle. The APB core side
 raises ``trig_access`` for one cycle. A write (``trig_write`` high) stores
@@ -137,8 +139,10 @@ With the lane symbol y = I + jQ and the trig word c + js, the derotator forms
    z = y \cdot \overline{(c + js)} = (Ic + Qs) + j(Qc - Is)
 
 The four 10x16 products of each symbol are registered at E8. At E9 each component is
-summed, rounded and saturated: z = sat10((acc + 8192) >>> 14), where sat10 limits to
-[-512, 511]. Sixteen multipliers serve the four symbols of a word.
+summed, rounded and saturated: z = sat10((acc + 8192) ≫ 14), where sat10 limits to
+[-512, 511]. Because the shift rounds toward minus infinity, a sum halfway between two
+values of z rounds toward plus infinity for either sign. Sixteen multipliers serve the
+four symbols of a word.
 
 Slicer
 ~~~~~~
@@ -162,29 +166,51 @@ The slicer decides each component of each derotated symbol against the levels ±
      - -3
 
 The carrier observation is taken from the diagonal symbols, the inner ring (±A, ±A) and
-the outer ring (±3A, ±3A), whose phase error over a whole quarter turn follows from the
-magnitudes of their components, as in the QPSK partitioning of "Laser linewidth tolerance
-for 16-QAM coherent optical systems using QPSK partitioning". Both polarizations are
-treated alike. With the radius estimate r = max(\|I\|, \|Q\|) + (min(\|I\|, \|Q\|) ≫ 1),
-a symbol takes the slope h = 1 when r < 2A and both decisions are ±1, h = 3 when r ≥ 4A
-and both decisions are ±3, and h = 0 otherwise. The error is e = (\|Q\| − \|I\|) ≫ 1
-when I and Q have the same sign and e = (\|I\| − \|Q\|) ≫ 1 when they differ, a zero
-component counting as positive.
+the outer ring (±3A, ±3A), and both polarizations are treated alike in the selection.
+With the radius estimate r = max(\|I\|, \|Q\|) + (min(\|I\|, \|Q\|) ≫ 1), a symbol
+takes the slope 1 when r < 2A and both decisions are ±1, the slope 3 when r ≥ 4A and
+both decisions are ±3, and the slope 0 otherwise. The radius estimate puts the rings of
+a locked signal at 1.5A, 3.5A and 4.5A, each 0.5A from the nearest limit. The condition
+on the decisions keeps out middle-ring symbols that noise has carried across a limit,
+whose error would be far from the phase error.
 
-A diagonal symbol turned by a phase error φ gives e = A·h·sin φ while its decisions
-hold, which is within ±17° on the outer ring and within ±45° on the inner ring. The mean
-of h·e therefore has the sign of φ over the whole quarter turn and one stable zero in
-it, and the loop locks to a multiple of 90° from any start phase. A decision-directed
-error, such as Im(z) − A·Im(d) with h = Re(d), has further stable zeros near ±28° on
-16QAM. The radius estimate puts the rings of a locked signal at 1.5A, 3.5A and 4.5A,
-each 0.5A from the nearest limit. The
-condition on the decisions keeps out middle-ring symbols that noise has carried across a
-limit, whose error would be far from the phase error. At 20 dB SNR about half of the
-symbols count, and the variance of the phase estimate per symbol is that of a
-decision-directed error on one component of every symbol.
+As in the XY-EKF of "Dual-Polarization Carrier Phase Recovery Algorithm Based on
+Simplified Extended Kalman Filter" (section 2), each polarization contributes one real
+component, X its imaginary and Y its real component. With z the derotated symbol and d
+its decision (components ±1 or ±3), the term of a symbol is h·e:
 
-e lies in [-256, 256] and is kept in 10 bits. The terms h and e of each symbol are
-registered at E10. At E11 the slicer
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Polarization
+     - h
+     - e
+   * - X
+     - Re(d)
+     - Im(z) − A·Im(d)
+   * - Y
+     - −Im(d)
+     - Re(z) − A·Re(d)
+
+For a symbol that counts, \|h\| equals its slope, so the slicer keeps the error e
+turned by the sign of h (10 bits, two's complement) and forms the term as the slope
+times that error, with the weight h\ :sup:`2` (1 or 9). A symbol of slope 0 gives a
+zero term and weight whatever its error register holds. For a counted symbol the turned
+error lies within ±max(A, 512 − 3A), which fits 10 bits for every nonzero SLICER_SCALE.
+
+Averaged over the four points of a ring, h·e = A·h\ :sup:`2`·sin φ for a phase error φ
+while the decisions hold, which is within ±17° on the outer ring and within ±45° on the
+inner ring. Beyond ±17° an outer symbol is decided off the diagonal and no longer
+counts. Beyond ±45° an inner symbol is decided as the neighbouring inner point and
+measures φ less a quarter turn. The mean term of each polarization therefore has the
+sign of φ over the whole quarter turn and one stable zero in it, and the loop locks to
+a multiple of 90° from any start phase. The same error taken over every symbol has
+further stable zeros near ±28° on 16QAM. At 20 dB SNR about half of the symbols count,
+and the variance of the phase estimate per symbol is about twice that of the same error
+over every symbol.
+
+The slope and the turned error of each symbol are registered at E10. At E11 the slicer
 registers, for each word, the sums over its valid symbols:
 
 .. list-table::
@@ -214,12 +240,12 @@ Block sums
 ~~~~~~~~~~
 
 The error accumulator adds the E11 sums of the four words of a block, together with the
-timing detector's per-word Gardner sum and term count, which arrive registered at E11 as
-well. The first word of block *b* is at E11 at edge 4\ *b* + 11, where d = 3. A partial
-sum loads that word at the next edge (d = 0), adds the next two words at the edges with
-d = 1 and 2, and the result registers load the partial sum plus the fourth word at the
-edge with d = 3, which is 4\ *b* + 15. The results hold until the next edge with d = 3,
-and the filter takes them at the clk_div4 edge in between.
+timing detector's per-word Gardner sum, term count and strobe margin, which arrive
+registered at E11 as well. The first word of block *b* is at E11 at edge 4\ *b* + 11,
+where d = 3. A partial sum loads that word at the next edge (d = 0), adds the next two
+words at the edges with d = 1 and 2, and the result registers load the partial sum plus
+the fourth word at the edge with d = 3, which is 4\ *b* + 15. The results hold until
+the next edge with d = 3, and the filter takes them at the clk_div4 edge in between.
 
 ``block_valid`` is 1 for a block whose words were all captured while ``run`` was high.
 It counts the edges with d = 3 since ``run`` rose (at an edge with d = 3): the fourth
@@ -249,12 +275,15 @@ block with ``block_valid`` low carry no meaning.
    * - ``block_symbol_count``
      - 4
      - symbols per polarization, at most 8
+   * - ``block_strobe_margin``
+     - 16, signed
+     - sum of four 14-bit strobe margins, at most 16,384 in magnitude
 
 Symbol packer
 ~~~~~~~~~~~~~
 
-Each derotated symbol component becomes one output byte, sat8((z + 1) >>> 1), limited
-to [-128, 127]. The packer's clk_core staging register loads the rounded symbols of E9 at
+Each derotated symbol component becomes one output byte, sat8((z + 1) ≫ 1), limited
+to [-128, 127], so an odd z rounds toward plus infinity for either sign. The packer's clk_core staging register loads the rounded symbols of E9 at
 every edge with d odd, which is the edge before a clk_div2 edge. The clk_div2 output
 register loads at every edge with d even. Slots 0, 1 (X) and 4, 5 (Y) take the staging
 register, lanes S0 and S1 of the word captured 11 cycles earlier, and slots 2, 3 (X) and
@@ -487,6 +516,10 @@ used or an output is loaded.
      - in
      - 3
      - E11, Gardner terms of the word
+   * - ``strobe_margin``
+     - in
+     - 14
+     - E11, signed strobe margin of the word
    * - ``block_valid``
      - out
      - 1
@@ -511,6 +544,10 @@ used or an output is loaded.
      - out
      - 4
      -
+   * - ``block_strobe_margin``
+     - out
+     - 16
+     - signed
 
 .. list-table:: symbol_packer
    :header-rows: 1
