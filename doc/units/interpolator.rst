@@ -257,6 +257,19 @@ that forms a term (X and Y count one each), 0 to 4. Sum and count are zero for a
 without terms and while ``run`` is low. The products are split at bit 5 of the midpoint
 sample, so no stage holds more than an 11 by 6 bit multiply.
 
+The detector also forms the strobe margin of each word, the sum of
+\|s\ :sub:`j`\| − \|m\| over the terms of the word and over their four components
+(X I, X Q, Y I and Y Q). It is registered per component and term at E7, summed at E8
+and delayed to E11, where ``strobe_margin`` (14 bits, two's complement, at most 4,096
+in magnitude) is loaded beside the Gardner sum. It is zero for a word without terms and
+while ``run`` is low. Its mean is positive while the symbol instants lie within a
+quarter symbol of the symbol centres and negative beyond, because at a quarter symbol
+the symbol and midpoint instants lie equally far from a centre. The margin is formed
+before derotation, so its size depends on the carrier phase. For the 16QAM signal of
+the reference model a calculation outside the committed scripts gives a mean of 0.29
+of one level per component at the symbol centres with the carrier at 0°, and 0.08 with
+the carrier at 45°.
+
 Pipeline
 ~~~~~~~~
 
@@ -293,10 +306,11 @@ edge *t*. Every valid bit is ANDed with ``run`` at each stage.
      - symbol and midpoint lanes, ``midpoint_first``
      - lane_steering
    * - E7
-     - symbol differences and midpoint samples per term, detector state
+     - symbol differences, midpoint samples and margin components per term, detector
+       state
      - timing_detector
    * - E8
-     - partial products
+     - partial products, strobe margin of the word
      - timing_detector
    * - E9
      - term per symbol lane and polarization
@@ -305,7 +319,7 @@ edge *t*. Every valid bit is ANDed with ``run`` at each stage.
      - sum per symbol lane over both polarizations
      - timing_detector
    * - E11
-     - Gardner sum and count of the word
+     - Gardner sum, count and strobe margin of the word
      - timing_detector
 
 Ports
@@ -458,6 +472,10 @@ lane *k* in bits [40\ *k* + 39 : 40\ *k*], with X I, X Q, Y I and Y Q in success
      - out
      - 3
      - number of terms of the word
+   * - ``strobe_margin``
+     - out
+     - 14
+     - strobe margin of the word, signed
 
 .. list-table:: coefficient_bank (parameter TAPS)
    :header-rows: 1
