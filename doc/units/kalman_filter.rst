@@ -75,6 +75,10 @@ error accumulator.
      - in
      - 4
      - symbols per polarization, at most 8
+   * - ``block_strobe_margin``
+     - in
+     - 16
+     - strobe margin of the block, two's complement
    * - ``timing_scale``, ``carrier_scale``
      - in
      - 16
@@ -296,41 +300,43 @@ is *h*\ ·\ *e*, with *e* ≈ 2π\ *A*\ ·\ *h* times the phase error in turns, 
 CARRIER_SCALE is 1/(2π\ *A*), 2\ :sup:`22`/(2π·64) = 10430 at reset. Both scales
 should follow SLICER_SCALE and the pulse shape. A gain error of the timing scale changes
 the timing loop's bandwidth in proportion and does not bias it. The carrier error of a
-diagonal symbol averages the noise of both its components, so at a symbol SNR of 20 dB
-its variance is *A*\ :sup:`2`/40, and CARRIER_R is (1/40)/(2π)\ :sup:`2` =
-1/(160π\ :sup:`2`) turns\ :sup:`2`.
+symbol carries the noise of one component, so at a symbol SNR of 20 dB its variance is
+*A*\ :sup:`2`/20, and the CARRIER_R derived for that SNR is (1/20)/(2π)\ :sup:`2` =
+1/(80π\ :sup:`2`) turns\ :sup:`2` (1.27e-3). The reset value, 1/(160π\ :sup:`2`)
+turns\ :sup:`2`, is the value derived for a symbol SNR of 23 dB.
 
 Both loops acquire from any timing phase and any carrier phase, with a clock offset of
 up to 200 ppm from INIT_DRIFT = 0 and a frequency offset of up to 5e-4 turns per symbol
 from INIT_FREQUENCY = 0, for 16QAM at 2.004 samples per symbol with the reset values of
 the Kalman registers. Every decision is right within 300 blocks of the start at a symbol
 SNR of 26 dB. A start near half a symbol of timing error sits near the unstable zero of
-the Gardner detector, and the timing loop keeps its start gain for the first 64 valid
-blocks (see Start) so that it leaves that point before its covariance shrinks. The
-acquisition study runs the reference model from 200 random starts, half of them within
-0.03 symbols of half a symbol of timing error, with valid words in 80% of the cycles at
-random::
+the Gardner detector. Within the first 64 valid blocks, the timing loop keeps its start
+gain while the strobe margin shows its instants more than a quarter symbol from the
+symbol centres (see Start), so that it leaves that point before its covariance shrinks.
+The acquisition study runs the reference model from 200 random starts, half of them
+within 0.03 symbols of half a symbol of timing error, with valid words in 80% of the
+cycles at random::
 
     python3 model/acquisition_study.py
 
-.. list-table:: Acquisition from random starts (26 dB SNR, 200 starts)
+.. list-table:: Acquisition from random starts (26 dB SNR, 200 starts, model of commit d66aec2)
    :header-rows: 1
 
    * - Block from which every decision is right
      - Blocks
    * - median
-     - 39
+     - 32
    * - 90th percentile
-     - 61
+     - 57
    * - largest
-     - 109
+     - 162
 
-The command takes about a minute on 12 cores and fails when a start needs more than 300
-blocks. The covariance study below locks 24 of 24 runs at 1e-3 turns per symbol as well,
-which is outside the stated range because the carrier phase then moves 0.04 turns
-during the loop delay alone. TIMING_P1 corresponds to a drift
-deviation of 2\ :sup:`-12` samples per instant (244 ppm) and CARRIER_P1 to a frequency
-deviation of 1.95e-3 turns per symbol.
+The command runs JOBS processes (eight by default), takes about two and a half minutes
+with JOBS=4 and fails when a start needs more than 300 blocks. The covariance study
+below locks 24 of 24 runs at 1e-3 turns per symbol as well, which is outside the stated
+range because the carrier phase then moves 0.04 turns during the loop delay alone.
+TIMING_P1 corresponds to a drift deviation of 2\ :sup:`-12` samples per instant
+(244 ppm) and CARRIER_P1 to a frequency deviation of 1.95e-3 turns per symbol.
 
 Innovations
 ~~~~~~~~~~~
@@ -641,24 +647,38 @@ complete when ``run`` rises.
 
 Q, R, the scales and OFFSET_GAIN may change while the datapath runs, with the timing
 given under Clock boundary above. The P registers, INIT_DRIFT and INIT_FREQUENCY act
-only at the start, and TIMING_P0 and TIMING_P1 also during the first 64 valid blocks. A value written to them is part of the start state when it reaches
-its clk_core register at edge *t*\ :sub:`0` − 9 or earlier. A P register passes the
-capture register, the start covariance and the gain register in turn, and the start
-values of δ\ :sup:`*` and ω\ :sup:`*` are last loaded at edge *t*\ :sub:`0` − 4 from
-their capture registers. Any write that completes before the write of RUN begins meets
+only at the start, and TIMING_P0 and TIMING_P1 also at the held timing updates of the
+first 64 valid blocks (below). A value written to them is part of the start state when
+it reaches its clk_core register at edge *t*\ :sub:`0` − 9 or earlier. A P register
+passes the capture register, the start covariance and the gain register in turn, and
+the start values of δ\ :sup:`*` and ω\ :sup:`*` are last loaded at edge
+*t*\ :sub:`0` − 4 from their capture registers. Any write that completes before the write of RUN begins meets
 this.
 
 A start covariance with *P*\ :sub:`01` = 0 gives *k*\ :sub:`1` = 0, so the rate states
 first move with the third pair, whose gain comes from the covariance after the first
 pair.
 
-For the first 64 valid blocks after the start the timing covariance does not take the
-result of its stage 2. It loads its start covariance from TIMING_P0 and TIMING_P1
-instead, through the same shifters, so the timing gain stays the start gain and the
-drift does not move. A valid-block count that stops at 64 selects this, and it is cleared
-with the update count. From the 65th valid block on the covariance follows its update,
-starting from the start covariance. The carrier covariance is not held. TIMING_P0 and
-TIMING_P1 therefore act for the first 64 valid blocks as well as at the start.
+The timing loop holds its start gain during an acquisition whose instants lie far from
+the symbol centres. The filter keeps ``margin_average`` (20 bits, two's complement),
+which is zero while ``run`` is low and at every valid block becomes
+
+.. math::
+
+   \mathrm{margin\_average} + \mathrm{block\_strobe\_margin}
+   - (\mathrm{margin\_average} \gg 3)
+
+that is, eight times an average of the strobe margin over about eight blocks. A
+valid-block count that stops at 64 is kept beside it and cleared with the update count.
+At an edge that would load the timing covariance from its stage 2, the covariance loads
+its start covariance from TIMING_P0 and TIMING_P1 instead, through the same shifters,
+when the count is below 64 and ``margin_average`` is negative, both as they stood before
+that edge. The timing gain then stays the start gain and the drift does not move.
+Otherwise it loads the result of stage 2 as usual. A negative
+average means that the instants lie more than about a quarter symbol from the symbol
+centres (see the Gardner timing detector in the interpolator section), so a start within
+a quarter symbol of the right timing is normally not held. The carrier covariance is
+never held.
 
 Telemetry
 ~~~~~~~~~
@@ -677,17 +697,20 @@ same edge as the filter's states:
 
 .. math::
 
-   \psi_b = \psi_{b-1} + \bigl(((S_y - S_x)\cdot 2^{12}) \gg \mathrm{OFFSET\_GAIN}\bigr)
+   \psi_b = \psi_{b-1} + \bigl(((S_y - S_x)\cdot 2^{13}) \gg \mathrm{OFFSET\_GAIN}\bigr)
             \pmod{2^{24}}
 
 ψ holds after a block that is not valid and is zero while ``run`` is low. OFFSET_GAIN
 is captured like the filter's settings. The Y sum
 measures the error of φ + ψ and the X sum that of φ, so their difference is the error
 of ψ. With *A* = 64 and eight symbols per polarization, of which the diagonal ones give a
-weight of 20 on average, a block moves ψ by about 2\ :sup:`1 − OFFSET_GAIN` of its
-error, so the reset value 9 gives a time constant of about 256 blocks (2,048 symbols).
-The loop gain is proportional to *A* and to the weight of the signal. The pending offset corrections are not
-subtracted, because the loop is much slower than its delay of five blocks.
+weight of 20 on average, a block moves ψ by about 2\ :sup:`2 − OFFSET_GAIN` of its
+error, so the reset value 9 gives a time constant of about 128 blocks (1,024 symbols).
+With the reset settings, one level of 32 input LSBs, no noise and Y turned by ±0.02 or
+±0.03 turns, ψ reaches 1 − 1/e of the offset after 130 to 135 updates (model of commit
+d66aec2, a run outside the committed scripts). The loop gain is proportional to *A* and
+to the weight of the signal. The pending offset corrections are not subtracted, because
+the loop is much slower than its delay of five blocks.
 
 Pair pipeline error
 ~~~~~~~~~~~~~~~~~~~
@@ -700,16 +723,17 @@ Gaussian noise, a Wiener phase and a frequency offset, passed through the slicer
 terms. The timing blocks use a sinusoidal Gardner S-curve with the detector noise of
 16QAM and a raised-cosine pulse. The reference is the same filter in floating point with
 a covariance and gain update in every block. The floating-point pair path takes its
-carrier pairs with the same one-block offset as the hardware. ::
+carrier pairs with the same one-block offset as the hardware. The timing blocks carry no
+strobe margin, so the acquisition hold does not act in the study. ::
 
     python3 model/covariance_study.py
 
-
-The command takes about four minutes. In the tracking run the clock is offset by
-200 ppm and the carrier by 5e-4 turns per symbol, the laser linewidth times the symbol
-period is 1e-5, the symbol SNR is 20 dB and every register has its reset value. Errors
-are taken over blocks 2,000 to 6,000 of four seeds, the carrier error modulo a quarter
-turn.
+The figures below are of the model of commit d66aec2, with the carrier terms formed by
+the slicer model's ``observation`` function, and the command takes about 30 seconds.
+In the tracking run the clock is offset by 200 ppm and the carrier by 5e-4 turns per
+symbol, the laser linewidth times the symbol period is 1e-5, the symbol SNR is 20 dB and
+every register has its reset value. Errors are taken over blocks 2,000 to 6,000 of four
+seeds, the carrier error modulo a quarter turn.
 
 .. list-table:: Tracking error of the datapath
    :header-rows: 1
@@ -722,23 +746,23 @@ turn.
      - Carrier peak (turns)
    * - pair path, bit-exact model
      - 0.0271
-     - 0.0770
-     - 0.00916
-     - 0.0361
+     - 0.0769
+     - 0.00928
+     - 0.0362
    * - pair path, floating point
      - 0.0274
      - 0.0797
-     - 0.00915
-     - 0.0363
+     - 0.00927
+     - 0.0364
    * - covariance in every block, floating point
      - 0.0274
      - 0.0795
-     - 0.00918
-     - 0.0363
+     - 0.00929
+     - 0.0365
 
 In steady state the pair path adds no measurable tracking error, and the fixed-point
 words add none against floating point. The timing loops settle below 0.1 samples by
-block 311. Every run of the carrier acquisition locks, with the pair path as with a covariance
+block 310. Every run of the carrier acquisition locks, with the pair path as with a covariance
 update in every block:
 
 .. list-table:: Carrier runs locked from INIT_FREQUENCY = 0 (24 runs per offset, both signs)
@@ -771,18 +795,19 @@ two rules above.
      - Timing overshoot
      - Carrier overshoot
    * - gain for the greatest weight, pending corrections removed (this design)
-     - 0.1 %
-     - 39.4 %
+     - 2.2 %
+     - 40.0 %
    * - gain for the weight of the last block
      - 1.0 %
-     - 208 %
+     - 207 %
    * - pending corrections not removed
      - 107 %
-     - 132 %
+     - 147 %
 
 A block moves θ or φ by at most the fraction *W*\ ·\ *k*\ :sub:`0` < 1 of its mean
-error, so an overshoot comes from the rate state as it settles. The timing loop holds
-its rate for the first 64 blocks and barely overshoots. The carrier loop's frequency
-state takes up part of the initial phase error while only the diagonal symbols correct
-the phase. Steps of 0.01 to 0.04 turns overshoot by 31 to 34 % (run_closed_loop of the
-study called with those steps outside the committed command).
+error, so an overshoot comes from the rate state as it settles. The timing loop starts
+0.2 symbols off, where the datapath would not hold it either, and overshoots by 2.2 %.
+The carrier loop's frequency state takes up part of the initial phase error while only
+the diagonal symbols correct the phase. Steps of 0.01 to 0.04 turns overshoot by 32 to
+33 % (run_closed_loop of the study called with those steps outside the committed
+command).
