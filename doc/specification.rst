@@ -28,14 +28,17 @@ At 2.0 to 2.1 samples per symbol a word normally yields four instants, two symbo
 centres and two midpoints, and occasionally three. The lane stage steers them into two
 symbol lanes and two midpoint lanes per polarization. The Gardner detector forms the
 timing error from those lanes before derotation, because it does not depend on the
-carrier phase. The derotator multiplies each symbol by the conjugate phasor from its
-cosine and sine table. The X tables are addressed by the carrier phase of the symbol
+carrier phase. Beside it, the detector forms a strobe margin whose mean is negative
+while the instants lie more than a quarter symbol from the symbol centres, and the
+Kalman filter holds the timing gain at its start value during acquisition while that
+margin is negative. The derotator multiplies each symbol by the conjugate phasor from
+its cosine and sine table. The X tables are addressed by the carrier phase of the symbol
 and the Y tables by that phase plus the tracked X to Y offset, so one read and one
 complex multiply remove both. The slicer takes the 16QAM decision and forms the carrier
-observation of each polarization from its diagonal symbols, which have no false lock
-point within a quarter turn. As in the XY-EKF of "Dual-Polarization Carrier Phase
-Recovery Algorithm Based on Simplified Extended Kalman Filter" (section 2), the filter
-tracks the X phase and a separate loop the X to Y offset.
+observation of each polarization from one real component of its diagonal symbols, which
+have no false lock point within a quarter turn. As in the XY-EKF of "Dual-Polarization
+Carrier Phase Recovery Algorithm Based on Simplified Extended Kalman Filter" (section
+2), the filter tracks the X phase and a separate loop the X to Y offset.
 
 The error accumulator sums the observation terms of one clk_div4 period (a block of
 four input words, eight symbols per polarization at the full rate). For each block the
@@ -114,7 +117,7 @@ aligned to the divider, so block *b* holds the words captured at edges 4\ *b* to
      - decisions and decision errors
      - slicer
    * - E11
-     - observation terms per word, Gardner sum per word
+     - observation terms, Gardner sum and strobe margin per word
      - slicer, timing_detector
    * - 4b + 15
      - block sums of block *b*
