@@ -392,7 +392,8 @@ of both polarizations has a timing error below 0.05 symbols and a phase error be
 5 degrees. The lock edge is the capture edge of the word of that window's last symbol.
 The rms errors are over the second half of the segment. Symbols per cycle count the
 symbols of the words captured from t\ :sub:`0` + 64 to 16 cycles before the last word,
-as the testbench does. The table is printed by ``python3 -m model.vectors --measure``.
+as the testbench does. The table is printed by ``python3 -m model.vectors --measure``
+on the model of commit d66aec2.
 
 .. list-table::
    :header-rows: 1
@@ -410,101 +411,101 @@ as the testbench does. The table is printed by ``python3 -m model.vectors --meas
      - Loop latency
    * - workload
      - 1.9961
-     - 3047
+     - 129
      - 44
      - 0
-     - 0.0422
-     - 1.21
-     - −21.7
+     - 0.0428
+     - 1.29
+     - −21.5
      - 0
      - 24
    * - gaps
      - 1.4130
-     - 210
-     - 127
+     - 137
+     - 68
      - 0
-     - 0.0274
+     - 0.0260
      - 0.99
-     - −23.3
+     - −23.5
      - 0
      - 24
    * - acq_2001 seg0
      - 1.9990
-     - 161
+     - 129
      - 47
      - 0
-     - 0.0320
-     - 1.10
-     - −22.8
+     - 0.0319
+     - 1.12
+     - −22.7
      - 0
      - 24
    * - acq_2001 seg1
      - 1.9990
      - 129
-     - 254
-     - 1
-     - 0.0235
-     - 1.01
+     - 77
+     - 0
+     - 0.0225
+     - 1.11
      - −23.5
      - 0
      - 24
    * - acq_2004 seg0
      - 1.9969
-     - 513
-     - 146
+     - 353
+     - 113
      - 0
-     - 0.0224
-     - 1.20
-     - −23.6
+     - 0.0220
+     - 1.28
+     - −23.5
      - 0
      - 24
    * - acq_2004 seg1
      - 1.9964
-     - 578
-     - 279
+     - 482
+     - 68
      - 0
-     - 0.0300
-     - 1.36
-     - −22.9
+     - 0.0269
+     - 1.28
+     - −23.3
      - 0
      - 24
    * - acq_2004 seg2
      - 1.9967
-     - 289
-     - 282
+     - 129
+     - 33
      - 0
-     - 0.0274
-     - 0.67
-     - −23.2
+     - 0.0272
+     - 0.63
+     - −23.3
      - 0
      - 24
    * - acq_2004 seg3
      - 1.9962
      - 289
-     - 183
+     - 131
      - 0
-     - 0.0317
-     - 0.28
-     - −23.5
+     - 0.0306
+     - 0.33
+     - −23.6
      - 0
      - 24
    * - acq_2004 seg4
      - 1.6280
      - 391
-     - 262
+     - 278
      - 0
-     - 0.0283
-     - 0.27
+     - 0.0277
+     - 0.28
      - −25.1
      - 0
      - 24
    * - acq_2004 seg5
      - 1.9964
-     - 289
+     - 417
      - 24
      - 0
-     - 0.0333
-     - 1.31
+     - 0.0338
+     - 1.30
      - −22.6
      - 0
      - 24
@@ -513,9 +514,9 @@ as the testbench does. The table is printed by ``python3 -m model.vectors --meas
      - 135
      - 28
      - 0
-     - 0.0238
-     - 1.02
-     - −23.8
+     - 0.0258
+     - 0.98
+     - −23.7
      - 0
      - 24
    * - rate_1995
@@ -523,8 +524,8 @@ as the testbench does. The table is printed by ``python3 -m model.vectors --meas
      - –
      - 1499
      - –
-     - 9.7255
-     - 80.96
+     - 9.2226
+     - 80.42
      - 1.6
      - 1
      - 24
@@ -533,19 +534,19 @@ as the testbench does. The table is printed by ``python3 -m model.vectors --meas
      - 129
      - 66
      - 0
-     - 0.0280
-     - 0.73
-     - −20.9
+     - 0.0282
+     - 0.52
+     - −23.4
      - 0
      - 24
    * - reset_alone seg0
      - 1.9972
-     - 225
-     - 30
+     - 97
+     - 28
      - 0
-     - 0.0301
-     - 1.15
-     - −22.9
+     - 0.0356
+     - 1.08
+     - −22.5
      - 0
      - 24
    * - reset_alone seg1
@@ -553,19 +554,19 @@ as the testbench does. The table is printed by ``python3 -m model.vectors --meas
      - 129
      - 49
      - 0
-     - 0.0262
+     - 0.0270
      - 1.88
-     - −22.3
+     - −22.2
      - 0
      - 24
    * - run_restart seg0
      - 1.9957
-     - 97
+     - 161
      - 62
      - 0
-     - 0.0266
-     - 0.99
-     - −23.4
+     - 0.0176
+     - 1.15
+     - −23.9
      - 0
      - 24
    * - run_restart seg1
@@ -573,39 +574,37 @@ as the testbench does. The table is printed by ``python3 -m model.vectors --meas
      - 129
      - 63
      - 0
-     - 0.0304
-     - 1.12
-     - −22.8
+     - 0.0293
+     - 1.16
+     - −22.9
      - 0
      - 24
    * - xy_offset
      - 1.9962
-     - 1636
-     - 623
+     - 642
+     - 327
      - 0
-     - 0.0298
-     - 2.00
-     - −22.3
+     - 0.0294
+     - 1.22
+     - −23.0
      - 0
      - 24
    * - reset_defaults
      - 1.9957
      - 3496
      - 3998
-     - 8
-     - 0.0344
-     - 2.45
+     - 4
+     - 0.0346
+     - 2.48
      - −18.1
      - 0
      - 24
 
 The workload delivers 1.996 symbols per polarization per clk_core cycle at 2.004
 samples per symbol, against the specification's 1.99. Every acquisition and rate test
-decides every symbol correctly from edge 282 on, locks its timing and carrier by edge
-578 and leaves DROP clear. The workload decides every symbol correctly from edge 44, but
-its drifting clock keeps some windows above 0.05 symbols of timing error until edge 3047.
-xy_offset locks once the offset tracker has taken up the X to Y offset, after 1636
-cycles. In rate_1995 the instants outrun the window from
-the first words, DROP sets, and the symbols carry no meaning. The gaps test counts its
+decides every symbol correctly from edge 278 on, locks its timing and carrier by edge
+482 and leaves DROP clear. xy_offset locks once the offset tracker has taken up the X to
+Y offset, after 642 cycles. In rate_1995 the instants outrun the window from the first
+words, DROP sets, and the symbols carry no meaning. The gaps test counts its
 gap cycles in the throughput, and its rate per valid word is the workload's. At 20 dB
 SNR reset_defaults still makes decision errors near the end of its segment.
