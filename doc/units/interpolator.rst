@@ -330,7 +330,7 @@ lane *k* in bits [40\ *k* + 39 : 40\ *k*], with X I, X Q, Y I and Y Q in success
 10-bit fields from the least significant end. The units have no reset of their own.
 ``run`` is low during the core reset and clears every valid bit and state register.
 
-.. list-table:: interpolator (parameter TAPS, 4 or 3, default 4)
+.. list-table:: interpolator (parameter TAPS, 4 or 3, default 3)
    :header-rows: 1
    :widths: 28 8 10 54
 

@@ -157,9 +157,9 @@ reset values of the last column, TIMING_SCALE and TIMING_R (0x0200_0000) include
      - 10430 (0x28BE)
 
 The Gardner slope of the test signal, the mean term of the timing detector per sample
-of timing error with the timing loop open, is 8,084 per sample
+of timing error with the timing loop open, is 7,806 per sample at TAPS = 3
 (``python3 -m model.vectors --slope``). The scale uses 8,000, which changes only the
-bandwidth of the timing loop, by 1%.
+bandwidth of the timing loop, by 2.4%.
 
 Tests
 ~~~~~
@@ -327,7 +327,8 @@ command that regenerates it. Icarus and Verilator both accept this comment.
      - {address[11:0], data[31:0]}, the register writes applied before RUN
    * - coef.hex
      - 28 bits
-     - 64 coefficient words, tap *j* in bits [7\ *j* + 6 : 7\ *j*]
+     - 64 coefficient words, tap *j* in bits [7\ *j* + 6 : 7\ *j*], the bits above
+       7·TAPS zero
    * - trig.hex
      - 32 bits
      - 256 trig words
@@ -356,8 +357,8 @@ only its comment line.
 the resets test into build/model/check/ and compares it with the committed copy (about
 1 s). The generator exits with an error when a segment's DROP differs from the
 expected value or when its loop latency, as defined below, is not 24 cycles.
-``python3 -m model.vectors --taps 3`` writes the vectors for TAPS = 3. The committed
-vectors are for TAPS = 4 and were generated with numpy 2.4.
+``python3 -m model.vectors --taps 4`` writes the vectors for TAPS = 4. The committed
+vectors are for TAPS = 3 and were generated with numpy 2.4.
 
 Loop latency at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
