@@ -194,7 +194,7 @@ module menkent_tcr_tb;
   int received_line [0:SYMBOL_DEPTH-1];
   int accepted_before [0:STIM_DEPTH-1];
 
-  // telemetry after each update: the model's from telemetry.hex, {theta, phase, offset}, and the snapshots'
+  // telemetry by update, the model's {theta, phase, offset} and the snapshots'
   localparam int TELEMETRY_DEPTH = 256;
   localparam int FIRST_UPDATE_EDGE = 20;
   localparam int UPDATE_EDGES = 4;
@@ -1280,7 +1280,7 @@ module menkent_tcr_tb;
     end
   endtask
 
-  // settings written only where the register holds another value, for runs of many segments on one configuration
+  // only the settings that differ
   task automatic prepare_changed(input string segment);
     int index;
     load_vectors(segment);
@@ -1325,7 +1325,7 @@ module menkent_tcr_tb;
     return int'($signed(offset));
   endfunction
 
-  // TELEMETRY_THETA takes the snapshot; the offset and the update count are read from the same snapshot
+  // one telemetry snapshot
   task automatic take_snapshot(input bit with_offset, output logic [31:0] theta, output logic [23:0] offset,
                                output int count);
     logic [31:0] data;
@@ -1360,8 +1360,8 @@ module menkent_tcr_tb;
     return 0;
   endfunction
 
-  // Telemetry of every update of the segment, each a fresh start with the first snapshot aimed at the first update
-  // not yet seen. The aim moves by the updates that the last start's first snapshot missed it by.
+  // A snapshot takes several updates, so the segment is started until every update has been seen. Each start aims
+  // its first snapshot at the first update not yet seen, corrected by how far the last start's first one missed.
   task automatic sample_updates(input string what, input bit with_offset, output bit complete);
     int target;
     int first_count;
@@ -1409,7 +1409,7 @@ module menkent_tcr_tb;
     end
   endtask
 
-  // A constant input plays the words of the first updates and then none, so the state holds after its last update.
+  // The segment ends with the words of its last update, after which the state holds.
   task automatic run_observation_segment(input string segment, input string what, output logic [23:0] phase);
     logic [31:0] theta;
     logic [31:0] data;
@@ -1440,8 +1440,7 @@ module menkent_tcr_tb;
     clear_run(what);
   endtask
 
-  // X observes the carrier in its imaginary component and Y in its real one, so a change of the other component
-  // leaves the phase where it was and a change of the observed one moves it
+  // x observes its imaginary component, y its real one
   task automatic judge_observation(input logic [23:0] phases [0:OBSERVATION_SEGMENTS-1]);
     string names [0:3];
     bit observed [0:3];
@@ -1467,7 +1466,7 @@ module menkent_tcr_tb;
     end
   endtask
 
-  // first update at which the offset has gone 1 - 1/e of the way to Y's turn against X, given in meta.hex
+  // offset time constant
   task automatic run_offset_segment(input string segment, input string what);
     int turn;
     real reached;
@@ -1505,7 +1504,7 @@ module menkent_tcr_tb;
     end
   endtask
 
-  // first update from which theta stays within SETTLED_BAND_SAMPLES of its mean over the second half of the updates
+  // first update of theta's settled run
   function automatic int settled_update();
     real mean;
     real theta;
@@ -1525,7 +1524,7 @@ module menkent_tcr_tb;
     return last_outside + 1;
   endfunction
 
-  // ten fresh starts of the timing loop, judged by the median of the update from which each has settled
+  // timing acquisition from ten starts
   task automatic test_timing_starts(input int first_segment);
     int settled [0:TIMING_STARTS-1];
     int swap;
@@ -1538,7 +1537,7 @@ module menkent_tcr_tb;
       prepare_changed($sformatf("%s/seg%0d", folder, first_segment + start));
       sample_updates(what, 1'b0, complete);
 
-      // a start not seen at every update counts as never settled
+      // a start not seen at every update never settles
       settled[start] = complete ? settled_update() : TELEMETRY_DEPTH + 1;
       if (complete) begin
         $display("%s: theta within %0.2f samples of its settled value from update %0d", what, SETTLED_BAND_SAMPLES,
