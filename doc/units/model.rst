@@ -164,8 +164,9 @@ bandwidth of the timing loop, by 2.4%.
 Tests
 ~~~~~
 
-Every traffic test except reset_defaults and acq_2004 seg3 and seg4 uses an SNR of
-26 dB and a phase noise of σ = 0.004 rad per square root of a symbol. reset_defaults takes the SNR of 20 dB and the
+Every traffic test except reset_defaults, acq_2004 seg3, seg4 and seg6 to seg15 and
+xy_offset seg1 to seg12 uses an SNR of 26 dB and a phase noise of σ = 0.004 rad per
+square root of a symbol. acq_2004 seg6 to seg15 take 26 dB without phase noise. reset_defaults takes the SNR of 20 dB and the
 linewidth times symbol period of 1e-5 (σ = 0.0079 rad) of the tracking run in the Kalman
 filter section. The rate is the nominal rate changed by the clock offset, which the
 drift state must take up.
@@ -270,13 +271,38 @@ drift state must take up.
      - −0.3, 0.3
      - 0
      - the segments before and after RUN is cleared and set
-   * - xy_offset
+   * - xy_offset seg0
      - 3500
      - 2.004, −20 ppm
      - 1.002
      - 0.2
      - 5e-4
      - X to Y offset ψ\ :sub:`0` = 0.3 rad, taken up by the offset tracker
+   * - xy_offset seg1 to seg8
+     - 40
+     - constant
+     - 1.002
+     -
+     -
+     - every X lane at (25, 24), (28, 24), (24, 25), (24, 28) with Y at (24, 24), then
+       Y at those values with X at (24, 24); the phase after update 10 judged
+   * - xy_offset seg9 to seg12
+     - 640
+     - 2.004
+     - 1.002
+     - 0
+     - 0
+     - every register at its reset value, one level of 32 LSBs, no noise, Y turned by
+       +0.03, −0.03, +0.02 and −0.02 turns, the carrier within 4 degrees of a lock
+       point; the offset's time constant judged
+   * - acq_2004 seg6 to seg15
+     - 400
+     - 2.004
+     - 1.002
+     - 0 to 0.4
+     - 0
+     - ten timing starts, carrier within 10 degrees of a lock point, no phase noise;
+       the update from which θ has settled judged
    * - apb_map
      - none
      -
@@ -293,7 +319,7 @@ drift state must take up.
      - traffic with every setting at its reset value, one level of 32 LSBs, SNR 20 dB
 
 The carrier loop starts from INIT_FREQUENCY = 0 in every test, and the frequency
-offsets stay within 5e-4 turns per symbol. The X to Y offset of xy_offset is within the
+offsets stay within 5e-4 turns per symbol. The X to Y offset of xy_offset seg0 is within the
 range that the carrier observation of both polarizations pulls in together
 with that frequency offset.
 
@@ -343,9 +369,20 @@ command that regenerates it. Icarus and Verilator both accept this comment.
      - the same from the open-loop model
    * - meta.hex
      - 32 bits
-     - 8 words: stimulus lines, expected symbols, open-loop symbols, index of the first
-       symbol that differs between the two (0xFFFFFFFF if none), STATUS.DROP at the
-       end of the segment, three reserved zero words
+     - 8 or 9 words: stimulus lines, expected symbols, open-loop symbols, index of the
+       first symbol that differs between the two (0xFFFFFFFF if none), STATUS.DROP at
+       the end of the segment, the acquisition deadline in blocks and the lines of
+       truth.hex (zero where there is none), the lines of telemetry.hex (zero where
+       there is none), and in the offset segments Y's turn against X in 2\ :sup:`−24`
+       turns
+   * - truth.hex
+     - 32 bits
+     - the transmitted symbols of an acquisition segment, levels ±1 and ±3 in the slot
+       format
+   * - telemetry.hex
+     - 80 bits
+     - {θ[31:0], φ[23:0], ψ[23:0]} after updates 1 to the last that the segment's words
+       complete, one line each
 
 The apb_map folder holds config.hex, coef.hex and trig.hex only. Its settings are
 random values of each field, with STEP kept inside the supported range and
@@ -580,7 +617,7 @@ on the model of commit d66aec2.
      - −22.9
      - 0
      - 24
-   * - xy_offset
+   * - xy_offset seg0
      - 1.9962
      - 642
      - 327
@@ -604,8 +641,14 @@ on the model of commit d66aec2.
 The workload delivers 1.996 symbols per polarization per clk_core cycle at 2.004
 samples per symbol, against the specification's 1.99. Every acquisition and rate test
 decides every symbol correctly from edge 278 on, locks its timing and carrier by edge
-482 and leaves DROP clear. xy_offset locks once the offset tracker has taken up the X to
-Y offset, after 642 cycles. In rate_1995 the instants outrun the window from the first
+482 and leaves DROP clear. xy_offset seg0 locks once the offset tracker has taken up
+the X to Y offset, after 642 cycles. In rate_1995 the instants outrun the window from the first
 words, DROP sets, and the symbols carry no meaning. The gaps test counts its
 gap cycles in the throughput, and its rate per valid word is the workload's. At 20 dB
 SNR reset_defaults still makes decision errors near the end of its segment.
+
+The telemetry segments, xy_offset seg1 to seg12 and acq_2004 seg6 to seg15, are short
+and are judged by their telemetry rather than by the measures of this table. For them
+``--measure`` prints the phase after update 10, the update at which ψ reaches 1 − 1/e
+of Y's turn and the update from which θ has settled, with the median over the ten
+timing starts. The figures and rules are given in Testbench, Telemetry.

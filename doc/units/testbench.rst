@@ -8,7 +8,8 @@ the reference model's vectors from tb/vectors/<run>/ (with seg0/, seg1/ and so o
 runs of several segments), configures the block over APB, plays the model's input words
 from the first accepted edge on and compares every output symbol in order with the
 model's. The decisions of the acquisition segments are also judged against the
-transmitted symbols (see Acquisition).
+transmitted symbols (see Acquisition), and the telemetry of the observation, offset and
+timing start segments against limits of the Kalman filter section (see Telemetry).
 
 The run is selected by ``+test=<run>`` and the clk_core period by ``+period_ns``.
 ``+vectors=<folder>`` reads the vectors from another folder and ``+seed=<n>`` changes
@@ -122,9 +123,11 @@ Runs
    * - acq_2001, acq_2004
      - two segments at 2.001 and 2.004 samples per symbol with initial timing errors of
        opposite sign, RUN cleared and set between them, and in acq_2004 a third segment
-       with a small timing covariance and three acquisition segments (see below)
-     - symbols of every segment, DROP clear after each, and in segments 3 to 5 of
-       acq_2004 every decision from block 300 on against the transmitted symbols
+       with a small timing covariance, three acquisition segments and ten timing starts
+       (see below)
+     - symbols of every segment, DROP clear after each, in segments 3 to 5 of
+       acq_2004 every decision from block 300 on against the transmitted symbols, and
+       in segments 6 to 15 the update from which θ has settled
      - R3, Kalman filter section (acquisition)
    * - rate_2100
      - one segment at 2.1 samples per symbol
@@ -176,9 +179,11 @@ Runs
        phase of the clearing write
      - R6
    * - xy_offset
-     - a fixed X to Y phase offset with a carrier frequency offset
-     - X and Y symbols against the model
-     - R7
+     - a fixed X to Y phase offset with a carrier frequency offset, then eight constant
+       inputs and four X to Y turns at reset settings (see Telemetry)
+     - X and Y symbols against the model, the carrier phase of the constant inputs and
+       the time constant of the offset tracker
+     - R7, Kalman filter section (offset tracker)
    * - apb_map
      - accesses to every register, unmapped addresses and both memories, and a run
        with random input words; then every tap set to 63, every trig word to cosine
@@ -262,9 +267,9 @@ passes. Such rates lie far outside the interface, whose pclk runs at 100 MHz.
 Results
 ~~~~~~~
 
-The figures below come from one run of ``signoff run signoff/menkent_tcr.toml --only
-lock,design,bench,coverage,mutants -j 8`` on the revision that adds segment 5 of
-acq_2004, with the RTL of 7e96d16.
+The figures below come from one run of ``make mutants THREADS=6``, which runs ``signoff
+run signoff/menkent_tcr.toml --only lock,design,bench,mutants,coverage -j 6``, on commit
+263e890, with the RTL of c4e2391.
 
 .. list-table::
    :header-rows: 1
@@ -275,16 +280,16 @@ acq_2004, with the RTL of 7e96d16.
    * - lock, design
      - pass, 3 of 3 and 14 of 14 items
    * - every run
-     - pass, figures 1.9961, 24, 0, 192 and −18.2 dB, 2.3 s of simulation for the
+     - pass, figures 1.9961, 24, 0, 192 and −18.1 dB, 2.7 s of simulation for the
        twelve runs (33 s with the build)
    * - mutants, all
-     - 30 of 30 caught, against a bar of 26
+     - 30 of 30 caught, against a bar of 26, and one proved equivalent
    * - mutants, control logic
-     - 20 of 20 caught, against a bar of 14
+     - 20 of 20 caught, against a bar of 14, and two proved equivalent
    * - line coverage
-     - 97.7% (1,001 of 1,025)
+     - 97.9% (1,023 of 1,045)
    * - branch coverage
-     - 96.1% (515 of 536)
+     - 96.7% (520 of 538)
 
 Coverage misses saturation and clamp arms of the Kalman filter's gain and covariance
 path that no model case drives, the default arm of the register decoder, one arm of the
@@ -292,19 +297,17 @@ timing detector's pairing of symbol and midpoint lanes and the lead limit of the
 accumulator.
 
 A mutant that holds bit 19 of ``x00_sum`` at 0 in the saturation test of ``x00`` in
-rtl/kalman_filter.sv turns any negative ``x00_sum`` into the negative limit. With the
-timing covariance held at its start value for 64 blocks, a timing update makes the sum
-negative only with a TIMING_R of 0x1000 or less, with which the timing loop runs away
-and sets DROP. Segment 5 of acq_2004 makes the carrier's sum negative instead. With
-CARRIER_P1 = 0xFFFF_FFFF the carrier covariance overshoots during acquisition and
-*P*\ :sub:`01` turns negative. A trace of the model, made outside the committed scripts,
-gives sums of −7,795 and −3,862 at carrier updates 10 and 14 of the segment's 251, and
-the least timing sum after the 64 blocks is 11,795. A scratch copy of the model with
-the mutant's saturation departs from the committed symbols at symbol 207 of the
-segment, and acq_2004 catches the mutant. The overshoot depends on the carrier weights
-of the first blocks. A trace of the first 400 words of seeds 124 to 523 of this signal
-at 2,000 words, with CARRIER_P1 at eight values from 0x2000_0000 to 0xFFFF_FFFF, shows
-it only at seed 467, so a change of the segment's seed or length can lose it.
+rtl/kalman_filter.sv turns any negative ``x00_sum`` into the negative limit. Segment 5
+of acq_2004 makes the carrier's sum negative. With CARRIER_P1 = 0xFFFF_FFFF the carrier
+covariance overshoots during acquisition and *P*\ :sub:`01` turns negative. A trace of
+the model of d66aec2, made outside the committed scripts, gives a sum of −3,980 at
+carrier update 10 of the segment's 251, and the least timing sum after the first 64
+blocks is 11,795. In the mutant run above the mutant departs from the model at symbol
+208 of segment 5, and acq_2004 fails. The overshoot depends on the carrier weights of
+the first blocks. A trace of the first 400 words of seeds 124 to 523 of this signal at
+2,000 words, with CARRIER_P1 at eight values from 0x2000_0000 to 0xFFFF_FFFF, showed it
+only at seed 467 on the model of 7e96d16, so a change of the segment's seed or length
+can lose it.
 
 Small timing covariance
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,8 +348,7 @@ window is settled. The run fails unless the last window is settled and the word 
 ends the first window of the settled run is captured within the first half of the
 stimulus lines.
 
-The bench run of the revision that adds the acquisition segments printed the results
-below.
+The bench run on commit 263e890 printed the results below.
 
 .. list-table::
    :header-rows: 1
@@ -361,11 +363,11 @@ below.
    * - ``acquisition_cycles``
      - 192 (block 48)
    * - worst window of the settled run
-     - −16.3 dB
+     - −16.1 dB
    * - ``settled_evm_db``
-     - −18.2 dB
+     - −18.1 dB
 
-The run passes with little margin. Its worst settled window is 0.3 dB inside the limit.
+The run passes with little margin. Its worst settled window is 0.1 dB inside the limit.
 The −16 dB limit is looser than the lock measure of the reference model, which places
 lock for the same segment much later (Reference model and test signals, Results). The
 segment's input clips more often than that of the other runs, and the reset
@@ -400,7 +402,7 @@ traffic segments.
    * - 5
      - CARRIER_P1 = 0xFFFF_FFFF, timing offset 0.19 symbols, −77 ppm, −2.5e-4 turns
        per symbol, 26 dB, a valid word in every cycle; the carrier's *X*\ :sub:`00`
-       sum before saturation is negative at two updates
+       sum before saturation is negative at one update
 
 The generator writes truth.hex with the transmitted symbols of both polarizations, from
 the channel and not from the model's output, as levels ±1 and ±3 in the slot format.
@@ -418,8 +420,8 @@ the timing. At least 1,000 decisions must be judged, and a segment without a dea
 without its truth.hex fails. The run prints the block from which every decision is
 right.
 
-``python3 -m model.vectors --test acq_2004 --measure`` gives the figures below, and the
-bench prints the same blocks.
+``python3 -m model.vectors --test acq_2004 --measure`` gives the figures below on the
+model of d66aec2, and the bench prints the same blocks.
 
 .. list-table::
    :header-rows: 1
@@ -438,19 +440,19 @@ bench prints the same blocks.
      - 0
      - 0
    * - every decision right from block
-     - 45
-     - 54
+     - 30 (X), 32 (Y)
+     - 58 (X), 54 (Y)
      - 5 (X), 6 (Y)
    * - lock by the model's measure, edge
      - 289
      - 391
-     - 289
+     - 417
    * - phase error, degrees rms
+     - 0.33
      - 0.28
-     - 0.27
-     - 1.31
+     - 1.30
    * - EVM
-     - −23.5 dB
+     - −23.6 dB
      - −25.1 dB
      - −22.6 dB
 
@@ -483,3 +485,140 @@ run reads with ``+vectors=``.
      - fail, 80 decisions judged
    * - every X symbol of segment 3 turned a quarter
      - pass, at 3 quarter-turns
+
+Telemetry
+~~~~~~~~~
+
+A loop whose observation or gain departs from the Kalman filter section in the model and
+in the RTL alike passes the comparison with the model. Three groups of segments therefore
+judge the telemetry against limits of that section. Each segment is played from a fresh
+start, with RUN cleared, IDLE awaited and RUN set, and a valid word in every cycle from
+*t*\ :sub:`0`. They use STEP 0x0100_8312, the memories of the other segments and
+INIT_DRIFT = INIT_FREQUENCY = 0, and except for the offset segments the traffic settings
+(SLICER_SCALE 48, TIMING_SCALE 0xEF9E, CARRIER_SCALE 0x3653). Every other register holds
+its reset value, and a setting is written only where the register holds another value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 43 40
+
+   * - Segments
+     - Signal
+     - Judged
+   * - xy_offset 1 to 8
+     - 40 constant words, every X lane at (I, Q) = (25, 24), (28, 24), (24, 25) and
+       (24, 28) with every Y lane at (24, 24), then the same four values in Y with X at
+       (24, 24)
+     - TELEMETRY_PHASE after update 10. X observes the carrier in its imaginary
+       component and Y in its real one, so the two phases with X's real or Y's
+       imaginary component moved must be equal, and the two with X's imaginary or Y's
+       real component moved must differ.
+   * - xy_offset 9 to 12
+     - every register at its reset value (SLICER_SCALE 64, OFFSET_GAIN 9), 640 words
+       of 16QAM at 2.004 samples per symbol, 32 LSB per level, no noise, no clock,
+       frequency or timing offset, the carrier within 4 degrees of a lock point and Y
+       turned against X by +0.03, −0.03, +0.02 and −0.02 turns
+     - the first update at which TELEMETRY_OFFSET has gone 1 − 1/e of the way to Y's
+       turn, which must lie in 96 to 160
+   * - acq_2004 6 to 15
+     - 400 words of 16QAM at 2.004 samples per symbol, 24 LSB per level, 26 dB, no
+       clock or frequency offset, timing offsets between 0 and 0.4 symbols and the
+       carrier within 10 degrees of a lock point, drawn at random for each of the ten
+     - for each start the first update from which TELEMETRY_THETA stays within 0.1
+       samples (0.05 symbols) of its mean over updates 51 to 100; the median over the
+       ten must be 40 at most (160 clk_core edges)
+
+Update *k* takes the block of words 4\ *k* − 4 to 4\ *k* − 1, and a block without a
+valid word moves no state. The 40 words of an observation segment are therefore the
+words of its first ten updates, and the telemetry holds the state of update 10 however
+late it is read. That snapshot must also equal the model's.
+
+The offset tracker's step of 2\ :sup:`2 − OFFSET_GAIN` of the error gives a time
+constant of about 128 blocks (Kalman filter section, Offset tracker). For a noise-free
+signal the update at which ψ crosses 1 − 1/e of the turn depends on the data. 52 random
+starts of the model of d66aec2 at the same settings, made outside the committed
+scripts, cross it at updates 115 to 152. The limits, 96 and 160 updates, lie a quarter
+below and above 128, and a step of half or twice the stated size (a time constant of
+256 or 64 blocks) falls outside them. The timing loop keeps its start gain only while
+the strobe margin is negative (Kalman filter section, Start). The median limit of 40
+updates lies well inside the 64 blocks of that hold, so a loop that keeps its start
+gain through all 64 blocks fails it. In these starts such a loop settles after update
+57 at the earliest.
+
+Both judgements need the telemetry of every update, and one snapshot (TELEMETRY_THETA,
+then TELEMETRY_OFFSET in the offset segments, then TELEMETRY_COUNT) takes about 15
+clk_core cycles for each transfer even with pclk at 1.5 clk_core periods. The offset
+and timing segments are therefore started again and again at that pclk, each start
+playing the whole segment against the model. A start takes snapshots back to back from
+its first, aimed at the first update not yet seen, to the segment's last update, and
+the aim of the next start moves by the updates that its first snapshot missed. Every
+snapshot must equal the model's state after its update (telemetry.hex), and a segment
+fails unless every update from 1 to its last is seen within 24 starts. An offset
+segment takes 15 starts and a timing start 10. The run start at this pclk is measured
+once, as at 10 ns.
+
+``python3 -m model.vectors --test xy_offset --test acq_2004 --measure`` gives the model's
+figures, and the bench on the RTL of c4e2391 prints the same (bench run on commit
+263e890). The RTL before the mend, of a315f97, was run with the same bench and
+generator and vectors of the model of a315f97 in a scratch folder (``+vectors=``),
+since the committed vectors fail its symbol comparison first. There it passed every
+comparison with the model and failed every telemetry judgement. A scratch copy of the
+offset segments with 400 updates gave its crossings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - RTL of c4e2391
+     - RTL of a315f97
+   * - phase after update 10, X real moved
+     - 0x000000, 0x000000
+     - 0xFF9CE1, 0xFEA036
+   * - the same, X imaginary moved
+     - 0x00D5E7, 0x02D096
+     - 0x006CD9, 0x016B67
+   * - the same, Y real moved
+     - 0xFF365D, 0xFD4BA8
+     - 0xFF9CE1, 0xFEA036
+   * - the same, Y imaginary moved
+     - 0x000000, 0x000000
+     - 0x006CD9, 0x016B67
+   * - update at 1 − 1/e of the turn, segments 9 to 12
+     - 135, 135, 139, 138
+     - none by update 160 (0.447, 0.447, 0.439 and 0.446 of the way), 270, 266, 287
+       and 271 in the scratch copy
+   * - update from which θ has settled, segments 6 to 15
+     - 9, 3, 27, 1, 5, 4, 7, 5, 15, 7, median 6.0
+     - 68, 68, 67, 64, 59, 61, 66, 57, 58, 61, median 62.5
+
+``tests/cases/break_telemetry.py`` writes broken copies of the vectors of xy_offset or
+acq_2004, which the run reads with ``+vectors=``. On the RTL of c4e2391 each fails as
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bad input
+     - Result
+   * - acq_2004 segment 6, θ of update 20 in telemetry.hex one LSB high
+     - fail, snapshot of update 20 against the model
+   * - xy_offset segment 9, ψ of update 100 one LSB high
+     - fail, snapshot of update 100 against the model
+   * - xy_offset segment 3, φ of update 10 one LSB high
+     - fail, TELEMETRY_PHASE after update 10 against the model
+   * - xy_offset segment 4 replaced by segment 3
+     - fail, X imaginary phases equal
+   * - xy_offset segment 9 with a quarter of its turn in meta.hex
+     - fail, 1 − 1/e reached at update 23
+   * - xy_offset segment 10 without its turn in meta.hex
+     - fail, no X to Y turn
+   * - acq_2004 segment 7 without its update count in meta.hex
+     - fail, no telemetry
+   * - xy_offset segment 1 without telemetry.hex
+     - fail, no telemetry.hex of 10 updates
+
+The check that every update is seen is not reached by any of these. No change of the
+vectors keeps the snapshots from an update, since the update count runs on in every
+block and a segment's state stays put after its last word.
