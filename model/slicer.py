@@ -78,6 +78,8 @@ class Slicer:
     def __init__(self):
         self.stage10_valid = 0
         self.stage10_terms = [(1, 0, 1, 0)] * LANES
+        # SLICER_SCALE as the slicer's own register holds it, one edge after the register file
+        self.scale = 0
         self.outputs = {
             "carrier_sum_x": 0,
             "carrier_sum_y": 0,
@@ -87,7 +89,7 @@ class Slicer:
 
     def edge(self, inputs):
         run = inputs["run"] & 1
-        scale = inputs["slicer_scale"] & 0x1FF
+        scale = self.scale
         valid = inputs["derotated_valid"] & 3
 
         # E11 word sums
@@ -118,3 +120,4 @@ class Slicer:
                 )
         self.stage10_terms = terms
         self.stage10_valid = valid if run else 0
+        self.scale = inputs["slicer_scale"] & 0x1FF

@@ -11,6 +11,8 @@ module slicer (
   output logic [1:0]         symbol_count
 );
 
+  logic [8:0]         scale;
+  logic [3:0][9:0]    levels;
   logic [10:0]        inner_limit;
   logic [11:0]        outer_limit;
   logic [1:0]         stage10_valid;
@@ -64,19 +66,25 @@ module slicer (
     end
   endfunction
 
-  // decision error of the observed component, turned by the sign of the other decision
-  function automatic logic [9:0] decision_error(input logic [9:0] observed, input logic turn, input logic [8:0] scale, input logic [10:0] threshold);
-    logic signed [12:0] extended;
-    logic signed [12:0] level;
+  // Decision error of the observed component, turned by the sign of the other decision, in
+  // ten bits. Both levels are formed side by side, each in one adder with the turn as its
+  // carry, so that the ring compare runs beside them.
+  function automatic logic [9:0] decision_error(input logic [9:0] observed, input logic turn, input logic outer,
+                                                input logic [3:0][9:0] constants);
+    logic       toward;
+    logic [9:0] flipped;
+    logic [9:0] single;
+    logic [9:0] triple;
+    logic [10:0] single_sum;
+    logic [10:0] triple_sum;
     begin
-      extended = 13'($signed(observed));
-      level = outer_level(observed, threshold) ? 13'(scale) + 13'({scale, 1'b0}) : 13'(scale);
-      case ({observed[9], turn})
-        2'b00: decision_error = 10'(extended - level);
-        2'b01: decision_error = 10'(level - extended);
-        2'b10: decision_error = 10'(extended + level);
-        default: decision_error = 10'(-extended - level);
-      endcase
+      toward = observed[9] ^ turn;
+      flipped = turn ? ~observed : observed;
+      single = toward ? constants[0] : constants[1];
+      triple = toward ? constants[2] : constants[3];
+      single_sum = {flipped, 1'b1} + {single, turn};
+      triple_sum = {flipped, 1'b1} + {triple, turn};
+      decision_error = outer ? triple_sum[10:1] : single_sum[10:1];
     end
   endfunction
 
@@ -98,9 +106,19 @@ module slicer (
     slope_weight = slope[1] ? 5'd0 : slope[0] ? 5'd9 : 5'd1;
   endfunction
 
+  // The scale and its levels A, -A, 3A and -3A (modulo 2^10) are registered here, one edge
+  // after the register file, because the register file lies too far away for the E10 stage.
+  always_ff @(posedge clk_core) begin
+    scale <= slicer_scale;
+    levels[0] <= 10'(slicer_scale);
+    levels[1] <= 10'(-{1'b0, slicer_scale});
+    levels[2] <= 10'({1'b0, slicer_scale} + {slicer_scale, 1'b0});
+    levels[3] <= 10'(-({1'b0, slicer_scale} + {slicer_scale, 1'b0}));
+  end
+
   // ring limits 2A and 4A
-  assign inner_limit = {1'b0, slicer_scale, 1'b0};
-  assign outer_limit = {1'b0, slicer_scale, 2'b0};
+  assign inner_limit = {1'b0, scale, 1'b0};
+  assign outer_limit = {1'b0, scale, 2'b0};
 
   always_ff @(posedge clk_core) begin
     stage10_valid <= derotated_valid & {2{run}};
@@ -125,9 +143,9 @@ module slicer (
     always_ff @(posedge clk_core) begin
       if (derotated_valid[index]) begin
         slope_x <= ring(real_x, imaginary_x, inner_limit, outer_limit);
-        error_x <= decision_error(imaginary_x, real_x[9], slicer_scale, inner_limit);
+        error_x <= decision_error(imaginary_x, real_x[9], outer_level(imaginary_x, inner_limit), levels);
         slope_y <= ring(real_y, imaginary_y, inner_limit, outer_limit);
-        error_y <= decision_error(real_y, !imaginary_y[9], slicer_scale, inner_limit);
+        error_y <= decision_error(real_y, !imaginary_y[9], outer_level(real_y, inner_limit), levels);
       end
     end
 
