@@ -509,12 +509,13 @@ CONTROL.RUN.
 The Kalman constants and SLICER_SCALE may be written while the datapath runs. Q, R,
 TIMING_SCALE, CARRIER_SCALE and OFFSET_GAIN are taken at the first clk_div4 edge after
 the write reaches its register, and the next state update uses them (clock boundary of
-the Kalman filter section in the specification). SLICER_SCALE acts at its next use. The
-P registers, INIT_FREQUENCY and INIT_DRIFT act only at the next start, and TIMING_P0 and
-TIMING_P1 also at the timing updates that the acquisition hold replaces during the first
-64 valid blocks after it. A write of STEP while running acts at a block boundary within
-the next two blocks, and which one is not specified. For a defined result, write them
-while IDLE is 1.
+the Kalman filter section in the specification). SLICER_SCALE acts at the second
+clk_core edge after it reaches its register (Carrier path, Slicer). The P registers,
+INIT_FREQUENCY and INIT_DRIFT act only at the next start, and TIMING_P0 and TIMING_P1
+also at the timing updates that the acquisition hold replaces during the first 64 valid
+blocks after it. A write of STEP while running acts at a block boundary within the next
+two blocks, and which one is not specified. For a defined result, write them while IDLE
+is 1.
 
 APB transfers
 -------------

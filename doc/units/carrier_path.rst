@@ -233,8 +233,12 @@ registers, for each word, the sums over its valid symbols:
      - 2
      - valid symbols per polarization
 
-A word without valid symbols gives zero in every sum. The slicer scale is read in the
-cycle before E10, so a new SLICER_SCALE applies from the next decision on.
+A word without valid symbols gives zero in every sum. The slicer keeps its own copy of
+SLICER_SCALE and of the levels A, −A, 3A and −3A modulo 2\ :sup:`10`, loaded at every
+clk_core edge, because the register file lies too far from the slicer for the E10 stage.
+A new SLICER_SCALE therefore applies from the decisions registered at the second edge
+after it reaches the register file. Each error is formed for A and for 3A side by side,
+and the ring compare only selects between them.
 
 Block sums
 ~~~~~~~~~~

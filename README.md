@@ -94,6 +94,11 @@ changes since the freeze are:
 - 9b93704 and 7e96d16, the slicer's carrier observation from the diagonal symbols, the timing
   loop's start gain held for 64 blocks, and the reset values of TIMING_P0 and CARRIER_R
   (false carrier lock and slow timing pull-in)
+- c4e2391 and bb63e66, the carrier observation from one real component of each
+  polarization on the diagonal symbols, the offset tracker's step doubled, the timing hold
+  gated by the strobe margin, and the slicer's own SLICER_SCALE registers (the observation
+  used both components, the offset loop and timing acquisition were slower than stated,
+  and the first layout of c4e2391 missed setup in the slicer)
 
 ## Targets
 
@@ -304,17 +309,31 @@ is run 27.
   pin's own net on a gcell line over the pin), all with another connection to their net
   (`scripts/split_pins.py`, run 27). A later routed ECO that touches them may stop as
   release 1.0's did.
-- The carrier loop's step response from the start overshoots by 31 to 39% without noise
+- The carrier loop's step response from the start overshoots by 32 to 40% without noise
   (0.01 to 0.06 turns, Kalman filter section, Pair pipeline error): the frequency state
   takes up part of the initial phase error while only the diagonal symbols correct the
-  phase. Carrier tracking at 20 dB SNR is 0.00916 turns rms in the covariance study, and
-  xy_offset locks after 1,636 cycles, because the offset loop's gain follows the weight of
-  the diagonal symbols, about half of the earlier decision-directed weight.
+  phase. Carrier tracking at 20 dB SNR is 0.00928 turns rms in the covariance study.
+- CARRIER_R resets to 1/(160π²) turns², which the Kalman filter section derives for a
+  symbol SNR of 23 dB now that each symbol's carrier error carries the noise of one
+  component. Derived at 20 dB it would be 1/(80π²), about 0x0000_5301. The reset value
+  was left as it is because the mend of the carrier observation asked for no other
+  change; the model's acquisition study with 0x0000_5301 gave the same figures (median
+  32, largest 164 blocks, a scratch run outside the repository).
+- The strobe margin that gates the timing hold is formed before derotation, so its size
+  falls with the carrier phase (about 3.6 times smaller at 45° than at 0°). Its sign does
+  not change, but the eight-block average is noisier there, so the hold's end near a
+  quarter symbol of timing error varies with the carrier phase.
+- With SLICER_SCALE = 0 every symbol takes the outer slope and the turned error can reach
+  +512, which the ten-bit register wraps. The value has no use, and the model stops on an
+  assertion there.
 - The bench catches the mutant that holds bit 19 of the stage-2 sum X00 at 0 only through
   acq_2004 segment 5 (CARRIER_P1 = 0xFFFF_FFFF, seed 467), where the carrier's X00 sum goes
-  negative at two updates. Another seed or length of that segment probably loses the
-  catch, and no timing segment drives that sum negative since the 64-block hold.
-- The acquisition figures of the Kalman filter section (every decision right by block 109
+  negative at one update (update 10, -3,980 in the model of d66aec2) and acq_2004 fails
+  from symbol 208. Another seed or length of that segment probably loses the catch.
+- The telemetry checks of xy_offset and acq_2004 run pclk at 1.5 clk_core periods, faster
+  than the interface's 100 MHz, so that restarts can read every update, and their check
+  that every update was seen has never been made to fail (Testbench, Telemetry).
+- The acquisition figures of the Kalman filter section (every decision right by block 162
   of 200 random starts at 26 dB) come from the reference model; the RTL equals the model
   bit for bit on the bench's segments, of which acq_2004 segments 3 and 4 judge the
   decisions against the transmitted symbols from block 300 on.
