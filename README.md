@@ -167,12 +167,12 @@ stitched chains with `scripts/check_scan.tcl`, and shows both checks failing on 
 copies (a bank turned; a synchronizer stage at a chain end and a pclk flop in a clk_core
 chain). `.ci/run` calls it. It installs any missing tool from the distribution (apt
 packages, after `apt-get update`) and sets HOME when the runner gives none. On a clean
-clone of 220f9bc, started with an empty HOME on an otherwise idle machine, it passed in
-1,674 s (28 min); every tool was present, so nothing was installed. Placement takes most
-of it (1,104 s), then the three constraint checks of the placed database (func at each
-grade and shift, 267 s), synthesis (140 s), and scan stitching with its check and the
-two early checks side by side. A clone of 48db356 passed in 1,836 s beside run 27's
-detailed route. The sign-off's
+clone of 6e85d40, started with an empty HOME beside run 28's detailed route, it passed in
+1,605 s (27 min); every tool was present, so nothing was installed. Placement takes most
+of it (1,076 s), then the three constraint checks of the placed database (func at each
+grade and shift, 217 s), synthesis (145 s), and scan stitching with its check and the
+two early checks side by side. A clone of 220f9bc passed in 1,674 s on an otherwise idle
+machine. The sign-off's
 lock, design, bench, coverage and mutant checks (about 4 min) run beside synthesis. The
 requirements aim at 20 minutes; placement alone is past that on this machine.
 
