@@ -9,7 +9,7 @@ are the sign-off's, with extracted parasitics. runs/signoff.csv is written by
 ``signoff run signoff/menkent_tcr.toml --record`` and holds the figures of the last
 full sign-off that ``make signoff`` ran. Its menkent_tcr_eco rows
 come the same way from ``make release-1.1`` (run 15), and its menkent_tcr_1125mhz rows
-from the 1,125 MHz configuration in the same make as the menkent_tcr rows (run 27).
+from the 1,125 MHz configuration in the same make as the menkent_tcr rows (run 28).
 
 .. list-table::
    :header-rows: 1
@@ -332,4 +332,16 @@ from the 1,125 MHz configuration in the same make as the menkent_tcr rows (run 2
      - 0
      - pass
      - 107,584 at synthesis, 110,442 placed
+     - 382.6 x 74.8 um
+   * - r28 release 1.4 (r28-one-component-observation), carrier observation from one
+       component per polarization
+     - fee9850 (flow stages at bb63e66, same flow inputs)
+     - SIGNOFF PASS at 1,062.5 and 1,125 MHz, recorded and under the release bars
+     - +15.13 ps at 1,125 MHz, +67.42 ps at 1,062.5 MHz
+     - met
+     - 0
+     - +9.55 ps (FF)
+     - 0
+     - pass
+     - 108,952 at synthesis, 112,209 placed
      - 382.6 x 74.8 um

@@ -235,7 +235,7 @@ drift state must take up.
      - 0.19
      - −2.5e-4
      - CARRIER_P1 = 0xFFFF_FFFF, under which the carrier's *X*\ :sub:`00` sum is
-       negative at two updates; judged as seg3
+       negative at one update; judged as seg3
    * - rate_2100
      - 2500
      - 2.1, +150 ppm
