@@ -271,9 +271,11 @@ grade is r23-1125mhz-trial.
      - advance_active keeps an enable at its D pins (``ungated_registers`` in the flow
        settings). The trial looks for logic margin on this path and on every other gated
        launch near the limit, and timing repair may give a launching scan flop more drive.
-     - The trial: clock part 40.0 ps of the -35.9 ps miss, and the loop itself (tau to tau)
-       at +2.7 ps. Run 27's sign-off at 1,125 MHz: setup at SS +15.43 ps, worst on the
-       interpolator's tau loop (tau[11] to tau[4]), no longer on advance_active
+     - The trial: clock part 40.0 ps of the -35.9 ps miss, and the loop itself (tau to
+       tau) at +2.7 ps. Run 28's recorded sign-off at 1,125 MHz: setup at SS +15.13 ps,
+       worst from the interpolator's applied correction into tau (correction_applied[14]
+       to tau[26]), no longer on advance_active, whose worst path (advance_active[6] to
+       tau[1]) is at +17.5 ps
    * - S3
      - medium
      - The specification's configuration holds release 1.2's power goal of 50.11 mW while
@@ -291,9 +293,10 @@ grade is r23-1125mhz-trial.
        freeze).
      - A trial synthesis at 889 ps before any layout, with the outline unchanged.
      - The trial: the netlist at 889 ps equals run 23's byte for byte. With release 1.3's
-       changes, 13,303.3 um2 at the floorplan (run 25), and 13,428.0 um2 with the acquisition
-       repair (run 27). The floorplan check passes in CI and in run 27 on the placed
-       database of the new grade
+       changes, 13,303.3 um2 at the floorplan (run 25), 13,428.0 um2 with the acquisition
+       repair (run 27), and 13,619.7 um2 with the mended carrier observation and the
+       slicer's own registers (run 28, 53.4% of the core with the macros). The floorplan
+       check passes in CI and in run 28 on the placed database of the new grade
    * - S5
      - low
      - The lock folder now holds the 1,125 MHz limits file, which commit b8dbbcb lacks, so
