@@ -259,9 +259,10 @@ grade is r23-1125mhz-trial.
        project's checks and views run beside the two recorded ones. A check after them
        fails when either configuration has lost its rows of the record. The routed buffer
        stage passes the database through when no hold or setup miss is left.
-     - Run 27: 3 h 20 min for the flow and both grades' recorded and release sign-offs
-       at 14 threads (12 for the detailed routes), the buffer stage's route in two tries
-       (r27-release-1-3)
+     - Run 28: 3 h 04 min from the start of synthesis to the end of both grades' recorded
+       and release sign-offs at 14 threads (12 for the detailed routes), 8 min of it
+       between ``make gds`` and ``make release``, with the buffer stage's route in two
+       tries
    * - S2
      - high
      - advance_active is loaded once per clk_div4 period behind a clock gate and feeds tau,
@@ -283,9 +284,8 @@ grade is r23-1125mhz-trial.
        about 51.9 mW with no design change.
      - signoff/menkent_tcr.toml keeps the setup goal of 11.29 ps and raises the power goal
        to 52.0 mW. The 1,125 MHz configuration has no goal of its own beyond the limits.
-     - Run 27: goals pass in both configurations' recorded and release sign-offs,
-       50.38 mW at 1,062.5 MHz against the goal of 52.0 mW, 52.53 mW at 1,125 MHz with no
-       goal
+     - Run 28: goals pass in both configurations' recorded and release sign-offs, 50.95 mW
+       at 1,062.5 MHz against the goal of 52.0 mW, 53.13 mW at 1,125 MHz with no goal
    * - S4
      - medium
      - Synthesis maps with ABC at the clock period, so 5.6% less period could grow the
