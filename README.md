@@ -11,8 +11,9 @@ tiles it 16 times.
 ![Clock trees of the centre-fed clk_core tree and SRAM macros of the routed block, west pins at the left (run 28, release 1.4)](runs/r28-overview.png)
 
 The picture is release 1.4's final database (run 28): the spine and balanced tree along
-the centre line feed eight band taps. Release 1.3's is runs/r27-overview.png. Release 1.0's west-fed trunk is in
-runs/r12-overview.png and its full routed layout in runs/r12-final.png.
+the centre line feed eight band taps. Release 1.3's is runs/r27-overview.png. Release
+1.0's west-fed trunk is in runs/r12-overview.png and its full routed layout in
+runs/r12-final.png.
 
 **Release 1.4 is commit fee9850 with run 28, signed off at 1,062.5 MHz and at 1,125 MHz.**
 It mends the acquisition repair of release 1.3 in the RTL (c4e2391 and bb63e66). The
