@@ -379,6 +379,8 @@ specification's lock folder.
 - The hand-off models give the symbol outputs their clock-to-output from clk_core, so the
   chip times them with a multicycle of two (integration notes, Hand-off views).
 - The block is about twice its planned size, most of the excess in the Kalman filter.
+  Cell area at the floorplan is 13,619.7 um2 in run 28, about 180 um2 under the floorplan
+  check's bound of about 13,800 um2 (design review S4).
 - Synthesis merges the low bits of the carrier weight registers with the symbol count
   registers, whose next states are equal; the sign-off's RTL comparison lists them as
   moved registers and rests 1,828 of its 22,746 compare points on 20,000 random cycles
