@@ -196,8 +196,8 @@ clone of 6e85d40, started with an empty HOME beside run 28's detailed route, it 
 1,605 s (27 min); every tool was present, so nothing was installed. Placement takes most
 of it (1,076 s), then the three constraint checks of the placed database (func at each
 grade and shift, 217 s), synthesis (145 s), and scan stitching with its check and the
-two early checks side by side. A clone of 220f9bc passed in 1,674 s on an otherwise idle
-machine. The sign-off's
+two early checks side by side. A clone of 4c55805 passed in 1,418 s (placement 943 s) on
+an otherwise idle machine. The sign-off's
 lock, design, bench, coverage and mutant checks (about 4 min) run beside synthesis. The
 requirements aim at 20 minutes; placement alone is past that on this machine.
 
