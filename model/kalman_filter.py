@@ -18,7 +18,6 @@ RESET_VALUES = {
 }
 
 # valid blocks from the start for which the timing covariance keeps its start value
-ACQUISITION_BLOCKS = 64
 MARGIN_SHIFT = 3
 MARGIN_AVERAGE_BITS = 20
 
@@ -319,7 +318,6 @@ class KalmanFilter:
         self.timing_pending = 0
         self.carrier_pending = 0
         self.update_count = 0
-        self.hold_count = 0
         self.margin_average = 0
         self.pair_open = 0
         self.outputs = {}
@@ -357,7 +355,7 @@ class KalmanFilter:
         self.timing.edge(start, valid and not second, second, block["timing_weight"], 2 * count,
                          registers["timing_r"], registers["timing_q0"], registers["timing_q1"],
                          registers["timing_p0"], registers["timing_p1"],
-                         hold=self.hold_count < ACQUISITION_BLOCKS and self.margin_average < 0)
+                         hold=self.margin_average < 0)
         self.carrier.edge(start, second, valid and not second, block["carrier_weight"], count,
                           registers["carrier_r"], registers["carrier_q0"], registers["carrier_q1"],
                           registers["carrier_p0"], registers["carrier_p1"])
@@ -372,8 +370,7 @@ class KalmanFilter:
             self.timing_pending = 0
             self.carrier_pending = 0
             self.update_count = 0
-            self.hold_count = 0
-            self.margin_average = 0
+                self.margin_average = 0
             self.pair_open = 0
         else:
             timing_step = 0
@@ -401,7 +398,6 @@ class KalmanFilter:
                 self.drift_fine = saturate(self.drift_fine + drift_step, 28)
                 self.frequency_fine = wrap(self.frequency_fine + frequency_step, 32)
                 self.update_count = (self.update_count + 1) & 0xFFFF
-                self.hold_count = min(self.hold_count + 1, ACQUISITION_BLOCKS)
                 self.margin_average = wrap(self.margin_average + block["strobe_margin"]
                                            - (self.margin_average >> MARGIN_SHIFT), MARGIN_AVERAGE_BITS)
                 self.pair_open ^= 1

@@ -101,11 +101,9 @@ module kalman_filter (
   logic signed [25:0] carrier_pending;
   logic               pair_open;
 
-  // valid blocks since the start, up to the end of the timing acquisition hold at 64
-  logic [6:0]         hold_count;
-
   // strobe margin averaged over about eight blocks, times eight; it is negative while the
-  // strobes sit more than a quarter symbol from the symbol centers
+  // strobes sit more than a quarter symbol from the symbol centers, and the timing loop
+  // then holds its start gain
   logic signed [19:0] margin_average;
 
   logic               start;
@@ -193,7 +191,7 @@ module kalman_filter (
     .first_cross_a(first_cross_a),
     .first_cross_b(first_cross_b),
     .update(update_pending && !update_carrier),
-    .hold(!hold_count[6] && margin_average[19]),
+    .hold(margin_average[19]),
     .update_p00(update_p00),
     .update_p01(update_p01),
     .update_p11(update_p11),
@@ -755,7 +753,6 @@ module kalman_filter (
       timing_pending <= 31'sd0;
       carrier_pending <= 26'sd0;
       update_count <= 16'd0;
-      hold_count <= 7'd0;
       margin_average <= 20'sd0;
       pair_open <= 1'b0;
     end else begin
@@ -765,9 +762,6 @@ module kalman_filter (
         phase <= phase + phase_advance[23:0] + carrier_step;
         frequency_fine <= frequency_fine + frequency_step_full[31:0];
         update_count <= update_count + 16'd1;
-        if (!hold_count[6]) begin
-          hold_count <= hold_count + 7'd1;
-        end
         margin_average <= margin_average + 20'(captured_strobe_margin) - (margin_average >>> 3);
         pair_open <= !pair_open;
       end
