@@ -17,7 +17,7 @@ RESET_VALUES = {
     "carrier_p1": 0x01000000,
 }
 
-# valid blocks from the start for which the timing covariance keeps its start value
+# the strobe margin's average over about 2^MARGIN_SHIFT blocks, whose sign holds the timing covariance
 MARGIN_SHIFT = 3
 MARGIN_AVERAGE_BITS = 20
 
@@ -370,7 +370,7 @@ class KalmanFilter:
             self.timing_pending = 0
             self.carrier_pending = 0
             self.update_count = 0
-                self.margin_average = 0
+            self.margin_average = 0
             self.pair_open = 0
         else:
             timing_step = 0
