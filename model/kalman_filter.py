@@ -18,8 +18,10 @@ RESET_VALUES = {
 }
 
 # the strobe margin's average over about 2^MARGIN_SHIFT blocks, whose sign holds the timing covariance
+# until it has stayed non-negative for SETTLED_BLOCKS valid blocks in a row
 MARGIN_SHIFT = 3
 MARGIN_AVERAGE_BITS = 20
+SETTLED_BLOCKS = 32
 
 # covariance mantissas, exponent and operand
 MANTISSA_BITS = 17
@@ -319,6 +321,7 @@ class KalmanFilter:
         self.carrier_pending = 0
         self.update_count = 0
         self.margin_average = 0
+        self.settled_count = 0
         self.pair_open = 0
         self.outputs = {}
         self._publish()
@@ -355,7 +358,7 @@ class KalmanFilter:
         self.timing.edge(start, valid and not second, second, block["timing_weight"], 2 * count,
                          registers["timing_r"], registers["timing_q0"], registers["timing_q1"],
                          registers["timing_p0"], registers["timing_p1"],
-                         hold=self.margin_average < 0)
+                         hold=self.settled_count < SETTLED_BLOCKS and self.margin_average < 0)
         self.carrier.edge(start, second, valid and not second, block["carrier_weight"], count,
                           registers["carrier_r"], registers["carrier_q0"], registers["carrier_q1"],
                           registers["carrier_p0"], registers["carrier_p1"])
@@ -371,6 +374,7 @@ class KalmanFilter:
             self.carrier_pending = 0
             self.update_count = 0
             self.margin_average = 0
+            self.settled_count = 0
             self.pair_open = 0
         else:
             timing_step = 0
@@ -398,6 +402,8 @@ class KalmanFilter:
                 self.drift_fine = saturate(self.drift_fine + drift_step, 28)
                 self.frequency_fine = wrap(self.frequency_fine + frequency_step, 32)
                 self.update_count = (self.update_count + 1) & 0xFFFF
+                if self.settled_count < SETTLED_BLOCKS:
+                    self.settled_count = 0 if self.margin_average < 0 else self.settled_count + 1
                 self.margin_average = wrap(self.margin_average + block["strobe_margin"]
                                            - (self.margin_average >> MARGIN_SHIFT), MARGIN_AVERAGE_BITS)
                 self.pair_open ^= 1

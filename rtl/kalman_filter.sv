@@ -102,9 +102,12 @@ module kalman_filter (
   logic               pair_open;
 
   // strobe margin averaged over about eight blocks, times eight; it is negative while the
-  // strobes sit more than a quarter symbol from the symbol centers, and the timing loop
-  // then holds its start gain
+  // strobes sit more than a quarter symbol from the symbol centers
   logic signed [19:0] margin_average;
+
+  // valid blocks in a row with a non-negative margin average; the timing acquisition hold
+  // ends for good at 32, because a hold in tracking would reload the start gain
+  logic [5:0]         settled_count;
 
   logic               start;
   logic               valid;
@@ -191,7 +194,7 @@ module kalman_filter (
     .first_cross_a(first_cross_a),
     .first_cross_b(first_cross_b),
     .update(update_pending && !update_carrier),
-    .hold(margin_average[19]),
+    .hold(!settled_count[5] && margin_average[19]),
     .update_p00(update_p00),
     .update_p01(update_p01),
     .update_p11(update_p11),
@@ -754,6 +757,7 @@ module kalman_filter (
       carrier_pending <= 26'sd0;
       update_count <= 16'd0;
       margin_average <= 20'sd0;
+      settled_count <= 6'd0;
       pair_open <= 1'b0;
     end else begin
       if (valid) begin
@@ -762,6 +766,9 @@ module kalman_filter (
         phase <= phase + phase_advance[23:0] + carrier_step;
         frequency_fine <= frequency_fine + frequency_step_full[31:0];
         update_count <= update_count + 16'd1;
+        if (!settled_count[5]) begin
+          settled_count <= margin_average[19] ? 6'd0 : settled_count + 6'd1;
+        end
         margin_average <= margin_average + 20'(captured_strobe_margin) - (margin_average >>> 3);
         pair_open <= !pair_open;
       end
