@@ -4,6 +4,7 @@ import sys
 # the repository, not model/, whose signal.py would hide the standard module
 sys.path[0] = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
+import argparse  # noqa: E402
 from multiprocessing import Pool  # noqa: E402
 
 import numpy as np  # noqa: E402
@@ -12,6 +13,12 @@ from model.vectors import Segment, measure, ppm, signal, simulate  # noqa: E402
 
 STARTS = 200
 WORDS = 6000
+# the half-symbol study: starts within 0.02 symbols of the Gardner detector's unstable zero at one
+# clock and one frequency offset, half of them with TAPS = 3 and half with TAPS = 4
+HALF_STARTS = 1200
+HALF_WORDS = 3200
+HALF_CLOCK = 29.0
+HALF_FREQUENCY = 1.3e-4
 SNR_DB = 26.0
 VALID = 0.8
 BLOCK_WORDS = 4
@@ -45,8 +52,47 @@ def start(index):
     return index, timing, clock, frequency, np.degrees(phase), report["error_free_from_edge"], valid_before
 
 
+def half_start(index):
+    rng = np.random.default_rng(7000 + index)
+    taps = 3 if index % 2 == 0 else 4
+    timing = 0.5 + rng.uniform(-0.02, 0.02)
+    phase = rng.uniform(0.0, 2.0 * np.pi)
+    segment = Segment(signal(samples_per_symbol=ppm(2.004, HALF_CLOCK), words=HALF_WORDS, timing_offset=timing,
+                             frequency_offset=HALF_FREQUENCY, carrier_phase=phase, snr_db=SNR_DB, phase_noise=0.0,
+                             seed=8000 + index, gaps=random_gaps(rng, HALF_WORDS)))
+    _, stream, closed, _ = simulate(segment, taps)
+    report = measure(segment, stream, closed)
+    valid_before = sum(stream.valid[:report["error_free_from_edge"]])
+    return index, taps, timing, np.degrees(phase), valid_before / BLOCK_WORDS, sum(stream.valid) / BLOCK_WORDS
+
+
+def half(jobs):
+    with Pool(jobs) as pool:
+        results = pool.map(half_start, range(HALF_STARTS))
+    print("acquisition from half a symbol: %d starts, %d cycles each, 2.004 samples per symbol %+.0f ppm, "
+          "frequency offset %.1e turns per symbol, %.0f dB SNR, valid words in %.0f%% of the cycles at random, "
+          "INIT_DRIFT = INIT_FREQUENCY = 0, settings of the traffic tests"
+          % (HALF_STARTS, HALF_WORDS, HALF_CLOCK, HALF_FREQUENCY, SNR_DB, 100 * VALID))
+    print("timing offset within 0.02 symbols of half a symbol, carrier phase uniform, TAPS = 3 and 4 in turn")
+    for taps in (3, 4):
+        blocks = np.array([block for _, t, _, _, block, _ in results if t == taps])
+        print("TAPS = %d, %d starts: error-free from block median %.0f, 90th percentile %.0f, largest %.0f, "
+              "starts beyond 300 blocks %d"
+              % (taps, len(blocks), np.median(blocks), np.percentile(blocks, 90), blocks.max(), np.sum(blocks > 300)))
+    print("slowest starts (TAPS, timing offset in symbols, phase in degrees, block, valid blocks in the run):")
+    for index, taps, timing, phase, block, length in sorted(results, key=lambda item: -item[4])[:12]:
+        print("  start %4d: %d %+.3f %5.0f %6.0f %6.0f" % (index, taps, timing, phase, block, length))
+    return 1 if any(item[4] > 300 for item in results) else 0
+
+
 def main():
-    with Pool(int(os.environ.get("JOBS", "8"))) as pool:
+    parser = argparse.ArgumentParser(description="acquisition studies on the model")
+    parser.add_argument("--half", action="store_true", help="the half-symbol study in place of the random starts")
+    arguments = parser.parse_args()
+    jobs = int(os.environ.get("JOBS", "8"))
+    if arguments.half:
+        return half(jobs)
+    with Pool(jobs) as pool:
         results = pool.map(start, range(STARTS))
     blocks = np.array([valid / BLOCK_WORDS for *_, valid in results])
     print("acquisition from random starts: %d starts, %d cycles each, 2.004 samples per symbol, %.0f dB SNR, "
