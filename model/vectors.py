@@ -192,6 +192,12 @@ TESTS = {
                 settings={"CARRIER_P1": 0xFFFFFFFF}, acquisition=True),
         # ten timing acquisitions from a fresh start
         *timing_starts(10, 140),
+        # a start 0.514 symbols off at +29 ppm and 1.3e-4 turns per symbol with 80% valid words, whose strobe
+        # margin average stays negative up to update 111
+        Segment(signal(samples_per_symbol=ppm(2.004, 29), words=3200, timing_offset=0.514, frequency_offset=1.3e-4,
+                       carrier_phase=float(np.radians(344.0)), phase_noise=0.0, snr_db=26.0, seed=4208,
+                       gaps=random_gaps(4209, 3200, 0.8)),
+                acquisition=True),
     ],
     "rate_2100": [
         Segment(signal(samples_per_symbol=ppm(2.1, 150), words=2500, timing_offset=0.25,

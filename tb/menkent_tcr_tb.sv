@@ -2639,6 +2639,10 @@ module menkent_tcr_tb;
       test_segments(test == "acq_2004" ? 6 : 2, 1'b0, test == "acq_2004" ? 3 : 2);
       if (test == "acq_2004") begin
         test_timing_starts(6);
+
+        // the acquisition segment after the timing starts
+        run_acquisition_segment($sformatf("%s/seg%0d", folder, 6 + TIMING_STARTS),
+                                $sformatf("%s segment %0d", test, 6 + TIMING_STARTS));
       end
       wait_cycles(4);
       finish_bench();
