@@ -123,9 +123,9 @@ Runs
    * - acq_2001, acq_2004
      - two segments at 2.001 and 2.004 samples per symbol with initial timing errors of
        opposite sign, RUN cleared and set between them, and in acq_2004 a third segment
-       with a small timing covariance, three acquisition segments and ten timing starts
-       (see below)
-     - symbols of every segment, DROP clear after each, in segments 3 to 5 of
+       with a small timing covariance, three acquisition segments, ten timing starts
+       and a fourth acquisition segment (see below), 17 segments in all
+     - symbols of every segment, DROP clear after each, in segments 3 to 5 and 16 of
        acq_2004 every decision from block 300 on against the transmitted symbols, and
        in segments 6 to 15 the update from which θ has settled
      - R3, Kalman filter section (acquisition)
@@ -377,13 +377,15 @@ Acquisition
 ~~~~~~~~~~~
 
 The model and the RTL share their loops, so a loop that settles at a false phase in
-both passes the comparison with the model. Segments 3 to 5 of acq_2004 are therefore
-also judged against the transmitted symbols. They use the settings of the other traffic
-segments (STEP 0x0100_8312, SLICER_SCALE 48, TIMING_SCALE 0xEF9E, CARRIER_SCALE 0x3653).
-Segments 3 and 4 keep every Kalman register at its reset value and play 3,000 words
-without phase noise. Segment 5 writes CARRIER_P1 = 0xFFFF_FFFF, the largest start
-covariance of the frequency, and plays 2,000 words with the phase noise of the other
-traffic segments.
+both passes the comparison with the model. Segments 3 to 5 and 16 of acq_2004 are
+therefore also judged against the transmitted symbols. They use the settings of the
+other traffic segments (STEP 0x0100_8312, SLICER_SCALE 48, TIMING_SCALE 0xEF9E,
+CARRIER_SCALE 0x3653). Segments 3 and 4 keep every Kalman register at its reset value
+and play 3,000 words without phase noise. Segment 5 writes CARRIER_P1 = 0xFFFF_FFFF,
+the largest start covariance of the frequency, and plays 2,000 words with the phase
+noise of the other traffic segments. Segment 16 is played after the ten timing starts.
+It keeps every Kalman register at its reset value and plays 3,200 words without phase
+noise.
 
 .. list-table::
    :header-rows: 1
@@ -403,6 +405,16 @@ traffic segments.
      - CARRIER_P1 = 0xFFFF_FFFF, timing offset 0.19 symbols, −77 ppm, −2.5e-4 turns
        per symbol, 26 dB, a valid word in every cycle; the carrier's *X*\ :sub:`00`
        sum before saturation is negative at one update
+   * - 16
+     - carrier at 344 degrees, timing offset 0.514 symbols, +29 ppm, 1.3e-4 turns per
+       symbol, 26 dB, each cycle after word 24 invalid with a probability of 0.2
+       (3,993 cycles, 80% valid)
+
+Segment 16 starts near the unstable zero of the Gardner detector. The timing loop keeps
+its start gain while the strobe margin average is negative (Kalman filter section,
+Start). A trace of the model of 9d70534, made outside the committed scripts, gives a
+negative average up to update 111 of this segment, so a loop that gives up the start
+gain at update 64 is still near half a symbol then.
 
 The generator writes truth.hex with the transmitted symbols of both polarizations, from
 the channel and not from the model's output, as levels ±1 and ±3 in the slot format.
@@ -420,22 +432,27 @@ the timing. At least 1,000 decisions must be judged, and a segment without a dea
 without its truth.hex fails. The run prints the block from which every decision is
 right.
 
-``python3 -m model.vectors --test acq_2004 --measure`` gives the figures below on the
-model of d66aec2, and the bench prints the same blocks.
+``python3 -m model.vectors --test acq_2004 --measure`` gives the figures below on
+commit 83dc2c2, whose model is that of 9d70534. The bench run on the same commit,
+``signoff run signoff/menkent_tcr.toml --only lock,design,bench -j 4``, prints the
+same blocks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Figure
      - Segment 3
      - Segment 4
      - Segment 5
+     - Segment 16
    * - decisions judged per polarization
      - 3,593
      - 3,593
      - 1,597
+     - 3,992
    * - wrong decisions from block 300 on
+     - 0
      - 0
      - 0
      - 0
@@ -443,18 +460,22 @@ model of d66aec2, and the bench prints the same blocks.
      - 30 (X), 32 (Y)
      - 58 (X), 54 (Y)
      - 5 (X), 6 (Y)
+     - 115 (X), 115 (Y)
    * - lock by the model's measure, edge
      - 289
      - 391
      - 417
+     - 687
    * - phase error, degrees rms
      - 0.33
      - 0.28
      - 1.30
+     - 0.42
    * - EVM
      - −23.6 dB
      - −25.1 dB
      - −22.6 dB
+     - −23.7 dB
 
 A scratch copy with rtl/slicer.sv, rtl/kalman_filter.sv, rtl/kalman_block.sv,
 rtl/register_file.sv, model/slicer.py and model/kalman_filter.py of 07fda88, before the
@@ -463,6 +484,19 @@ regenerated from that model was run with ``--only design,bench``. acq_2004 faile
 2,670 (X) and 2,684 (Y) of 3,593 decisions wrong in segment 3, the carrier about 29
 degrees off, and 523 and 521 wrong in segment 4 after the timing hang-up, while segments
 0 to 2 and the other eleven runs passed.
+
+A second scratch copy, of commit 83dc2c2 with rtl/kalman_filter.sv and
+model/kalman_filter.py of 30116d0, whose timing hold ends at update 64, and with its
+vectors regenerated from that model by ``make model``, was run with ``--only
+design,bench``. acq_2004 failed at segment 16 alone, with 2,048 (X) and 2,031 (Y) of
+3,991 decisions wrong from block 300 on at every quarter-turn and symbol offset, while
+every symbol equalled that model's and segments 3 to 5, the timing starts and the other
+eleven runs passed. In that copy ``python3 -m model.vectors --test acq_2004 --measure``
+gives every decision of both polarizations right only from block 799, the segment's
+last, and no lock. A trace of that model, made outside the committed scripts, gives a
+negative strobe margin average at 579 updates, the last of them update 760. The
+committed vectors fail the same RTL earlier, at symbol 466 of segment 16 against the
+model.
 
 ``tests/cases/break_truth.py`` writes broken copies of acq_2004's vectors, which the
 run reads with ``+vectors=``.
@@ -541,8 +575,8 @@ scripts, cross it at updates 115 to 152. The limits, 96 and 160 updates, lie a q
 below and above 128, and a step of half or twice the stated size (a time constant of
 256 or 64 blocks) falls outside them. The timing loop keeps its start gain only while
 the strobe margin is negative (Kalman filter section, Start). The median limit of 40
-updates lies well inside the 64 blocks of that hold, so a loop that keeps its start
-gain through all 64 blocks fails it. In these starts such a loop settles after update
+updates lies well inside 64 updates, so a loop that keeps its start gain through the
+first 64 updates fails it. In these starts such a loop settles after update
 57 at the earliest.
 
 Both judgements need the telemetry of every update, and one snapshot (TELEMETRY_THETA,
