@@ -512,8 +512,9 @@ the write reaches its register, and the next state update uses them (clock bound
 the Kalman filter section in the specification). SLICER_SCALE acts at the second
 clk_core edge after it reaches its register (Carrier path, Slicer). The P registers,
 INIT_FREQUENCY and INIT_DRIFT act only at the next start, and TIMING_P0 and TIMING_P1
-also at the timing updates that the acquisition hold replaces during the first 64 valid
-blocks after it. A write of STEP while running acts at a block boundary within the next
+also at the timing updates that the acquisition hold replaces after it, which lie before
+the strobe margin's average has been non-negative for 32 valid blocks in a row (Kalman
+filter section, Start). A write of STEP while running acts at a block boundary within the next
 two blocks, and which one is not specified. For a defined result, write them while IDLE
 is 1.
 

@@ -30,8 +30,8 @@ symbol lanes and two midpoint lanes per polarization. The Gardner detector forms
 timing error from those lanes before derotation, because it does not depend on the
 carrier phase. Beside it, the detector forms a strobe margin whose mean is negative
 while the instants lie more than a quarter symbol from the symbol centres, and the
-Kalman filter holds the timing gain at its start value during acquisition while that
-margin is negative. The derotator multiplies each symbol by the conjugate phasor from
+Kalman filter holds the timing gain at its start value while an average of that margin
+is negative, until the average has been non-negative for 32 blocks in a row. The derotator multiplies each symbol by the conjugate phasor from
 its cosine and sine table. The X tables are addressed by the carrier phase of the symbol
 and the Y tables by that phase plus the tracked X to Y offset, so one read and one
 complex multiply remove both. The slicer takes the 16QAM decision and forms the carrier

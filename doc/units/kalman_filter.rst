@@ -310,16 +310,17 @@ up to 200 ppm from INIT_DRIFT = 0 and a frequency offset of up to 5e-4 turns per
 from INIT_FREQUENCY = 0, for 16QAM at 2.004 samples per symbol with the reset values of
 the Kalman registers. Every decision is right within 300 blocks of the start at a symbol
 SNR of 26 dB. A start near half a symbol of timing error sits near the unstable zero of
-the Gardner detector. Within the first 64 valid blocks, the timing loop keeps its start
-gain while the strobe margin shows its instants more than a quarter symbol from the
-symbol centres (see Start), so that it leaves that point before its covariance shrinks.
-The acquisition study runs the reference model from 200 random starts, half of them
+the Gardner detector. The timing loop keeps its start gain while the strobe margin shows
+its instants more than a quarter symbol from the symbol centres, until the margin has
+shown them within a quarter symbol for 32 valid blocks in a row (see Start), so that it
+leaves that point before its covariance shrinks, however long that takes. The
+acquisition study runs the reference model from 200 random starts, half of them
 within 0.03 symbols of half a symbol of timing error, with valid words in 80% of the
 cycles at random::
 
     python3 model/acquisition_study.py
 
-.. list-table:: Acquisition from random starts (26 dB SNR, 200 starts, model of commit d66aec2)
+.. list-table:: Acquisition from random starts (26 dB SNR, 200 starts, model of commit 881772b)
    :header-rows: 1
 
    * - Block from which every decision is right
@@ -332,8 +333,42 @@ cycles at random::
      - 162
 
 The command runs JOBS processes (eight by default), takes about two and a half minutes
-with JOBS=4 and fails when a start needs more than 300 blocks. The covariance study
-below locks 24 of 24 runs at 1e-3 turns per symbol as well, which is outside the stated
+with JOBS=4 and fails when a start needs more than 300 blocks. With ``--half`` it runs
+1,200 starts within 0.02 symbols of half a symbol instead, at +29 ppm and 1.3e-4 turns
+per symbol, the carrier phase at random, 3,200 words each and TAPS = 3 and 4 in turn,
+in about seven minutes with JOBS=4::
+
+    python3 model/acquisition_study.py --half
+
+.. list-table:: Acquisition from half a symbol (26 dB SNR, 1,200 starts, model of commit 881772b)
+   :header-rows: 1
+
+   * - Block from which every decision is right
+     - TAPS = 3
+     - TAPS = 4
+   * - median
+     - 41
+     - 44
+   * - 90th percentile
+     - 68
+     - 77
+   * - largest
+     - 392
+     - 139
+   * - starts beyond 300 blocks
+     - 1
+     - 0
+
+The half-symbol study fails. In start 136 (TAPS = 3) the loops settle by block 100, and
+one Y decision in block 392 is wrong: a symbol sent at (3, −3) arrives at (2.38, −2.00)
+levels, 4.9° and 27% short. The same decision is wrong with the hold of commit 30116d0,
+which ends at 64 blocks, and with a hold on the average's sign alone, and its cause is
+not known. With the hold of 30116d0 the study gives 7 starts beyond 300 blocks, one of
+them never right within its 800 blocks, and with a hold on the sign alone 2 starts, each
+with one wrong decision after the loops have settled (scratch runs of this study's
+script on those models).
+
+The covariance study below locks 24 of 24 runs at 1e-3 turns per symbol as well, which is outside the stated
 range because the carrier phase then moves 0.04 turns during the loop delay alone.
 TIMING_P1 corresponds to a drift deviation of 2\ :sup:`-12` samples per instant
 (244 ppm) and CARRIER_P1 to a frequency deviation of 1.95e-3 turns per symbol.
@@ -648,7 +683,7 @@ complete when ``run`` rises.
 Q, R, the scales and OFFSET_GAIN may change while the datapath runs, with the timing
 given under Clock boundary above. The P registers, INIT_DRIFT and INIT_FREQUENCY act
 only at the start, and TIMING_P0 and TIMING_P1 also at the held timing updates of the
-first 64 valid blocks (below). A value written to them is part of the start state when
+acquisition (below). A value written to them is part of the start state when
 it reaches its clk_core register at edge *t*\ :sub:`0` − 9 or earlier. A P register
 passes the capture register, the start covariance and the gain register in turn, and
 the start values of δ\ :sup:`*` and ω\ :sup:`*` are last loaded at edge
@@ -668,17 +703,24 @@ which is zero while ``run`` is low and at every valid block becomes
    \mathrm{margin\_average} + \mathrm{block\_strobe\_margin}
    - (\mathrm{margin\_average} \gg 3)
 
-that is, eight times an average of the strobe margin over about eight blocks. A
-valid-block count that stops at 64 is kept beside it and cleared with the update count.
-At an edge that would load the timing covariance from its stage 2, the covariance loads
-its start covariance from TIMING_P0 and TIMING_P1 instead, through the same shifters,
-when the count is below 64 and ``margin_average`` is negative, both as they stood before
-that edge. The timing gain then stays the start gain and the drift does not move.
-Otherwise it loads the result of stage 2 as usual. A negative
-average means that the instants lie more than about a quarter symbol from the symbol
-centres (see the Gardner timing detector in the interpolator section), so a start within
-a quarter symbol of the right timing is normally not held. The carrier covariance is
-never held.
+that is, eight times an average of the strobe margin over about eight blocks. Beside it,
+``settled_count`` (6 bits) is cleared with the update count. At every valid block, until
+it reaches 32, it returns to zero when ``margin_average`` is negative and otherwise
+counts up, so it reaches 32 after 32 valid blocks in a row with a non-negative average
+and then stays there until the next start. At an edge that would load the timing
+covariance from its stage 2, the covariance loads its start covariance from TIMING_P0 and
+TIMING_P1 instead, through the same shifters, when ``settled_count`` is below 32 and
+``margin_average`` is negative, both as they stood before that edge. The timing gain then
+stays the start gain and the drift does not move. Otherwise it loads the result of stage
+2 as usual.
+
+A negative average means that the instants lie more than about a quarter symbol from the
+symbol centres (see the Gardner timing detector in the interpolator section), so a start
+within a quarter symbol of the right timing is normally not held, and a start near half a
+symbol stays held until it has left the detector's unstable zero. The hold ends for good
+once the count reaches 32, because the average also dips below zero in tracking,
+mostly with the carrier near 45°, where the margin is smallest, and each dip would
+reload the start gain. The carrier covariance is never held.
 
 Telemetry
 ~~~~~~~~~
@@ -728,8 +770,9 @@ strobe margin, so the acquisition hold does not act in the study. ::
 
     python3 model/covariance_study.py
 
-The figures below are of the model of commit d66aec2, with the carrier terms formed by
-the slicer model's ``observation`` function, and the command takes about 30 seconds.
+The figures below are of the model of commit 881772b and equal those of d66aec2. The
+carrier terms are formed by the slicer model's ``observation`` function, and the command
+takes about 30 seconds.
 In the tracking run the clock is offset by 200 ppm and the carrier by 5e-4 turns per
 symbol, the laser linewidth times the symbol period is 1e-5, the symbol SNR is 20 dB and
 every register has its reset value. Errors are taken over blocks 2,000 to 6,000 of four

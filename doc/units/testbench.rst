@@ -412,9 +412,9 @@ noise.
 
 Segment 16 starts near the unstable zero of the Gardner detector. The timing loop keeps
 its start gain while the strobe margin average is negative (Kalman filter section,
-Start). A trace of the model of 9d70534, made outside the committed scripts, gives a
-negative average up to update 111 of this segment, so a loop that gives up the start
-gain at update 64 is still near half a symbol then.
+Start). A trace of the model of 881772b, made outside the committed scripts, gives a
+negative average up to update 111 of this segment and the end of the hold at update 144,
+so a loop that gives up the start gain at update 64 is still near half a symbol then.
 
 The generator writes truth.hex with the transmitted symbols of both polarizations, from
 the channel and not from the model's output, as levels ±1 and ±3 in the slot format.
@@ -433,8 +433,8 @@ without its truth.hex fails. The run prints the block from which every decision 
 right.
 
 ``python3 -m model.vectors --test acq_2004 --measure`` gives the figures below on
-commit 83dc2c2, whose model is that of 9d70534. The bench run on the same commit,
-``signoff run signoff/menkent_tcr.toml --only lock,design,bench -j 4``, prints the
+commit 42d192c, whose model is that of 881772b. The bench run on the same commit,
+``signoff run signoff/menkent_tcr.toml --only lock,design,bench``, prints the
 same blocks.
 
 .. list-table::
@@ -485,8 +485,8 @@ regenerated from that model was run with ``--only design,bench``. acq_2004 faile
 degrees off, and 523 and 521 wrong in segment 4 after the timing hang-up, while segments
 0 to 2 and the other eleven runs passed.
 
-A second scratch copy, of commit 83dc2c2 with rtl/kalman_filter.sv and
-model/kalman_filter.py of 30116d0, whose timing hold ends at update 64, and with its
+A second scratch copy, with the testbench and vector generator of 43781ef and with
+rtl/kalman_filter.sv and model/kalman_filter.py of 30116d0, whose timing hold ends at update 64, and with its
 vectors regenerated from that model by ``make model``, was run with ``--only
 design,bench``. acq_2004 failed at segment 16 alone, with 2,048 (X) and 2,031 (Y) of
 3,991 decisions wrong from block 300 on at every quarter-turn and symbol offset, while
@@ -574,7 +574,8 @@ starts of the model of d66aec2 at the same settings, made outside the committed
 scripts, cross it at updates 115 to 152. The limits, 96 and 160 updates, lie a quarter
 below and above 128, and a step of half or twice the stated size (a time constant of
 256 or 64 blocks) falls outside them. The timing loop keeps its start gain only while
-the strobe margin is negative (Kalman filter section, Start). The median limit of 40
+the strobe margin average is negative, and not at all once it has been non-negative for
+32 valid blocks in a row (Kalman filter section, Start). The median limit of 40
 updates lies well inside 64 updates, so a loop that keeps its start gain through the
 first 64 updates fails it. In these starts such a loop settles after update
 57 at the earliest.
