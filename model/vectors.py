@@ -198,6 +198,11 @@ TESTS = {
                        carrier_phase=float(np.radians(344.0)), phase_noise=0.0, snr_db=26.0, seed=4208,
                        gaps=random_gaps(4209, 3200, 0.8)),
                 acquisition=True),
+        # tracking with the carrier near 45 degrees, where the strobe margin average dips below zero at updates
+        # 96, 228, 318, 320 and 500, long after the settled count has reached 32
+        Segment(signal(samples_per_symbol=2.004, words=2000, timing_offset=0.162,
+                       carrier_phase=float(np.radians(44.1)), phase_noise=0.0, snr_db=26.0, seed=6052,
+                       gaps=random_gaps(6552, 2000, 0.8))),
     ],
     "rate_2100": [
         Segment(signal(samples_per_symbol=ppm(2.1, 150), words=2500, timing_offset=0.25,
