@@ -2643,6 +2643,10 @@ module menkent_tcr_tb;
         // the acquisition segment after the timing starts
         run_acquisition_segment($sformatf("%s/seg%0d", folder, 6 + TIMING_STARTS),
                                 $sformatf("%s segment %0d", test, 6 + TIMING_STARTS));
+
+        // tracking whose strobe margin average dips below zero after the settled count
+        run_segment($sformatf("%s/seg%0d", folder, 7 + TIMING_STARTS), 1'b0,
+                    $sformatf("%s segment %0d", test, 7 + TIMING_STARTS));
       end
       wait_cycles(4);
       finish_bench();
