@@ -123,8 +123,9 @@ Runs
    * - acq_2001, acq_2004
      - two segments at 2.001 and 2.004 samples per symbol with initial timing errors of
        opposite sign, RUN cleared and set between them, and in acq_2004 a third segment
-       with a small timing covariance, three acquisition segments, ten timing starts
-       and a fourth acquisition segment (see below), 17 segments in all
+       with a small timing covariance, three acquisition segments, ten timing starts,
+       a fourth acquisition segment and a tracking segment (see below), 18 segments in
+       all
      - symbols of every segment, DROP clear after each, in segments 3 to 5 and 16 of
        acq_2004 every decision from block 300 on against the transmitted symbols, and
        in segments 6 to 15 the update from which θ has settled
@@ -519,6 +520,35 @@ run reads with ``+vectors=``.
      - fail, 80 decisions judged
    * - every X symbol of segment 3 turned a quarter
      - pass, at 3 quarter-turns
+
+End of the timing hold
+~~~~~~~~~~~~~~~~~~~~~~
+
+The timing hold ends for good once the strobe margin average has been non-negative for
+32 valid blocks in a row (Kalman filter section, Start). In tracking with the carrier
+near 45 degrees and no frequency offset the average still dips below zero now and then,
+and a loop that holds on the average alone reloads the start covariance at such a dip.
+Segment 17 of acq_2004 is played after segment 16 to catch that loop, and its symbols
+are compared with the model's. It plays 2,000 words at 2.004 samples per symbol with no
+clock or frequency offset, a timing offset of 0.162 symbols, the carrier at 44.1 degrees
+and 26 dB without phase noise. Each cycle after word 24 is invalid with a probability of
+0.2 (2,446 cycles, 82% valid). The segment uses the traffic settings and keeps every
+Kalman register at its reset value.
+
+A trace of the model of 881772b, made outside the committed scripts, gives a settled
+count of 32 from update 32 on and a negative average after updates 96, 228, 229, 318,
+320, 500 and 541. The same model with the settled count ignored reloads the start
+covariance at updates 97, 229, 319, 321 and 501, and its symbols depart from the
+committed ones at symbol 670, from stimulus line 416.
+
+A scratch copy of commit 5d981e8 with ``.hold(margin_average[19])`` in
+rtl/kalman_filter.sv and the committed vectors was run with ``signoff run
+signoff/menkent_tcr.toml --only design,bench -j 3``. acq_2004 failed at segment 17,
+first at symbol 670 (output edge 103564, slot 2, stimulus line 416), where Y was
+(−68, 24) against the model's (−69, 24). Segments 0 to 16 and the other eleven runs
+passed. The same RTL with the testbench and vectors of d6849ce, before segment 17,
+passed every run. The bench on commit 5d981e8, ``signoff run signoff/menkent_tcr.toml
+--only lock,design,bench -j 3``, passes.
 
 Telemetry
 ~~~~~~~~~
