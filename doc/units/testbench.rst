@@ -541,14 +541,20 @@ count of 32 from update 32 on and a negative average after updates 96, 228, 229,
 covariance at updates 97, 229, 319, 321 and 501, and its symbols depart from the
 committed ones at symbol 670, from stimulus line 416.
 
-A scratch copy of commit 5d981e8 with ``.hold(margin_average[19])`` in
+A scratch copy of commit 93c417a with ``.hold(margin_average[19])`` in
 rtl/kalman_filter.sv and the committed vectors was run with ``signoff run
 signoff/menkent_tcr.toml --only design,bench -j 3``. acq_2004 failed at segment 17,
 first at symbol 670 (output edge 103564, slot 2, stimulus line 416), where Y was
 (−68, 24) against the model's (−69, 24). Segments 0 to 16 and the other eleven runs
 passed. The same RTL with the testbench and vectors of d6849ce, before segment 17,
-passed every run. The bench on commit 5d981e8, ``signoff run signoff/menkent_tcr.toml
+passed every run. The bench on commit 93c417a, ``signoff run signoff/menkent_tcr.toml
 --only lock,design,bench -j 3``, passes.
+
+The segments test that the hold ends, not the count at which it ends. In a scratch run
+of the model of 881772b, limits of 8 to 96 blocks give every acq_2004 segment the
+committed symbols, so an RTL that ends the hold after 16 or 64 blocks of non-negative
+average is not caught. Nothing checks that segment 17 still has a dip after update 32
+when its vectors are regenerated from a changed model.
 
 Telemetry
 ~~~~~~~~~
