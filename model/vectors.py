@@ -203,6 +203,14 @@ TESTS = {
         Segment(signal(samples_per_symbol=2.004, words=2000, timing_offset=0.162,
                        carrier_phase=float(np.radians(44.1)), phase_noise=0.0, snr_db=26.0, seed=6052,
                        gaps=random_gaps(6552, 2000, 0.8))),
+        # the average negative after update 51, when the settled count is 31
+        Segment(signal(samples_per_symbol=2.004, words=1000, timing_offset=0.401,
+                       carrier_phase=float(np.radians(46.2)), phase_noise=0.0, snr_db=26.0, seed=10181,
+                       gaps=random_gaps(10681, 1000, 0.8))),
+        # the average negative after update 36, when the settled count has just reached 32
+        Segment(signal(samples_per_symbol=2.004, words=1000, timing_offset=0.266,
+                       carrier_phase=float(np.radians(47.5)), phase_noise=0.0, snr_db=26.0, seed=11876,
+                       gaps=random_gaps(12376, 1000, 0.8))),
     ],
     "rate_2100": [
         Segment(signal(samples_per_symbol=ppm(2.1, 150), words=2500, timing_offset=0.25,
