@@ -2647,6 +2647,12 @@ module menkent_tcr_tb;
         // tracking whose strobe margin average dips below zero after the settled count
         run_segment($sformatf("%s/seg%0d", folder, 7 + TIMING_STARTS), 1'b0,
                     $sformatf("%s segment %0d", test, 7 + TIMING_STARTS));
+
+        // a dip at a settled count of 31, then one at 32
+        run_segment($sformatf("%s/seg%0d", folder, 8 + TIMING_STARTS), 1'b0,
+                    $sformatf("%s segment %0d", test, 8 + TIMING_STARTS));
+        run_segment($sformatf("%s/seg%0d", folder, 9 + TIMING_STARTS), 1'b0,
+                    $sformatf("%s segment %0d", test, 9 + TIMING_STARTS));
       end
       wait_cycles(4);
       finish_bench();
