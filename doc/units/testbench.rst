@@ -124,8 +124,8 @@ Runs
      - two segments at 2.001 and 2.004 samples per symbol with initial timing errors of
        opposite sign, RUN cleared and set between them, and in acq_2004 a third segment
        with a small timing covariance, three acquisition segments, ten timing starts,
-       a fourth acquisition segment and a tracking segment (see below), 18 segments in
-       all
+       a fourth acquisition segment, a tracking segment and two segments for the
+       settled count's limit (see below), 20 segments in all
      - symbols of every segment, DROP clear after each, in segments 3 to 5 and 16 of
        acq_2004 every decision from block 300 on against the transmitted symbols, and
        in segments 6 to 15 the update from which θ has settled
@@ -550,11 +550,121 @@ passed. The same RTL with the testbench and vectors of d6849ce, before segment 1
 passed every run. The bench on commit 93c417a, ``signoff run signoff/menkent_tcr.toml
 --only lock,design,bench -j 3``, passes.
 
-The segments test that the hold ends, not the count at which it ends. In a scratch run
-of the model of 881772b, limits of 8 to 96 blocks give every acq_2004 segment the
-committed symbols, so an RTL that ends the hold after 16 or 64 blocks of non-negative
-average is not caught. Nothing checks that segment 17 still has a dip after update 32
-when its vectors are regenerated from a changed model.
+Segments 18 and 19 fix the limit of the settled count at 32. Both are played after
+segment 17 in the same way. Each plays 1,000 words at 2.004 samples per symbol with no
+clock or frequency offset and 26 dB without phase noise. Each cycle after word 24 is
+invalid with a probability of 0.2. The segments use the traffic settings and keep every
+Kalman register at its reset value. In segment 18 the average turns negative when the
+count stands at 31, so the filter clears the count and holds again, where a hold that
+ends at 31 blocks does not. In segment 19 the average turns negative just after the
+count has reached 32, so the filter no longer holds, where a hold that ends at 33 blocks
+clears the count and holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Segment 18
+     - Segment 19
+   * - timing offset, symbols
+     - 0.401
+     - 0.266
+   * - carrier, degrees
+     - 46.2
+     - 47.5
+   * - signal seed, gap seed
+     - 10181, 10681
+     - 11876, 12376
+   * - cycles
+     - 1,273
+     - 1,222
+   * - average negative after updates
+     - 3 to 17, 19, 51, 55 to 59 and 267
+     - 3, 36, 42 and 155 to 159
+   * - settled count at the dip that decides
+     - 31 after update 51
+     - 32 after update 36
+   * - settled count at 32 from update
+     - 92
+     - 36
+   * - start covariance reloaded at updates
+     - 5 to 17 (odd), 57 and 59
+     - none
+   * - limit one block off
+     - 31
+     - 33
+   * - start covariance reloaded at updates, limit one block off
+     - 5 to 17 (odd)
+     - 37 and 43
+   * - first differing symbol, limit one block off
+     - 397 of 1,996, stimulus line 256
+     - 295 of 1,996, stimulus line 176
+
+The trace is of the model of 881772b, made outside the committed scripts, and a reload
+at update *k* is the one made at the edge of update *k*. The segments were found by a
+search, also outside the committed scripts, of 4,050 such starts with timing offsets of
+0.2 to 0.45 symbols and the carrier at 40 to 50 degrees, 3,150 of them with 80% and 900
+with 100% valid words. Four starts had a negative average at a count of 31, and two of
+them gave other symbols with the limit at 31. Three had one just after the count reached
+32, and all three gave other symbols with the limit at 33.
+
+A scratch run of that model with SETTLED_BLOCKS at every value from 1 to 63 and at
+10\ :sup:`9` gives the first symbols below that differ from the committed ones. Every
+limit other than 32 changes segment 18 or segment 19, and neither segment changes at 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - SETTLED_BLOCKS
+     - Segment 18
+     - Segment 19
+   * - 1 to 3
+     - symbol 83
+     - none
+   * - 4 to 31
+     - symbol 397
+     - none
+   * - 33 to 63 and 10\ :sup:`9`
+     - none
+     - symbol 295
+
+Scratch copies of commit c23c1e9 were run with the committed vectors and ``signoff run
+signoff/menkent_tcr.toml --only design,bench -j 3``. In each, both the hold and the
+count update of rtl/kalman_filter.sv compare the settled count with a limit N in place
+of testing its bit 5. Where acq_2004 fails, the segments before the failing one and the
+other eleven runs pass. The limits of 31 and 33 with the testbench and vectors of
+8513a9d, before segments 18 and 19, pass every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - RTL
+     - Result
+   * - ``settled_count < 6'd31``
+     - fail, segment 18 at symbol 397 (output edge 107180, slot 2, stimulus line 256),
+       X (−28, 22) and Y (−77, 14) against the model's (−28, 23) and (−76, 13)
+   * - ``settled_count < 6'd33``
+     - fail, segment 19 at symbol 295 (output edge 109696, slot 2, stimulus line 176),
+       X (16, −73) and Y (72, 29) against the model's (20, −71) and (70, 29)
+   * - ``settled_count < 6'd16``
+     - fail, as at 31
+   * - ``settled_count < 6'd48``
+     - fail, as at 33
+   * - as committed
+     - pass, all twelve runs
+
+The bench on commit c23c1e9, ``signoff run signoff/menkent_tcr.toml --only
+lock,design,bench -j 3``, passes in 21 s.
+
+The RTL was run with limits of 16, 31, 33 and 48 and as committed, and the model at the
+limits above. A count that clears or counts on other blocks than the filter's was not
+tried. Segments 18 and 19 each depend on a single dip at one update, which a change to
+the strobe margin or to the average ahead of the count will move. Nothing checks that
+segment 17 still has a dip after update 32, or that segments 18 and 19 still have theirs
+at counts of 31 and 32, when the vectors are regenerated from a changed model.
 
 Telemetry
 ~~~~~~~~~
