@@ -630,7 +630,7 @@ limit other than 32 changes segment 18 or segment 19, and neither segment change
      - none
      - symbol 295
 
-Scratch copies of commit c23c1e9 were run with the committed vectors and ``signoff run
+Scratch copies of commit cb98a0a were run with the committed vectors and ``signoff run
 signoff/menkent_tcr.toml --only design,bench -j 3``. In each, both the hold and the
 count update of rtl/kalman_filter.sv compare the settled count with a limit N in place
 of testing its bit 5. Where acq_2004 fails, the segments before the failing one and the
@@ -656,7 +656,7 @@ other eleven runs pass. The limits of 31 and 33 with the testbench and vectors o
    * - as committed
      - pass, all twelve runs
 
-The bench on commit c23c1e9, ``signoff run signoff/menkent_tcr.toml --only
+The bench on commit cb98a0a, ``signoff run signoff/menkent_tcr.toml --only
 lock,design,bench -j 3``, passes in 21 s.
 
 The RTL was run with limits of 16, 31, 33 and 48 and as committed, and the model at the
