@@ -124,6 +124,9 @@ changes since the freeze are:
   gated by the strobe margin, and the slicer's own SLICER_SCALE registers (the observation
   used both components, the offset loop and timing acquisition were slower than stated,
   and the first layout of c4e2391 missed setup in the slicer)
+- 86ec668 and 881772b, the timing hold kept while the strobe margin's average is negative
+  until it has been non-negative for 32 valid blocks in a row, in place of the end at 64
+  valid blocks (about one start in a hundred near half a symbol still hung)
 
 ## Targets
 
@@ -361,7 +364,21 @@ specification's lock folder.
 - The strobe margin that gates the timing hold is formed before derotation, so its size
   falls with the carrier phase (about 3.6 times smaller at 45° than at 0°). Its sign does
   not change, but the eight-block average is noisier there, so the hold's end near a
-  quarter symbol of timing error varies with the carrier phase.
+  quarter symbol of timing error varies with the carrier phase, and in tracking near 45°
+  the average dips below zero now and then. The settled count ends the hold for good
+  after 32 valid blocks in a row with a non-negative average, so those dips hold nothing.
+- The model's half-symbol study (`python3 model/acquisition_study.py --half`, 1,200
+  starts at +29 ppm and 1.3e-4 turns per symbol, model of 881772b) fails: start 136
+  (TAPS = 3) has one wrong Y decision in block 392 after both loops have settled, a
+  symbol sent at (3, -3) received at (2.38, -2.00) levels. The same decision is wrong
+  with the hold of release 1.4 and with a hold on the sign alone, and its cause was not
+  found. The other 1,199 starts are right by block 147 (Kalman filter section). Release
+  1.4's hold gives 7 starts beyond 300 blocks in the same study, one never right.
+- The bench catches a timing hold that ignores the settled count (acq_2004 segment 17)
+  or ends one block early or late (segments 18 and 19), each through a single dip of
+  the strobe margin average that the vectors of 881772b's model place there. Nothing
+  checks that those dips stay in place when the vectors are regenerated from a changed
+  model (Testbench, End of the timing hold).
 - With SLICER_SCALE = 0 every symbol takes the outer slope and the turned error can reach
   +512, which the ten-bit register wraps. The value has no use, and the model stops on an
   assertion there.
@@ -373,9 +390,10 @@ specification's lock folder.
   than the interface's 100 MHz, so that restarts can read every update, and their check
   that every update was seen has never been made to fail (Testbench, Telemetry).
 - The acquisition figures of the Kalman filter section (every decision right by block 162
-  of 200 random starts at 26 dB) come from the reference model; the RTL equals the model
-  bit for bit on the bench's segments, of which acq_2004 segments 3 and 4 judge the
-  decisions against the transmitted symbols from block 300 on.
+  of 200 random starts, and by block 392 of 1,200 half-symbol starts, at 26 dB) come from
+  the reference model. The RTL equals the model bit for bit on the bench's segments, of
+  which acq_2004 segments 3 to 5 and 16 judge the decisions against the transmitted
+  symbols from block 300 on.
 - The hand-off models give the symbol outputs their clock-to-output from clk_core, so the
   chip times them with a multicycle of two (integration notes, Hand-off views).
 - The block is about twice its planned size, most of the excess in the Kalman filter.
