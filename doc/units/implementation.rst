@@ -185,6 +185,14 @@ if one of these nets has runs on other layers, or if a run of the spine lies bes
 run of the tree in the same gcell row. After routing, ``scripts/check_clock_layers.py``
 reads the same from the routed wires.
 
+The spine net between the two spine repeaters, whose pins share a gcell row, can still
+be guided over several M6 rows joined by M7. In run 29 the guides of clkspine_net_0 ran
+over seven rows between y = 23.94 and 31.92 um, and the routed net had 87% of its wire
+on M6, which the clock layer check rejects. Why the router left the row was not found.
+The routed ECO stage therefore replaces the M6 and M7 guides of such a net by one M6
+guide along the row of its pins before its detailed route, keeps the via-stack guides at
+the pins and removes the net's wires, so the router draws it again (run 30).
+
 Release 1.0's structures were judged at the clock tree stage and after global routing,
 with the wires estimated (run 10). The trunk with the clock gates inside the tap trees
 gave the same insertion as the tree builder's own H-tree, because the tree builder put
@@ -336,7 +344,8 @@ The detailed route and the antenna check run in sessions of their own
 router passes over the whole block however few nets changed, so a try takes about 30
 minutes and 31 GB at eight threads. It can stop with DRT-1231 (a pin without access
 point) on a net that no change touched. The next try then starts again from the
-database of the buffer stage and also removes the wires of each net so named. The stage
+database of the buffer stage and also removes the wires of each net so named. Every try
+first straightens the spine net as described under the clock tree above. The stage
 fails after three tries, on any other error line, on a pin named twice, or when no
 database is written.
 
