@@ -345,3 +345,27 @@ from the 1,125 MHz configuration in the same make as the menkent_tcr rows (run 2
      - pass
      - 108,952 at synthesis, 112,209 placed
      - 382.6 x 74.8 um
+   * - r29 layout of 881772b (r30-settled-hold), timing hold ended by the settled count
+     - 881772b (release make at 99ce747)
+     - both recorded sign-offs SIGNOFF PASS; make release stopped at the clock layer
+       check (clkspine_net_0 87% on M6)
+     - +15.05 ps at 1,125 MHz, +67.34 ps at 1,062.5 MHz
+     - met
+     - 0
+     - +4.02 ps (FF)
+     - 0
+     - pass
+     - 109,402 at synthesis, 112,713 placed
+     - 382.6 x 74.8 um
+   * - r30 release 1.5 (r30-settled-hold), run 29's build with the spine routed again in
+       the ECO stage
+     - 78bf6a1 (stages up to the swaps from run 29)
+     - SIGNOFF PASS at 1,062.5 and 1,125 MHz, recorded and under the release bars
+     - +15.05 ps at 1,125 MHz, +67.34 ps at 1,062.5 MHz
+     - met
+     - 0
+     - +4.02 ps (FF)
+     - 0
+     - pass
+     - 109,402 at synthesis, 112,713 placed
+     - 382.6 x 74.8 um

@@ -8,12 +8,39 @@ extended Kalman filter. It is written in SystemVerilog and implemented flat in A
 1.0625 GHz and at a second speed grade of 1.125 GHz, with eight SRAM macros, and the chip
 tiles it 16 times.
 
-![Clock trees of the centre-fed clk_core tree and SRAM macros of the routed block, west pins at the left (run 28, release 1.4)](runs/r28-overview.png)
+![Clock trees of the centre-fed clk_core tree and SRAM macros of the routed block, west pins at the left (run 30, release 1.5)](runs/r30-overview.png)
 
-The picture is release 1.4's final database (run 28): the spine and balanced tree along
-the centre line feed eight band taps. Release 1.3's is runs/r27-overview.png. Release
-1.0's west-fed trunk is in runs/r12-overview.png and its full routed layout in
-runs/r12-final.png.
+The picture is release 1.5's final database (run 30): the spine and balanced tree along
+the centre line feed eight band taps. Release 1.4's is runs/r28-overview.png and release
+1.3's runs/r27-overview.png. Release 1.0's west-fed trunk is in runs/r12-overview.png and
+its full routed layout in runs/r12-final.png.
+
+**Release 1.5 is commit 78bf6a1 with run 30, signed off at 1,062.5 MHz and at 1,125 MHz.**
+It mends the timing acquisition in the RTL (86ec668 and 881772b). The Kalman filter
+holds the timing covariance at its start value while the strobe margin's eight-block
+average is negative, until a settled count has seen 32 valid blocks in a row with a
+non-negative average, and never after that until the next start. The hold of release 1.4
+ended at the 64th valid block whatever the margin showed, and about one start in a
+hundred near half a symbol stayed at the Gardner detector's unstable zero. A six-bit
+count replaces a seven-bit one. No port, pin, outline, memory or cycle of latency
+changes, and the carrier observation and the offset loop stay as in release 1.4. The
+bench judges the repair on acq_2004 segment 16, a half-symbol start that never comes
+right with release 1.4's hold, and segments 17 to 19, which fail a hold that ignores the
+settled count or ends one block early or late (Testbench). The model's half-symbol study
+of 1,200 starts gives every decision right by block 147 in all but one start (Open).
+The layout is run 29 of 881772b with the routed ECO stage of 78bf6a1 run again (run 30),
+because the detailed route of run 29 left a spine net on four M6 rows, which the clock
+layer check rejects. `make gds THREADS=14 ROUTE_THREADS=12` at 881772b and at 78bf6a1,
+then `make release THREADS=14 ROUTE_THREADS=12 SIGNOFF_JOBS=12`, in one clean clone
+with the specification's lock folder beside it, gave SIGNOFF PASS in both recorded
+sign-offs (28 checks each) and again in both under the release bars with the record
+compared (29 checks each; run 30, runs/r30-settled-hold.rst). Setup
+at SS is met by 15.05 ps at 1,125 MHz and 67.34 ps at 1,062.5 MHz, hold by 4.02 ps at
+FF, power is 53.03 and 50.86 mW, IR drop 2.56 and 2.45%, and DRC and LVS pass on the
+frozen 384.75 x 76.95 um die. clk_core insertion (287.0 ps) and skew (32.4 ps) at SS meet
+the targets that release 1.2 set for itself again. No ECO or metal patch of an earlier
+layout applies to this new layout; the only such patch, release 1.1's, stays at c38855e
+(eco/reset_values.patch). What stays open is under Open.
 
 **Release 1.4 is commit fee9850 with run 28, signed off at 1,062.5 MHz and at 1,125 MHz.**
 It mends the acquisition repair of release 1.3 in the RTL (c4e2391 and bb63e66). The
@@ -130,46 +157,46 @@ changes since the freeze are:
 
 ## Targets
 
-The figures are release 1.4's, from run 28 (`make release` of fee9850): the sign-off's
+The figures are release 1.5's, from run 30 (`make release` of 78bf6a1): the sign-off's
 reports of its recorded runs at both grades, the project's own checks and the clock
-report on the final database. Release 1.3's figures are in runs/r27-release-1-3.rst and,
-beside run 28's, in runs/r28-one-component-observation.rst.
+report on the final database. Release 1.4's figures are in
+runs/r28-one-component-observation.rst and, beside run 30's, in runs/r30-settled-hold.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| symbols out per polarization per clk_core cycle, 2.004 samples per symbol | at least 1.99 | 1.9961 | bench `workload`, sign-offs of run 28 |
+| symbols out per polarization per clk_core cycle, 2.004 samples per symbol | at least 1.99 | 1.9961 | bench `workload`, sign-offs of run 30 |
 | recovery loop latency | at most 28 cycles | 24 | bench `gaps`, same runs |
 | input-to-output latency spread over 20 reset releases | 0 | 0 | bench `resets`, same runs |
-| acquisition from any carrier and timing phase, 200 ppm, 5e-4 turns per symbol | within 300 blocks | every decision right by block 162 of 200 starts (model, median 32); acq_2004 segments 3 and 4 right from block 32 and 58 | model/acquisition_study.py on d66aec2; bench `acq_2004`, run 28 |
-| mutants caught, all / control | 85% / 70% | 100% / 100% | sign-offs of run 28 |
-| line / branch coverage | 90% / 90% | 97.9% / 96.7% at both grades | sign-offs of run 28; both are part of CI |
+| acquisition from any carrier and timing phase, 200 ppm, 5e-4 turns per symbol | within 300 blocks | every decision right by block 162 of 200 random starts (model, median 32); by block 147 in 1,199 of 1,200 half-symbol starts, and one start with a single wrong decision in block 392 (missed, Open); acq_2004 segments 3, 4 and 16 right from blocks 32, 58 and 115 | model/acquisition_study.py and `--half` on 881772b; bench `acq_2004`, run 30 |
+| mutants caught, all / control | 85% / 70% | 100% / 100% | sign-offs of run 30 |
+| line / branch coverage | 90% / 90% | 97.9% / 96.7% at both grades | sign-offs of run 30; both are part of CI |
 | die area, frozen outline | 29,606 to 29,607 um2 | 29,606.5 um2 (384.75 x 76.95 um) | same runs |
-| cells | about 50,000 planned, 150,000 in the netlist | 108,952 at synthesis, 112,209 placed | same runs |
-| SLVT share | at most 25% | 11.90% | `scripts/vt_share.tcl`, run 28 |
-| setup at SS, FF, TT in func and shift | no violation | +15.13 ps at 1,125 MHz, +67.42 ps at 1,062.5 MHz (func, SS) | sign-offs of run 28 |
-| hold at SS, TT, FF in func and shift | no violation | +9.55 ps (func and shift, FF) | same runs |
-| clk_core insertion delay, SS / FF | at most 350 ps | 292.2 / 207.8 ps | `scripts/clock_report.tcl`, run 28 |
-| clk_div2, clk_div4 insertion delay, SS | at most 420 ps | 269.7, 293.1 ps | same run |
-| skew within a domain, SS / FF | at most 80 ps | clk_core 51.1 / 37.3, clk_div2 5.4 / 4.5, clk_div4 32.6 / 23.7 ps | same run |
-| skew between clk_core and divided-clock registers that exchange data, SS / FF | at most 80 ps | 16.0 / 7.8 (clk_div2), 20.7 / 18.5 ps (clk_div4) | same run |
-| clock pin slew at TT | at most 60 ps | 37.3 ps | sign-offs of run 28 |
-| static IR drop, fed over the M9 block pins | at most 3% per rail | 2.44% at 1,062.5 MHz, 2.56% at 1,125 MHz | same runs |
-| power, workload run, TT | no limit | 50.95 mW at 1,062.5 MHz (SRAM macros 31.1, clock tree 6.9, registers 7.6, other logic 5.4, leakage 1.4 among them); 53.13 mW at 1,125 MHz (clock tree 7.3) | same runs |
+| cells | about 50,000 planned, 150,000 in the netlist | 109,402 at synthesis, 112,713 placed | same runs |
+| SLVT share | at most 25% | 11.59% | `scripts/vt_share.tcl`, run 30 |
+| setup at SS, FF, TT in func and shift | no violation | +15.05 ps at 1,125 MHz, +67.34 ps at 1,062.5 MHz (func, SS) | sign-offs of run 30 |
+| hold at SS, TT, FF in func and shift | no violation | +4.02 ps (func and shift, FF) | same runs |
+| clk_core insertion delay, SS / FF | at most 350 ps | 287.0 / 204.2 ps | `scripts/clock_report.tcl`, run 30 |
+| clk_div2, clk_div4 insertion delay, SS | at most 420 ps | 281.2, 289.2 ps | same run |
+| skew within a domain, SS / FF | at most 80 ps | clk_core 32.4 / 28.1, clk_div2 2.9 / 2.6, clk_div4 33.0 / 18.4 ps | same run |
+| skew between clk_core and divided-clock registers that exchange data, SS / FF | at most 80 ps | 24.4 / 14.3 (clk_div2), 20.2 / 14.9 ps (clk_div4) | same run |
+| clock pin slew at TT | at most 60 ps | 42.2 ps | sign-offs of run 30 |
+| static IR drop, fed over the M9 block pins | at most 3% per rail | 2.45% at 1,062.5 MHz, 2.56% at 1,125 MHz | same runs |
+| power, workload run, TT | no limit | 50.86 mW at 1,062.5 MHz (SRAM macros 31.1, clock tree 6.8, registers 7.6, other logic 5.4, leakage 1.4 among them); 53.03 mW at 1,125 MHz (clock tree 7.2) | same runs |
 | DRC, LVS | no error beyond a stock block's | pass | same runs |
-| scan shift through every chain of the final netlist | every bit | 16 chains, 559 shift cycles, no error | `scripts/scan_shift_sim`, run 28 |
+| scan shift through every chain of the final netlist | every bit | 16 chains, 559 shift cycles, no error | `scripts/scan_shift_sim`, run 30 |
 
-Releases 1.2 and 1.3 add targets of their own, and release 1.4 is held to them. The sign-off goals are in
+Releases 1.2 and 1.3 add targets of their own, and releases 1.4 and 1.5 are held to them. The sign-off goals are in
 signoff/menkent_tcr.toml; the others are read from the clock report and the sign-off's
 power figures.
 
-| Target | Limit | Release 1.2 (run 23) | Release 1.3 (run 27) | Release 1.4 (run 28) |
-|---|---|---|---|---|
-| clk_core insertion delay at SS | at most 290 ps | 286.1 ps | 288.0 ps | 292.2 ps, missed |
-| clk_core skew at SS | at most 50 ps | 29.1 ps | 38.0 ps | 51.1 ps, missed |
-| clock tree power at the workload, TT, 1,062.5 MHz | under 6.98 mW | 6.35 mW | 6.74 mW | 6.89 mW |
-| setup at SS, sign-off goal, 1,062.5 MHz | at least 11.29 ps | 16.35 ps | 67.72 ps | 67.42 ps |
-| power at the workload, sign-off goal, 1,062.5 MHz | at most 52.0 mW (release 1.2: under 50.11) | 49.50 mW | 50.38 mW | 50.95 mW |
-| setup at SS at 1,125 MHz | no violation | -89.0 ps (trial of run 23's database) | +15.43 ps | +15.13 ps |
+| Target | Limit | Release 1.2 (run 23) | Release 1.3 (run 27) | Release 1.4 (run 28) | Release 1.5 (run 30) |
+|---|---|---|---|---|---|
+| clk_core insertion delay at SS | at most 290 ps | 286.1 ps | 288.0 ps | 292.2 ps, missed | 287.0 ps |
+| clk_core skew at SS | at most 50 ps | 29.1 ps | 38.0 ps | 51.1 ps, missed | 32.4 ps |
+| clock tree power at the workload, TT, 1,062.5 MHz | under 6.98 mW | 6.35 mW | 6.74 mW | 6.89 mW | 6.79 mW |
+| setup at SS, sign-off goal, 1,062.5 MHz | at least 11.29 ps | 16.35 ps | 67.72 ps | 67.42 ps | 67.34 ps |
+| power at the workload, sign-off goal, 1,062.5 MHz | at most 52.0 mW (release 1.2: under 50.11) | 49.50 mW | 50.38 mW | 50.95 mW | 50.86 mW |
+| setup at SS at 1,125 MHz | no violation | -89.0 ps (trial of run 23's database) | +15.43 ps | +15.13 ps | +15.05 ps |
 
 ## Tools
 
@@ -200,7 +227,8 @@ clone of 6e85d40, started with an empty HOME beside run 28's detailed route, it 
 of it (1,076 s), then the three constraint checks of the placed database (func at each
 grade and shift, 217 s), synthesis (145 s), and scan stitching with its check and the
 two early checks side by side. A clone of 4c55805 passed in 1,418 s (placement 943 s) on
-an otherwise idle machine. The sign-off's
+an otherwise idle machine, and a clone of 99ce747, with acq_2004's segments 16 to 19,
+passed in 1,755 s beside run 29's sign-offs and run 30's ECO stages. The sign-off's
 lock, design, bench, coverage and mutant checks (about 4 min) run beside synthesis. The
 requirements aim at 20 minutes; placement alone is past that on this machine.
 
@@ -212,7 +240,7 @@ make signoff
 
 This rebuilds the block from a clean checkout to GDS (3 h 45 min in run 13 at
 eight threads, 3 h 48 min in run 23 on a machine with slower cores, 2 h 12 min in run 27
-and 1 h 53 min in run 28 with `THREADS=14 ROUTE_THREADS=12`, with up to 33 GB during each detailed route, so one
+1 h 53 min in run 28 and 1 h 55 min in run 29 with `THREADS=14 ROUTE_THREADS=12`, with up to 33 GB during each detailed route, so one
 route at a time), runs the project's
 own checks and their bad-input runs, writes the hand-off views and runs the whole
 `signoff run` of both configurations, side by side, each with half of `SIGNOFF_JOBS` and
@@ -226,11 +254,11 @@ simulation, clock insertion delay and skew with extracted parasitics at SS and F
 SLVT share and the chains. The block is one flat level, so the sign-off's flat timing is
 also its flat timing. The sign-off runs with `--record`, which writes its figures to
 runs/signoff.csv, and `SIGNOFF_JOBS` sets its cores (runs 12, 13 and 23 used
-`THREADS=8 SIGNOFF_JOBS=12`, runs 27 and 28 `THREADS=14 ROUTE_THREADS=12 SIGNOFF_JOBS=12`). `make release` runs the same and then both sign-offs again
+`THREADS=8 SIGNOFF_JOBS=12`, runs 27 to 30 `THREADS=14 ROUTE_THREADS=12 SIGNOFF_JOBS=12`). `make release` runs the same and then both sign-offs again
 with `--release`, side by side, which compares the figures with the record and fails on any open item.
 A miss stands in signoff/pending with its figure and cause. The list was empty from run
 8 to release 1.1, held release 1.2's misses from run 19 until commit b8dbbcb, and is empty for
-releases 1.2 to 1.4. Run 13, one `make release`, took 4 h 19 min from the clone to the end of
+releases 1.2 to 1.5. Run 13, one `make release`, took 4 h 19 min from the clone to the end of
 the release sign-off, of which 55 min were the routed buffer stage's two detailed routes
 and 67 min the two sign-offs. Run 23 took 6 h 18 min, of which 96 min were the detailed
 route, 54 min the buffer stage's route and 78 min the two sign-offs. Run 27 took 3 h 20
@@ -238,7 +266,10 @@ min for both grades, of which 35 min were the detailed route, 35 min the buffer 
 two route tries, 23 min the two recorded sign-offs side by side and 26 min the two
 release sign-offs. Run 28 took 3 h 4 min, of which 29 min were the detailed route, 33 min
 the buffer stage's two route tries, 22 min the two recorded sign-offs and 22 min the two
-release sign-offs.
+release sign-offs. Run 29's make gds took 1 h 55 min, of which 30 min were the detailed
+route and 33 min the buffer stage's two route tries. Run 30's make gds from the ECO
+stages took 46 min (31 min the two route tries) and its make release 62 min, of which 22
+min were the two recorded sign-offs and 22 min the two release sign-offs.
 
 ## Earlier releases
 
@@ -248,9 +279,10 @@ scripts/rebuild_release c38855e release-1.1 FOLDER THREADS=8 SIGNOFF_JOBS=12
 scripts/rebuild_release b8dbbcb release FOLDER THREADS=8 SIGNOFF_JOBS=12
 scripts/rebuild_release 48db356 release FOLDER THREADS=14 ROUTE_THREADS=12 SIGNOFF_JOBS=12
 scripts/rebuild_release fee9850 release FOLDER THREADS=14 ROUTE_THREADS=12 SIGNOFF_JOBS=12
+scripts/rebuild_release 78bf6a1 release FOLDER THREADS=14 ROUTE_THREADS=12 SIGNOFF_JOBS=12
 ```
 
-Releases 1.0 to 1.4 are rebuilt from their own commits. The script clones the
+Releases 1.0 to 1.5 are rebuilt from their own commits. The script clones the
 repository into FOLDER/menkent, which must be new or empty, checks out the commit and runs
 the make target there with the arguments that follow it. HOME is set under FOLDER when it
 is empty, and `--no-make` as the first argument stops after the checkout.
@@ -262,7 +294,7 @@ the specification's limits, which are unchanged since release 1.0. Release 1.2 w
 beside the limits, the locked testbench and the pending list (run 23), and its lock folder
 holds those three. It leaves out the limits of the 1,125 MHz grade, because b8dbbcb has no
 such file and the lock check fails on a locked file that the checkout lacks. The lock
-folders of releases 1.3 and 1.4 hold the limits of both grades, the macro models and the
+folders of releases 1.3 to 1.5 hold the limits of both grades, the macro models and the
 pending list, because their testbench and vectors were opened for the acquisition
 repairs. The limits are
 copied from the checkout that the script runs from, the testbench and macro models from
@@ -275,8 +307,8 @@ clones made with `--no-make`. Beside a full copy of the lock folder it failed on
 1.2's lock folder it fails at b8dbbcb. Release 1.2's lock folder made with the head's
 testbench, as the script did before it took the testbench from the release commit, fails
 as well. The make was not run at any of these commits for this text; release 1.3's make
-is run 27 and release 1.4's is run 28, made in a clean clone beside a copy of the
-specification's lock folder.
+is run 27, release 1.4's is run 28 and release 1.5's is runs 29 and 30, made in a clean
+clone beside a copy of the specification's lock folder.
 
 | Folder | Commit | Lock folder | Configuration | Lock check |
 |---|---|---|---|---|
@@ -290,6 +322,7 @@ specification's lock folder.
 | release_1_2_head_testbench | b8dbbcb | limits, the head's testbench (the script before this fix), pending list | signoff/menkent_tcr.toml | FAIL, 80 of 147 locked files missing or changed |
 | release_1_3 | 48db356 | limits of both grades, macro models, pending list (equal to the specification's lock folder) | signoff/menkent_tcr.toml and menkent_tcr_1125mhz.toml | PASS, 3 of 3 items each |
 | release_1_4 | fee9850 | the same (equal to the specification's lock folder) | signoff/menkent_tcr.toml and menkent_tcr_1125mhz.toml | PASS, 3 of 3 items each |
+| release_1_5 | 78bf6a1 | the same (equal to the specification's lock folder) | signoff/menkent_tcr.toml and menkent_tcr_1125mhz.toml | PASS, 3 of 3 items each |
 
 ## Layout of the repository
 
@@ -308,18 +341,23 @@ specification's lock folder.
 
 ## Open
 
-- Hold at FF is 9.55 ps in both modes (run 28; 9.96 ps in run 27), under the 10 ps that
-  the hold repair aims at: the routed buffer stage's extraction put those paths at 10 ps
-  or more.
-- clk_core insertion (292.2 ps) and skew (51.1 ps) at SS miss the 290 and 50 ps that
-  release 1.2 set for itself (run 28), while the specification's 350 and 80 ps are met.
-  The latest sink hangs below a part of a clock gate's band-7 copy that the clock stage
-  split off and placed 26.7 um north of its tap (runs/r28-one-component-observation.rst).
-  The clock stage was not changed for release 1.4.
-- Run 28's `make gds` ran in a clean clone at bb63e66 and its `make release` in the same
-  clone after a fast-forward to fee9850, which changed documents only, so no stage ran
-  again. One make from a clone of the release commit itself was not run for release 1.4.
-  Release 1.3's run 27 ran in the working checkout.
+- Hold at FF is 4.02 ps in both modes (run 30; 9.55 ps in run 28), under the 10 ps that
+  the hold repair aims at. The path is a scan hop from
+  derotator.lanes[0].y.real_cosine[6] to derotator.lanes[0].y.cosine[4]/SI, whose
+  capture clock comes 35 ps after the launch clock; the routed buffer stage swapped the
+  launching flop to SLVT for setup and does not time the hold of a swapped cell's
+  fan-out again (runs/r30-settled-hold.rst).
+- The detailed route of run 29 drew the spine net clkspine_net_0 over four M6 rows, as
+  the trunk's global route pass had guided it, and the clock layer check failed. The
+  routed ECO stage now guides such a net along the row of its pins and routes it again
+  (78bf6a1, run 30). Why the global route left the row was not found.
+- Release 1.4's clk_core insertion (292.2 ps) and skew (51.1 ps) at SS missed the 290 and
+  50 ps that release 1.2 set for itself; release 1.5's (287.0 and 32.4 ps) meet them.
+- Release 1.5 was made in one clean clone by three makes with fast-forwards between
+  them: run 29's `make gds` at 881772b, run 30's `make gds` at 78bf6a1, which ran the
+  ECO stages and what follows again, and run 30's `make release`. One make from a clone
+  of the release commit itself was not run for release 1.5, nor for release 1.4 (bb63e66
+  and fee9850). Release 1.3's run 27 ran in the working checkout.
 - The routed buffer stage (`flow/lib/route_eco_buffer.tcl`) runs its detailed route over
   the whole block, about 30 minutes and 31 GB a try for any number of cells (54 minutes
   for 14 cells and 22 nets on the slower machine of run 23). Its first try in runs 12
@@ -329,7 +367,9 @@ specification's lock folder.
   1,067 s with DRT-1231 on control.slave.apb_pready/SE, and the second, with that net's
   wires removed, ended clean after 1,008 s. In run 28 (30 cells, 56 nets) the first try
   stopped after 952 s with DRT-1231 on kalman_filter.captured_carrier_p1[5]/SI, and the
-  second ended clean after 1,017 s.
+  second ended clean after 1,017 s. In runs 29 and 30 (40 cells, 77 nets) the first try
+  stopped after 956 and 912 s with DRT-1231 on interpolator.partial[107]/SI, and the
+  second ended clean after 1,002 and 970 s.
 - The trial of the buffer stage with a 10.5 ps target at FF (57 delay cells on run 13's
   build, runs/r13-release-confirmation.rst) lifted FF hold from 9.908 to only 10.094 ps
   and left the binding SS and TT hold at 8.73 ps, for 49 um of wire and 224 vias. Hold
@@ -347,9 +387,9 @@ specification's lock folder.
   a gcell line over its own pin).
 - Release 1.1's ECO route held every other net as fixed wiring, and with fixed nets the
   router visits every worker of the die: 26 minutes and 35 GB for ten nets (run 15).
-- Three pins of release 1.4's final database are in the DRT-1231 state (a wire end of the
+- Five pins of release 1.5's final database are in the DRT-1231 state (a wire end of the
   pin's own net on a gcell line over the pin), all with another connection to their net
-  (`scripts/split_pins.py`, run 28). A later routed ECO that touches them may stop as
+  (`scripts/split_pins.py`, run 30). A later routed ECO that touches them may stop as
   release 1.0's did.
 - The carrier loop's step response from the start overshoots by 32 to 40% without noise
   (0.01 to 0.06 turns, Kalman filter section, Pair pipeline error): the frequency state
@@ -397,7 +437,7 @@ specification's lock folder.
 - The hand-off models give the symbol outputs their clock-to-output from clk_core, so the
   chip times them with a multicycle of two (integration notes, Hand-off views).
 - The block is about twice its planned size, most of the excess in the Kalman filter.
-  Cell area at the floorplan is 13,619.7 um2 in run 28, about 180 um2 under the floorplan
+  Cell area at the floorplan is 13,660.3 um2 in run 29, about 140 um2 under the floorplan
   check's bound of about 13,800 um2 (design review S4).
 - Synthesis merges the low bits of the carrier weight registers with the symbol count
   registers, whose next states are equal; the sign-off's RTL comparison lists them as
