@@ -295,8 +295,9 @@ grade is r23-1125mhz-trial.
      - The trial: the netlist at 889 ps equals run 23's byte for byte. With release 1.3's
        changes, 13,303.3 um2 at the floorplan (run 25), 13,428.0 um2 with the acquisition
        repair (run 27), and 13,619.7 um2 with the mended carrier observation and the
-       slicer's own registers (run 28, 53.4% of the core with the macros). The floorplan
-       check passes in CI and in run 28 on the placed database of the new grade
+       slicer's own registers (run 28, 53.4% of the core with the macros). Run 30:
+       13,660.3 um2 with the settled count of the timing hold (53.5%). The floorplan check
+       passes in CI and in run 30 on the placed database of the new grade
    * - S5
      - low
      - The lock folder now holds the 1,125 MHz limits file, which commit b8dbbcb lacks, so
