@@ -222,7 +222,12 @@ new tree against release 1.0's on the same database is run 16 (r16-centre-fed-tr
      - The global route stage's guide check (layers, length and rows of each spine and
        tree net), and ``scripts/check_clock_layers.py`` on the routed wires, which fails
        on ``tests/cases/lower_spine.tcl``. Run 23: spine on M6 rows 31.376 to 32.208 um,
-       tree on rows 36.496 to 37.008 um, PASS, and the lowered copy caught
+       tree on rows 36.496 to 37.008 um, PASS, and the lowered copy caught. Run 29: FAIL,
+       clkspine_net_0 with 87% of its wire on M6, in rows down to 24.464 um, which stopped
+       its ``make release`` after both recorded sign-offs had passed. Run 30, run 29's
+       layout with the routed ECO stages run again and that net guided along its row: spine
+       on M6 rows 31.376 to 32.208 um, tree on rows 36.496 to 37.008 um, PASS, and the
+       lowered copy caught
    * - C3
      - medium
      - With release 1.1's testbench in the locked files, rebuilding release 1.0 at a877020
