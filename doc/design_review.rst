@@ -278,11 +278,11 @@ grade is r23-1125mhz-trial.
        settings). The trial looks for logic margin on this path and on every other gated
        launch near the limit, and timing repair may give a launching scan flop more drive.
      - The trial: clock part 40.0 ps of the -35.9 ps miss, and the loop itself (tau to
-       tau) at +2.7 ps. Run 30's recorded sign-off at 1,125 MHz: setup at SS +15.05 ps,
-       worst in the derotator (lanes[0].y.sine[6] to lanes[0].y.imaginary_sine[24]). Into
-       tau, the worst path from advance_active (advance_active[2] to tau[3]) is at
-       +16.0 ps and the worst from the applied correction (correction_applied[17] to
-       tau[28]) at +16.7 ps
+       tau) at +2.7 ps. Run 30: setup at SS +15.05 ps in the recorded sign-off at
+       1,125 MHz, worst in the derotator (lanes[0].y.sine[6] to
+       lanes[0].y.imaginary_sine[24]). Into tau, the worst path from advance_active
+       (advance_active[2] to tau[3]) is at +16.0 ps and the worst from the applied
+       correction (correction_applied[17] to tau[28]) at +16.7 ps
    * - S3
      - medium
      - The specification's configuration holds release 1.2's power goal of 50.11 mW while
