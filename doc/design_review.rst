@@ -264,10 +264,11 @@ grade is r23-1125mhz-trial.
        project's checks and views run beside the two recorded ones. A check after them
        fails when either configuration has lost its rows of the record. The routed buffer
        stage passes the database through when no hold or setup miss is left.
-     - Run 28: 3 h 04 min from the start of synthesis to the end of both grades' recorded
-       and release sign-offs at 14 threads (12 for the detailed routes), 8 min of it
-       between ``make gds`` and ``make release``, with the buffer stage's route in two
-       tries
+     - Run 30: 1 h 48 min from the start of the routed ECO stages to the end of both
+       grades' recorded and release sign-offs at 14 threads (12 for the detailed routes),
+       9 min of it between ``make gds`` and ``make release``, with the buffer stage's route
+       in two tries. Run 29's flow from synthesis and its stopped ``make release`` came
+       first, and the whole took 4 h 18 min from the start of synthesis
    * - S2
      - high
      - advance_active is loaded once per clk_div4 period behind a clock gate and feeds tau,
