@@ -291,8 +291,8 @@ grade is r23-1125mhz-trial.
        about 51.9 mW with no design change.
      - signoff/menkent_tcr.toml keeps the setup goal of 11.29 ps and raises the power goal
        to 52.0 mW. The 1,125 MHz configuration has no goal of its own beyond the limits.
-     - Run 28: goals pass in both configurations' recorded and release sign-offs, 50.95 mW
-       at 1,062.5 MHz against the goal of 52.0 mW, 53.13 mW at 1,125 MHz with no goal
+     - Run 30: goals pass in both configurations' recorded and release sign-offs, 50.86 mW
+       at 1,062.5 MHz against the goal of 52.0 mW, 53.03 mW at 1,125 MHz with no goal
    * - S4
      - medium
      - Synthesis maps with ABC at the clock period, so 5.6% less period could grow the
