@@ -222,7 +222,12 @@ new tree against release 1.0's on the same database is run 16 (r16-centre-fed-tr
      - The global route stage's guide check (layers, length and rows of each spine and
        tree net), and ``scripts/check_clock_layers.py`` on the routed wires, which fails
        on ``tests/cases/lower_spine.tcl``. Run 23: spine on M6 rows 31.376 to 32.208 um,
-       tree on rows 36.496 to 37.008 um, PASS, and the lowered copy caught
+       tree on rows 36.496 to 37.008 um, PASS, and the lowered copy caught. Run 29: FAIL,
+       clkspine_net_0 with 87% of its wire on M6, in rows down to 24.464 um, which stopped
+       its ``make release`` after both recorded sign-offs had passed. Run 30, run 29's
+       layout with the routed ECO stages run again and that net guided along its row: spine
+       on M6 rows 31.376 to 32.208 um, tree on rows 36.496 to 37.008 um, PASS, and the
+       lowered copy caught
    * - C3
      - medium
      - With release 1.1's testbench in the locked files, rebuilding release 1.0 at a877020
@@ -259,10 +264,11 @@ grade is r23-1125mhz-trial.
        project's checks and views run beside the two recorded ones. A check after them
        fails when either configuration has lost its rows of the record. The routed buffer
        stage passes the database through when no hold or setup miss is left.
-     - Run 28: 3 h 04 min from the start of synthesis to the end of both grades' recorded
-       and release sign-offs at 14 threads (12 for the detailed routes), 8 min of it
-       between ``make gds`` and ``make release``, with the buffer stage's route in two
-       tries
+     - Run 30: 1 h 48 min from the start of the routed ECO stages to the end of both
+       grades' recorded and release sign-offs at 14 threads (12 for the detailed routes),
+       9 min of it between ``make gds`` and ``make release``, with the buffer stage's route
+       in two tries. Run 29's flow from synthesis and its stopped ``make release`` came
+       first, and the whole took 4 h 18 min from the start of synthesis
    * - S2
      - high
      - advance_active is loaded once per clk_div4 period behind a clock gate and feeds tau,
@@ -273,10 +279,11 @@ grade is r23-1125mhz-trial.
        settings). The trial looks for logic margin on this path and on every other gated
        launch near the limit, and timing repair may give a launching scan flop more drive.
      - The trial: clock part 40.0 ps of the -35.9 ps miss, and the loop itself (tau to
-       tau) at +2.7 ps. Run 28's recorded sign-off at 1,125 MHz: setup at SS +15.13 ps,
-       worst from the interpolator's applied correction into tau (correction_applied[14]
-       to tau[26]), no longer on advance_active, whose worst path (advance_active[6] to
-       tau[1]) is at +17.5 ps
+       tau) at +2.7 ps. Run 30: setup at SS +15.05 ps in the recorded sign-off at
+       1,125 MHz, worst in the derotator (lanes[0].y.sine[6] to
+       lanes[0].y.imaginary_sine[24]). Into tau, the worst path from advance_active
+       (advance_active[2] to tau[3]) is at +16.0 ps and the worst from the applied
+       correction (correction_applied[17] to tau[28]) at +16.7 ps
    * - S3
      - medium
      - The specification's configuration holds release 1.2's power goal of 50.11 mW while
@@ -284,8 +291,8 @@ grade is r23-1125mhz-trial.
        about 51.9 mW with no design change.
      - signoff/menkent_tcr.toml keeps the setup goal of 11.29 ps and raises the power goal
        to 52.0 mW. The 1,125 MHz configuration has no goal of its own beyond the limits.
-     - Run 28: goals pass in both configurations' recorded and release sign-offs, 50.95 mW
-       at 1,062.5 MHz against the goal of 52.0 mW, 53.13 mW at 1,125 MHz with no goal
+     - Run 30: goals pass in both configurations' recorded and release sign-offs, 50.86 mW
+       at 1,062.5 MHz against the goal of 52.0 mW, 53.03 mW at 1,125 MHz with no goal
    * - S4
      - medium
      - Synthesis maps with ABC at the clock period, so 5.6% less period could grow the
@@ -295,8 +302,9 @@ grade is r23-1125mhz-trial.
      - The trial: the netlist at 889 ps equals run 23's byte for byte. With release 1.3's
        changes, 13,303.3 um2 at the floorplan (run 25), 13,428.0 um2 with the acquisition
        repair (run 27), and 13,619.7 um2 with the mended carrier observation and the
-       slicer's own registers (run 28, 53.4% of the core with the macros). The floorplan
-       check passes in CI and in run 28 on the placed database of the new grade
+       slicer's own registers (run 28, 53.4% of the core with the macros). Run 30:
+       13,660.3 um2 with the settled count of the timing hold (53.5%). The floorplan check
+       passes in CI and in run 30 on the placed database of the new grade
    * - S5
      - low
      - The lock folder now holds the 1,125 MHz limits file, which commit b8dbbcb lacks, so
