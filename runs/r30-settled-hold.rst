@@ -6,8 +6,8 @@ covariance while the strobe margin average is negative until a settled count has
 32 valid blocks in a row with a non-negative average, in place of the end at 64 valid
 blocks. It ran in a clean clone of the repository with build/ linked to a fresh folder
 and the specification's lock folder beside the clone: ``make gds THREADS=14
-ROUTE_THREADS=12`` at 881772b from 22:31 to 00:26 UTC, then ``make release THREADS=14
-ROUTE_THREADS=12 SIGNOFF_JOBS=12`` from 00:27 to 00:57 after a fast-forward to 99ce747,
+ROUTE_THREADS=12`` at 881772b from 22:31 to 00:20 UTC, then ``make release THREADS=14
+ROUTE_THREADS=12 SIGNOFF_JOBS=12`` from 00:27 to 00:51 after a fast-forward to 99ce747,
 which changed the testbench, its vectors, the model's study and documents only. A first layout of 86ec668
 (the hold on the average's sign alone) was stopped in placement when that RTL was
 replaced by 881772b.
@@ -32,7 +32,7 @@ Commit 78bf6a1 changes the routed ECO stage. Before its detailed route, a spine 
 pins share a gcell row has its M6 and M7 guides replaced by one M6 guide along that row,
 keeps the via-stack guides at its pins and loses its wires, so the detailed route draws
 it again. Run 30 is ``make gds THREADS=14 ROUTE_THREADS=12`` in the same clone and build
-after a fast-forward to 78bf6a1, from 01:01 to 01:47: only the ECO stages, the final
+after a fast-forward to 78bf6a1, from 01:01 to 01:38: only the ECO stages, the final
 database, the GDS and the picture ran again, and the buffer stage made the same 40 cell
 changes as in run 29. ``make release THREADS=14 ROUTE_THREADS=12 SIGNOFF_JOBS=12``
 followed from 01:47 to 02:49. No file of the clone was changed during the make but

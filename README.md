@@ -240,7 +240,7 @@ make signoff
 
 This rebuilds the block from a clean checkout to GDS (3 h 45 min in run 13 at
 eight threads, 3 h 48 min in run 23 on a machine with slower cores, 2 h 12 min in run 27
-1 h 53 min in run 28 and 1 h 55 min in run 29 with `THREADS=14 ROUTE_THREADS=12`, with up to 33 GB during each detailed route, so one
+1 h 53 min in run 28 and 1 h 49 min in run 29 with `THREADS=14 ROUTE_THREADS=12`, with up to 33 GB during each detailed route, so one
 route at a time), runs the project's
 own checks and their bad-input runs, writes the hand-off views and runs the whole
 `signoff run` of both configurations, side by side, each with half of `SIGNOFF_JOBS` and
@@ -266,9 +266,9 @@ min for both grades, of which 35 min were the detailed route, 35 min the buffer 
 two route tries, 23 min the two recorded sign-offs side by side and 26 min the two
 release sign-offs. Run 28 took 3 h 4 min, of which 29 min were the detailed route, 33 min
 the buffer stage's two route tries, 22 min the two recorded sign-offs and 22 min the two
-release sign-offs. Run 29's make gds took 1 h 55 min, of which 30 min were the detailed
+release sign-offs. Run 29's make gds took 1 h 49 min, of which 30 min were the detailed
 route and 33 min the buffer stage's two route tries. Run 30's make gds from the ECO
-stages took 46 min (31 min the two route tries) and its make release 62 min, of which 22
+stages took 37 min (31 min the two route tries) and its make release 62 min, of which 22
 min were the two recorded sign-offs and 22 min the two release sign-offs.
 
 ## Earlier releases
