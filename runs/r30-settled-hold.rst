@@ -153,7 +153,9 @@ CI
 --
 
 ``.ci/run`` on a clean clone of 99ce747 with HOME set to an empty folder passed in 1,755 s
-(29 min 15 s) while run 29's recorded sign-offs and run 30's ECO stages ran beside it.
+(29 min 15 s) while run 29's recorded sign-offs and run 30's ECO stages ran beside it. A
+clean clone of b6d470e, this record's commit, passed in 1,428 s (23 min 48 s) on an
+otherwise idle machine.
 
 What was not run or not checked
 -------------------------------

@@ -228,7 +228,8 @@ of it (1,076 s), then the three constraint checks of the placed database (func a
 grade and shift, 217 s), synthesis (145 s), and scan stitching with its check and the
 two early checks side by side. A clone of 4c55805 passed in 1,418 s (placement 943 s) on
 an otherwise idle machine, and a clone of 99ce747, with acq_2004's segments 16 to 19,
-passed in 1,755 s beside run 29's sign-offs and run 30's ECO stages. The sign-off's
+passed in 1,755 s beside run 29's sign-offs and run 30's ECO stages. A clone of b6d470e,
+the release 1.5 record, passed in 1,428 s on an otherwise idle machine. The sign-off's
 lock, design, bench, coverage and mutant checks (about 4 min) run beside synthesis. The
 requirements aim at 20 minutes; placement alone is past that on this machine.
 
